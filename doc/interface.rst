@@ -1,0 +1,294 @@
+Harbor-EQ interface
+===================
+
+Harbor-EQ takes the complex samples of one diversity channel from frame sync, equalizes each packet with taps solved from its own preamble, and sends one equalized sample per bit to the trellis detector. This page gives what you see at the ports and registers of ``harbor_eq``, fully enough to verify the block from outside. The arithmetic behind the output values is in the plan (Numerical format).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 155 MHz (6.45 ns). Every datapath, the SRAMs, the registers and BIST.
+   * - ``core_rst_n``
+     - in
+     - Active low, asserted asynchronously, released through a two-flop synchronizer on ``core_clk``.
+   * - ``reg_clk``
+     - in
+     - 20 MHz (50 ns), asynchronous to ``core_clk``. Register port only.
+   * - ``reg_rst_n``
+     - in
+     - Active low, asserted asynchronously, released through a two-flop synchronizer on ``reg_clk``.
+
+Each reset must be held low for at least 150 ns (three ``reg_clk`` cycles). That clears the reset synchronizers of both domains and both handshake synchronizers.
+
+A core reset alone does the following:
+
+* The sample stream stops. ``s_axis_tready`` is 0 while the core is in reset and for the two ``core_clk`` cycles of synchronizer release.
+* ``m_axis_tvalid`` is 0 while the core is in reset. Output words that had not been transferred are lost.
+* Buffer, packet queue, estimator, solver, both tap sets and every register return to their reset values. Both tap sets become zero.
+* After reset, ingress accepts and discards samples until the first sample with ``s_axis_tuser`` set. That sample starts a new packet.
+* ``reg_ack`` is held low while the core is in reset. A request that is held high through the core reset is executed once, and acknowledged, after the core leaves reset.
+
+A register reset alone does the following:
+
+* ``reg_ack`` falls at once and stays low until the reset is released.
+* The core's copy of the request is cleared. A transfer whose request had not yet reached the core before the reset is not executed. A transfer that the core had already executed keeps its effect, but is not acknowledged.
+* Traffic on both streams goes on, and no register value changes.
+
+Sample stream (west edge)
+-------------------------
+
+An AXI4-Stream slave on ``core_clk``. A transfer happens on a rising edge at which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``s_axis_tdata[23:0]``
+     - in
+     - One complex sample. I in bits 11:0 and Q in bits 23:12, both two's complement.
+   * - ``s_axis_tuser``
+     - in
+     - 1 on the first sample of a packet, which is the first sample of its preamble.
+   * - ``s_axis_tvalid``
+     - in
+     - The sample is valid.
+   * - ``s_axis_tready``
+     - out
+     - The block can take a sample.
+
+A packet starts at a sample with ``s_axis_tuser`` set and ends at the sample before the next one. It can also be ended by writing ``CTRL.FLUSH``, which you need for the last packet of a stream, because the equalizer cannot finish a packet before it knows where the packet ends. ``s_axis_tready`` is 0 when the packet buffer is full, when a sample with ``s_axis_tuser`` set arrives while the packet queue holds eight packets, and in reset.
+
+Equalized stream (east edge)
+----------------------------
+
+An AXI4-Stream master on ``core_clk``. ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tvalid`` are held while ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``m_axis_tdata[31:0]``
+     - out
+     - One equalized sample per bit. I in bits 15:0 and Q in bits 31:16, two's complement, saturated.
+   * - ``m_axis_tuser``
+     - out
+     - 1 on the first output of a packet.
+   * - ``m_axis_tvalid``
+     - out
+     - The output is valid.
+   * - ``m_axis_tready``
+     - in
+     - The trellis detector takes the output.
+
+A packet of L samples gives exactly ceil(L / 2) outputs, in order, and every output of a packet is filtered with the taps that belong to that packet. The output stream never stalls the input stream directly. When ``m_axis_tready`` stays low, the buffer fills, and ``s_axis_tready`` then falls. No sample is lost and no output is repeated, however long the stall lasts.
+
+Register port (south edge)
+--------------------------
+
+A four-phase request and acknowledge port on ``reg_clk``. Every register is 32 bits wide and addressed by a word address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request. Raise it with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and hold all four until ``reg_ack`` is 1.
+   * - ``reg_we``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[7:0]``
+     - in
+     - Word address.
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - Acknowledge. It rises once the transfer has been executed. Drop ``reg_req`` after it, and raise the next request only after ``reg_ack`` has fallen.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is 1 after a read. It is captured in ``reg_clk`` flops on the edge at which ``reg_ack`` rises, and held until the next read is acknowledged.
+   * - ``reg_irq``
+     - out
+     - Interrupt, on ``reg_clk``. 1 while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
+
+The request and the acknowledge each cross through a two-flop synchronizer. A transfer takes about three ``reg_clk`` cycles and four ``core_clk`` cycles from ``reg_req`` to ``reg_ack``, and two ``reg_clk`` cycles from the fall of ``reg_req`` to the fall of ``reg_ack``. The core executes a transfer in the ``core_clk`` cycle in which it first sees the synchronized request, from the port values at that edge. A read returns the register's value in that cycle.
+
+Registers
+---------
+
+Addresses that the table does not list read as zero and ignore writes. RW fields reset to the value given, RO fields are set by the hardware, and W1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x48455131
+     - Block identifier.
+   * - 0x01
+     - ``CTRL``
+     - 0 ``FLUSH``
+     - W
+     - 0
+     - Writing 1 ends the packet that is being received, as a new packet start would. Reads as 0. It has no effect when no packet is open.
+   * - 0x02
+     - ``STATUS``
+     - 0 ``IDLE``, 1 ``SOLVER_BUSY``, 2 ``ESTIMATE_HELD``, 3 ``SHADOW_FULL``, 4 ``BUFFER_EMPTY``, 5 ``BUFFER_FULL``, 11:8 ``QUEUE_COUNT``, 15:12 ``SOLVER_LANES``
+     - RO
+     - 
+     - ``IDLE`` is 1 when the buffer and the packet queue are empty and the estimator, solver and equalizer have nothing in progress. ``SOLVER_LANES`` gives the lane count of this build.
+   * - 0x03
+     - ``IRQ_STATUS``
+     - 0 ``TAPS_READY``, 1 ``PIVOT_CLAMPED``, 2 ``ESTIMATE_DROPPED``, 3 ``BUFFER_FULL``
+     - W1C
+     - 0
+     - ``TAPS_READY`` is set when a solution has been written to the shadow tap set. ``PIVOT_CLAMPED`` when a pivot was clamped. ``ESTIMATE_DROPPED`` when a packet was given the current taps because its preamble was cut short or its estimate could not be held. ``BUFFER_FULL`` when the buffer held off a sample.
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - 3:0
+     - RW
+     - 0
+     - One enable for each bit of ``IRQ_STATUS``.
+   * - 0x05
+     - ``PREAMBLE``
+     - 3:0 ``PERIODS``
+     - RW
+     - 8
+     - Number of 32-sample periods in the preamble, from 3 to 15. Values below 3 act as 3.
+   * - 0x06
+     - ``NOISE_GAIN``
+     - 23:0
+     - RW
+     - 0
+     - Scale from the estimator's noise sum to the diagonal loading (Numerical format).
+   * - 0x07
+     - ``LOAD_FLOOR``
+     - 3:0
+     - RW
+     - 10
+     - The loading floor is the lag-0 correlation shifted right by this value, so 10 gives 2^-10.
+   * - 0x08
+     - ``OUT_SHIFT``
+     - 5:0
+     - RW
+     - 0
+     - Signed output scale, added to the tap exponent (Numerical format).
+   * - 0x09
+     - ``CLAMP_COUNT``
+     - 15:0
+     - RO, write clears
+     - 0
+     - Pivots clamped since the last clear. Saturates at 65535.
+   * - 0x0A
+     - ``DROP_COUNT``
+     - 15:0
+     - RO, write clears
+     - 0
+     - Packets that were given the current taps. Saturates at 65535.
+   * - 0x0B
+     - ``PACKET_COUNT``
+     - 15:0
+     - RO, write clears
+     - 0
+     - Packets whose last output has been sent. Wraps.
+   * - 0x0C
+     - ``SOLVE_CYCLES``
+     - 15:0
+     - RO
+     - 0
+     - ``core_clk`` cycles of the last solve, from the hand-over of its estimate to its tap write. Saturates.
+   * - 0x0D
+     - ``TAP_EXPONENT``
+     - 7:0
+     - RO
+     - 0
+     - Signed exponent of the last solution written to the shadow set.
+   * - 0x20 to 0x3F
+     - ``SEQUENCE[n]``
+     - 7:0 I, 15:8 Q
+     - RW
+     - 0
+     - Correlation coefficient n of the preamble period, two's complement. The estimator correlates the averaged period with the conjugate of these 32 values.
+
+Where requests meet
+-------------------
+
+* A register write and a hardware event that sets a bit of ``IRQ_STATUS`` in the same cycle: the bit is set afterwards, whatever was written.
+* A clearing write to a counter and an increment in the same cycle: the counter is 1 afterwards.
+* ``PREAMBLE`` and ``OUT_SHIFT`` are captured at each accepted packet start, and a write takes effect from the next packet start.
+* ``SEQUENCE``, ``NOISE_GAIN`` and ``LOAD_FLOOR`` are read while a packet's estimate is formed and solved. Change them only while ``STATUS.IDLE`` is 1. A change while a preamble or a solve is in progress gives that packet an unspecified mix of old and new values. Every other packet is unaffected.
+* ``CTRL.FLUSH`` and an accepted sample with ``s_axis_tuser`` set in the same cycle: the packet start wins and the flush has no further effect.
+* ``CTRL.FLUSH`` while the preamble of the open packet is incomplete: the packet is cut short and is given the current taps.
+
+Packets and taps
+----------------
+
+Each accepted packet start enters the packet queue, and each packet gets exactly one tap result, in packet order:
+
+* New taps, when its preamble completed and its estimate was taken by the solver or held for it.
+* The current taps, when its preamble was cut short (the packet ended before ``PERIODS`` x 32 samples) or its estimate could not be held because one estimate was already waiting. ``ESTIMATE_DROPPED`` is set and ``DROP_COUNT`` increments.
+
+The equalizer starts a packet when the packet's tap result is known, and for new taps when they are in the shadow set. It then makes the shadow set active. The solver writes a solution to the shadow set only when the shadow set has been taken, so a solution is never lost. While a solution waits for the shadow set, the solver does not start the next solve, and the next estimate waits in the estimator. After reset both tap sets are zero, so a packet that is given the current taps before any solve gives zero outputs.
+
+The solve of a packet starts at its preamble's last sample when the solver is idle. The taps are in the shadow set, and ``TAPS_READY`` set, within 10,000 ``core_clk`` cycles with eight lanes (18,000 with three, linearly between). That holds when every packet is at least 1,300 samples long at 10 Mbit/s and ``m_axis_tready`` is high. A shorter packet can delay its successor's taps, and the successor after that can be given the current taps.
+
+Test ports (south edge)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``test_mode``
+     - in
+     - 1 in scan. Opens every clock gate, bypasses both reset synchronizers and holds every macro's ``BIST_EN`` at 0.
+   * - ``test_scan_en``
+     - in
+     - 1 shifts the scan chains.
+   * - ``test_scan_in[7:0]``
+     - in
+     - Scan chain inputs.
+   * - ``test_scan_out[7:0]``
+     - out
+     - Scan chain outputs. Chains never mix the two clock domains. They are stitched in the layout, so the RTL ties these outputs to 0.
+   * - ``test_mbist_en``
+     - in
+     - 1 runs the memory BIST. Synchronized into ``core_clk``.
+   * - ``test_mbist_done``
+     - out
+     - 1 when the BIST run has ended. Held until ``test_mbist_en`` falls.
+   * - ``test_mbist_fail``
+     - out
+     - 1 with ``test_mbist_done`` when any macro miscompared. Held until ``test_mbist_en`` falls.
+
+In functional use ``test_mode``, ``test_scan_en`` and ``test_mbist_en`` are 0. In scan shift ``test_mode`` and ``test_scan_en`` are 1 and both clocks run at 25 MHz.
+
+Memory BIST
+~~~~~~~~~~~
+
+Raise ``test_mbist_en`` with ``core_clk`` running at 155 MHz. The block holds its functional logic in reset, waits one idle cycle, raises every macro's ``BIST_EN`` from a register, and runs March C- on the eight matrix banks together and then on the eight buffer banks together. ``test_mbist_done`` rises within 8,000 cycles. Dropping ``test_mbist_en`` lowers ``BIST_EN``, waits one idle cycle and clears ``test_mbist_done`` and ``test_mbist_fail``. The functional logic stays in reset after BIST until the next ``core_rst_n`` pulse, because the buffer and matrix contents are lost. While ``test_mode`` is 1, ``test_mbist_en`` has no effect.

@@ -1,0 +1,286 @@
+Harbor-EQ plan
+==============
+
+Harbor-EQ is the preamble-assisted MMSE equalizer of an SOQPSK-TG flight-test telemetry receiver. It takes complex samples from frame sync at two samples per bit, estimates the channel from each packet's periodic preamble, solves for 60 equalizer taps, and filters the buffered packet with those taps. The chip places two copies, one per diversity channel, so the block is hardened once in IHP SG13G2 as the level ``harbor_eq`` and handed to chip integration with its GDS, LEF, Liberty and netlist.
+
+This page is the specification. The ports and registers are in the interface page, and the review findings in the design review page.
+
+Data flow
+---------
+
+Samples enter on the west edge and are written to the packet buffer, two samples a word. The estimator watches the same stream. At the preamble's last sample it correlates the averaged period with the programmed sequence and hands a 32-tap channel estimate and a noise sum to the solver. The solver builds the noise-loaded 60x60 correlation matrix in its eight banks, factors it in place, substitutes forward and back, and writes the taps into the equalizer's shadow tap set. The equalizer reads the packet from the buffer, makes the shadow set active at the packet's first output, and sends one equalized sample per bit out of the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``eq_ingress``
+     - AXI4-Stream slave, packs two samples a word, opens and closes packets, discards samples after reset until a packet start
+   * - Packet buffer
+     - ``eq_buffer``
+     - eight 256x48 single-port banks as one 2,048-word ring, write and read arbitration, read registers
+   * - Estimator
+     - ``eq_estimator``
+     - preamble averaging, correlation with the programmed sequence, noise sum, one held result
+   * - Solver
+     - ``eq_solver``
+     - matrix build, Cholesky, forward and back substitution, tap normalization, sequencing
+   * - Solver lanes
+     - ``eq_solver_lane``
+     - complex multiply in 16-bit mantissas, subtract and round, one-cycle accumulator
+   * - Crossbar
+     - ``eq_solver_crossbar``
+     - bank-to-lane and lane-to-bank switch within each lane channel, pipelined
+   * - Reciprocal square root
+     - ``eq_rsqrt``
+     - table, two Newton steps and an exact correction, pipelined
+   * - Equalizer
+     - ``eq_fir``
+     - time-shared 60-tap complex FIR, double-buffered taps, output skid buffer
+   * - Sequencer
+     - ``eq_sequencer``
+     - packet queue, tap results in packet order, status and counters
+   * - Registers
+     - ``eq_regs``, ``eq_reg_port``
+     - register file on ``core_clk``, request and acknowledge crossing from ``reg_clk``
+   * - Memory BIST
+     - ``eq_mbist``, ``eq_mbist_collar``
+     - March C- controller, one collar for each macro
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only through the wrappers ``eq_sram_1p``, ``eq_sram_2p``, ``eq_clock_gate``, ``eq_sync`` and ``eq_reset_sync``. Every SRAM read is registered in its wrapper before any logic.
+
+Packets
+-------
+
+A packet starts at a sample with ``s_axis_tuser`` set and ends at the next packet start or at ``CTRL.FLUSH``. Its first sample always starts a new buffer word. When a packet has an odd number of samples, the second half of its last word is a zero sample. A packet of L samples therefore holds W = ceil(L / 2) words.
+
+The preamble is the first P x 32 samples of the packet, where P is ``PREAMBLE.PERIODS`` (8 by default, 3 to 15). The first period is treated as the cyclic prefix of the channel, so the estimate uses periods 1 to P - 1. A packet that ends before its preamble is complete is cut short and is given the current taps.
+
+The equalizer treats every sample outside the packet as zero, so no sample of one packet enters the filter window of another, and all of a packet's outputs use that packet's taps. Output k of a packet (k = 0 to W - 1) is centred on sample 2k and uses samples 2k - 13 to 2k + 46, so the decision delay is D = 46 samples. The last 23 outputs of a packet need samples beyond its end, which are zero, so the equalizer can finish a packet only after it has ended.
+
+The packet queue holds eight packets: the one being received, the ones waiting in the buffer and the one being equalized. Each entry holds the packet's word count once it has ended, and its tap result once it is known (new taps or current taps). A ninth packet start is held off with ``s_axis_tready`` until the equalizer finishes a packet.
+
+Numerical format
+----------------
+
+Every step below is exact integer arithmetic followed by one rounding, so the result does not depend on the order of the sums, the lane count or the schedule. The reference model computes the same integers, and the testbench compares every output bit-exactly.
+
+The notation is:
+
+* ``rs(x, s)`` rounds to nearest with ties towards plus infinity: ``floor((x + 2^(s-1)) / 2^s)`` for s > 0, x for s = 0, and ``x * 2^-s`` for s < 0. It applies to the real and imaginary parts separately.
+* ``sat16(x)`` limits each part to -32768 to 32767, and ``sat24(x)`` to -2^23 to 2^23 - 1.
+* ``bitlen(m)`` is the number of bits of a non-negative integer (0 for 0).
+* ``conj`` is the complex conjugate, and ``|x|^2`` is ``re^2 + im^2``.
+
+Estimator
+~~~~~~~~~
+
+Let x[n] be the packet's 12-bit samples and q[n] the 32 programmed coefficients (8 bits each part).
+
+* Period sum: y[k] = sum over p = 1 to P - 1 of x[32p + k], for k = 0 to 31.
+* Channel estimate: h[l] = sum over n = 0 to 31 of conj(q[n]) * y[(n + l) mod 32], for l = 0 to 31.
+* Estimate exponent: m is the largest |re| or |im| over all h[l], and e_h = max(0, bitlen(m) - 14).
+* Normalized estimate: g[l] = rs(h[l], e_h), which lies within +-2^14.
+* Noise sum: v = sum over p = 2 to P - 1 and k = 0 to 31 of |x[32p + k] - x[32(p - 1) + k]|^2.
+
+The estimator hands g, e_h and v to the solver. With q matched to the preamble period, the correlation is the least-squares estimate of a 32-tap channel, up to a known gain.
+
+Matrix build
+~~~~~~~~~~~~
+
+* Correlation lags: r[m] = sum over l = 0 to 31 - m of g[l + m] * conj(g[l]), for m = 0 to 31. r[0] is real.
+* Noise loading: a_n = min(2^40 - 1, floor(v * NOISE_GAIN / 2^(2 e_h))).
+* Floor loading: a_f = floor(r[0] / 2^LOAD_FLOOR).
+* Loading: a = max(a_n, a_f).
+* Matrix exponent: d = r[0] + a, and e = max(0, bitlen(d) - 15).
+* Matrix: A[i][j] = sat16(rs(r[i - j], e)) for 59 >= i > j >= 0, and A[i][i] = sat16(rs(d, e)) with a zero imaginary part.
+* Loading in mantissa units: a_m = max(1, rs(a, e)).
+* Right-hand side: b[i] = conj(g[46 - i]) for 15 <= i <= 46, and 0 otherwise.
+
+Only the lower triangle (i >= j) is stored.
+
+Cholesky
+~~~~~~~~
+
+For each column j from 0 to 59, in order:
+
+1. Pivot: p = re A[j][j]. When p < a_m, p becomes a_m, and the clamp is counted (``PIVOT_CLAMPED``, ``CLAMP_COUNT``).
+2. Normalize: k_j is the smallest k >= 0 with p * 4^k >= 2^13, and p_n = p * 4^k, so 2^13 <= p_n < 2^15.
+3. Reciprocal square root: u_j is the largest integer with u_j^2 * p_n <= 2^44. It lies from 23,170 to 46,340 and is kept as an unsigned 16-bit value, so 1 / sqrt(p) = u_j * 2^(k_j - 22).
+4. Column: L[i][j] = sat16(rs(A[i][j] * u_j, 15 - k_j)) for i > j. L holds the factor scaled by 2^7.
+5. Diagonal word: A[j][j] is replaced by u_j in the real part and k_j in the imaginary part.
+6. Update: for every i >= m > j, A[i][m] = sat16(A[i][m] - rs(L[i][j] * conj(L[m][j]), 14)). On the diagonal (i = m) the product is |L[i][j]|^2.
+
+Each element therefore receives its updates in increasing j, whatever the schedule. The clamp to the loading keeps every pivot at least as large as the loading that was added, so one rounding error cannot remove a whole pivot.
+
+Substitution and taps
+~~~~~~~~~~~~~~~~~~~~~
+
+The solution is kept with FY = 6 fraction bits in the forward pass and FW = 10 in the backward pass.
+
+* Forward, for i = 0 to 59: t = b[i] * 2^(7 + FY) - sum over j < i of L[i][j] * y[j], and y[i] = sat24(rs(t * u_i, 29 - k_i)).
+* Backward, for i = 59 down to 0: s = y[i] * 2^(7 + FW - FY) - sum over j > i of conj(L[j][i]) * w[j], and w[i] = sat24(rs(s * u_i, 29 - k_i)).
+* Tap exponent: m is the largest |re| or |im| over all w[i], e_w = max(0, bitlen(m) - 14), and the taps are c[i] = rs(w[i], e_w).
+* The tap set is written with the exponent T = e_w - e - e_h (signed, 8 bits).
+
+Equalizer
+~~~~~~~~~
+
+Output k of a packet is
+
+  z = sum over i = 0 to 59 of c[i] * x[2k + 46 - i], with x taken as zero outside the packet,
+
+  out = sat16(rs(z, -(T + OUT_SHIFT))),
+
+where ``OUT_SHIFT`` is the register value captured at the packet's start. A positive T + OUT_SHIFT is a left shift.
+
+Accuracy
+~~~~~~~~
+
+The reference model also solves the same normal equations in double precision, from the same estimate, with no rounding. For every test case in the testbench's vectors, the mean squared error of the fixed-point outputs against the transmitted symbols, after the best complex gain, must lie within 0.5 dB of that of the double-precision solution. The high-SNR case (40 dB, two rays) must also solve without a clamped pivot.
+
+Lane count and schedule
+-----------------------
+
+``SOLVER_LANES`` sets the solver's lane count, from 3 to 8, and is reported in ``STATUS.SOLVER_LANES``. It is set from the cell count of the first synthesis. Lanes beyond eight are never used, because the factorization is limited by the eight banks' ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Cycles at 8 lanes
+   * - Correlation (estimator, two complex MACs)
+     - 32 x 32 complex MACs
+     - 512
+   * - Correlation lags
+     - 528 complex MACs on the lanes
+     - 70
+   * - Matrix write
+     - 1,830 lower-triangle words over 8 write ports
+     - 256
+   * - Cholesky, right-looking, in place
+     - 35,990 read-modify-writes, limited by bank 3 (5,312 reads), plus column scaling and the pipeline tail
+     - 6,000
+   * - Forward and back substitution
+     - 3,540 complex MACs, chained by the pipeline latency
+     - 1,500
+   * - Tap normalization and write
+     - 60 taps
+     - 120
+   * - Total
+     -
+     - about 8,500
+
+The taps must be ready within 18,000 - 1,600 x (lanes - 3) cycles of the preamble's last sample, which is 10,000 at eight lanes. Samples arrive every 7.75 cycles at 10 Mbit/s, so a preamble ends at least 10,000 cycles after the previous one when every packet is at least 1,300 samples long. That is the minimum packet length that keeps the bound.
+
+The buffer holds 4,096 samples, which is 31,700 cycles of arrivals, so the solve has about 29,000 cycles before the buffer fills. The equalizer produces one output every 10 cycles, which is 1.55 times the arrival rate.
+
+Matrix banks
+------------
+
+Row i of the lower triangle lives in bank i mod 8, with the rows of a bank packed in increasing order and each row's elements at consecutive addresses from column 0. Bank 3 holds rows 3, 11, ..., 59 and is exactly full at 256 words. Each bank is a two-port 256x32 macro with the real part in bits 15:0 and the imaginary part in bits 31:16. Port A reads and port B writes. The macro has no collision handling, so the solver never reads an address in the cycle that writes it.
+
+Peak power
+----------
+
+Peak power occurs with short packets, when the equalizer drains one packet while the next is being factored. The power workload sends back-to-back packets of 1,300 samples at 10 Mbit/s and prints the interval in which a factorization runs while the equalizer drains, which must be at least 2,000 cycles.
+
+Unit interfaces
+---------------
+
+Every unit runs on ``core_clk`` unless stated. ``rst_n`` is the functional reset: low while ``core_rst_n`` is low (after its synchronizer), and while BIST holds the logic. Buses of complex values carry the real part in the low half. A pulse is high for one cycle. Flattened arrays put element n at ``[n*W +: W]``.
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Behaviour
+   * - ``eq_clock_gate``
+     - ``clk``, ``enable``, ``test_mode``, ``gated_clk``
+     - The kit's ``sg13g2_slgcp_1`` with ``GATE`` = ``enable`` and ``SCE`` = ``test_mode``. ``enable`` is sampled while ``clk`` is low, so an enable computed in cycle c passes the edge at the end of cycle c.
+   * - ``eq_sync`` (``WIDTH``, ``RESET_VALUE``)
+     - ``clk``, ``rst_n``, ``d``, ``q``
+     - Two flops on each bit, asynchronous reset to ``RESET_VALUE``.
+   * - ``eq_reset_sync``
+     - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+     - Two flops, cleared asynchronously by ``rst_in_n``, released on the second edge. ``rst_out_n`` is ``rst_in_n`` itself while ``test_mode`` is 1.
+   * - ``eq_sram_1p``
+     - ``clk``, ``test_mode``, ``enable``, ``write``, ``addr[7:0]``, ``wdata[47:0]``, ``rdata[47:0]``, BIST bus, ``bist_fail``
+     - One ``RM_IHPSG13_1P_256x48_c2_bm_bist`` with its clock gate, read register and BIST collar. An access presented in cycle c is taken at the edge ending cycle c. Read data is in the read register, and on ``rdata``, in cycle c + 2, and stays there until the next read.
+   * - ``eq_sram_2p``
+     - ``clk``, ``test_mode``, ``read``, ``read_addr[7:0]``, ``rdata[31:0]``, ``write``, ``write_addr[7:0]``, ``wdata[31:0]``, BIST bus, ``bist_fail``
+     - One ``RM_IHPSG13_2P_256x32_c2_bm_bist``. Port A reads and port B writes, with the same timing as ``eq_sram_1p``. The caller never reads and writes one address in one cycle.
+
+Both SRAM wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and every bit of the bit masks to 1. The BIST bus is ``bist_enable`` (drives the macro's ``BIST_EN`` pins), ``bist_write``, ``bist_read``, ``bist_addr[7:0]``, ``bist_pattern`` (every data bit of a BIST write), ``bist_check`` and ``bist_expect``. In the 2P wrapper BIST writes use port B and BIST reads port A. The collar compares the read register with ``bist_expect`` on every bit in each cycle in which ``bist_check`` is 1, which the controller raises two cycles after the read, and keeps ``bist_fail`` set until ``bist_enable`` falls.
+
+Stream units
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Rule
+   * - ``eq_ingress``
+     - ``eq_buffer``
+     - ``word_valid``, ``word[47:0]``, ``word_ready``
+     - One buffer word, first sample in bits 23:0.
+   * - ``eq_ingress``
+     - ``eq_sequencer``
+     - ``packet_open``, ``packet_close``, ``packet_words[11:0]``
+     - ``packet_open`` pulses when a packet's first sample is accepted. ``packet_close`` pulses once the packet's last word has been written to the buffer and before any word of the next packet is, with the packet's word count.
+   * - ``eq_sequencer``
+     - ``eq_ingress``
+     - ``queue_full``
+     - A sample with ``s_axis_tuser`` set is held off while it is 1.
+   * - ``eq_regs``
+     - ``eq_ingress``
+     - ``flush``
+     - A pulse from ``CTRL.FLUSH``.
+   * - ``eq_ingress``
+     - ``eq_estimator``
+     - ``sample_valid``, ``sample[23:0]``, ``sample_first``, ``packet_close``
+     - Every accepted sample that is not discarded, with ``sample_first`` on a packet's first sample.
+   * - ``eq_estimator``
+     - ``eq_sequencer``
+     - ``result_valid``, ``result_new``
+     - One pulse for each packet, in packet order. ``result_new`` is 1 when the packet's estimate was taken or held, and 0 when the packet was cut short or its estimate was dropped.
+   * - ``eq_estimator``
+     - ``eq_solver``
+     - ``estimate_ready``, ``estimate_g[1023:0]``, ``estimate_exponent[4:0]``, ``estimate_noise[35:0]``, ``estimate_take``
+     - The held estimate (g, e_h and v) stays valid while ``estimate_ready`` is 1. The solver pulses ``estimate_take`` when it has copied it, and the estimator is free again in the next cycle.
+   * - ``eq_buffer``
+     - ``eq_fir``
+     - ``read_valid``, ``read_word[47:0]``, ``read_ready``
+     - The oldest unread word. A word is taken in a cycle in which ``read_valid`` and ``read_ready`` are both 1. A written word becomes readable two or more cycles after its write.
+   * - ``eq_sequencer``
+     - ``eq_fir``
+     - ``head_valid``, ``head_closed``, ``head_words[11:0]``, ``head_known``, ``head_new``, ``head_out_shift[5:0]``, ``head_done``
+     - The oldest packet in the queue. The equalizer reads words of an open packet only while ``head_closed`` is 0, and pulses ``head_done`` when the packet's last output has been transferred. The sequencer shows a close in the cycle after ``packet_close``.
+   * - ``eq_solver``
+     - ``eq_fir``
+     - ``tap_write``, ``tap_index[5:0]``, ``tap_data[31:0]``, ``tap_commit``, ``tap_exponent[7:0]``
+     - The solver writes the 60 taps of a solution into the shadow set and then pulses ``tap_commit`` with the exponent T. It starts only while ``shadow_full`` is 0.
+   * - ``eq_fir``
+     - ``eq_solver``
+     - ``shadow_full``
+     - Set by ``tap_commit``, cleared when the equalizer makes the shadow set active.
+
+Control units
+~~~~~~~~~~~~~
+
+``eq_regs`` holds the register file on ``core_clk``. It takes one access at a time from ``eq_reg_port`` as ``access``, ``access_write``, ``access_addr[7:0]``, ``access_wdata[31:0]``, and returns ``access_rdata[31:0]`` in the same cycle. It drives the configuration (``cfg_periods``, ``cfg_sequence[511:0]``, ``cfg_noise_gain``, ``cfg_load_floor``, ``cfg_out_shift``, ``flush``) and ``irq``, and takes the status bits and the event pulses (``taps_ready``, ``pivot_clamped``, ``estimate_dropped``, ``buffer_held_off``, ``packet_done``) with ``solve_cycles`` and ``tap_exponent``.
+
+``eq_reg_port`` holds the crossing. On the ``reg_clk`` side it passes ``reg_req`` into a two-flop synchronizer on ``core_clk``, and synchronizes the core's acknowledge and ``irq`` into ``reg_clk``. Address, write enable and write data are taken from the ports, which the master holds stable, in the core cycle in which the synchronized request is first seen. The read data is held in ``core_clk`` flops without reset, loaded once per transfer, and captured into ``reg_clk`` flops without reset on the edge at which the acknowledge is seen. A synchronized copy of each domain's reset clears the other side's synchronizer.
+
+``eq_mbist`` synchronizes ``test_mbist_en``, holds the functional logic in reset from BIST entry to the next ``core_rst_n`` pulse, drives one BIST bus for the matrix banks and one for the buffer banks, and collects the sixteen ``bist_fail`` flags into ``test_mbist_done`` and ``test_mbist_fail``.
