@@ -1,0 +1,21 @@
+// Clock gate cell model
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  // Follow the enables while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      open_q = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
