@@ -360,6 +360,7 @@ class PacketResult:
     taps: TapSet
     outputs: list
     solution: Solution = None
+    output_saturations: int = 0
 
 
 ZERO_SOURCE = 0xFF
@@ -391,11 +392,12 @@ def run_packets(packets, config, dropped=(), fy=FY, fw=FW):
             solution = solve(est, config.noise_gain, config.load_floor, fy, fw)
             current = solution.taps
             current_source = index
-        stats = solution.stats if solution else {}
+        stats = {}
         outputs = fir(current, x, out_shift, stats)
         results.append(PacketResult(index=index, samples=x, complete=complete,
                                     own_taps=solution is not None, source=current_source,
-                                    taps=current, outputs=outputs, solution=solution))
+                                    taps=current, outputs=outputs, solution=solution,
+                                    output_saturations=stats.get("output", 0)))
     return results
 
 
@@ -468,3 +470,8 @@ def accuracy(result, symbols, config):
         "excess_db": 10 * math.log10(mse_fixed / mse_double),
         "clamps": result.solution.factor.clamps,
     }
+
+
+def check_accuracy(result, symbols, config, margin_db=0.5):
+    figures = accuracy(result, symbols, config)
+    return figures["excess_db"] <= margin_db, figures
