@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+# Harbor-EQ model self-test
+
+import dataclasses
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy as np
+
+import gen_cases
+import harbor_eq_model as model
+import harbor_eq_signal as signal
+import harbor_eq_vectors as vectors
+
+PERIODS = 8
+PERIOD = signal.chu_period()
+SEQUENCE = signal.quantize_sequence(PERIOD)
+CONFIG = model.Config(sequence=SEQUENCE, periods=PERIODS,
+                      noise_gain=signal.default_noise_gain(PERIOD, SEQUENCE, PERIODS),
+                      out_shift=signal.default_out_shift(PERIOD, SEQUENCE, PERIODS))
+CHANNELS = [
+    ("single path 30 dB", signal.single_path(phase=0.4), 30),
+    ("two-ray 0.9 at 40 dB", signal.two_ray(spacing=2, ratio=0.9), 40),
+    ("two-ray 0.95 at 40 dB", signal.two_ray(spacing=1, ratio=0.95), 40),
+    ("multipath 25 dB", signal.multipath(random.Random(7)), 25),
+]
+
+
+def one_packet(channel, snr, length=2000, seed=1):
+    packet = signal.make_packet(random.Random(seed), PERIOD, PERIODS, length, channel, snr)
+    return packet, model.run_packets([packet.samples], CONFIG)[0]
+
+
+# Arithmetic definitions
+
+def test_rounding():
+    assert model.rs(5, 1) == 3
+    assert model.rs(-5, 1) == -2
+    assert model.rs(-6, 1) == -3
+    assert model.rs(7, 0) == 7
+    assert model.rs(3, -2) == 12
+    assert model.sat(40000, 16) == 32767
+    assert model.sat(-40000, 16) == -32768
+    assert model.sat(1 << 23, 24) == (1 << 23) - 1
+
+
+def test_rsqrt():
+    assert model.rsqrt(1 << 13) == 46340
+    assert model.rsqrt((1 << 15) - 1) == 23170
+    for p_n in list(range(1 << 13, (1 << 15), 97)) + [(1 << 15) - 1]:
+        u = model.rsqrt(p_n)
+        assert u * u * p_n <= 1 << 44 < (u + 1) * (u + 1) * p_n
+
+
+def test_pivot_normalization():
+    for p in [1, 2, 3, 100, 2047, 8191, 8192, 32767]:
+        k, p_n = model.normalize_pivot(p)
+        assert (1 << 13) <= p_n < (1 << 15)
+        assert p_n == p * 4 ** k
+        assert k == 0 or p * 4 ** (k - 1) < (1 << 13)
+
+
+# Solve against double precision
+
+def test_solve_against_double():
+    for name, channel, snr in CHANNELS:
+        packet, result = one_packet(channel, snr)
+        solution = result.solution
+        exact = model.solve_double(solution.estimate, CONFIG.noise_gain, CONFIG.load_floor)
+        scale = 2.0 ** (solution.e_w - model.FW - solution.matrix.e)
+        fixed = np.array([complex(re, im) for re, im in solution.taps.c]) * scale
+        tap_error = np.linalg.norm(fixed - exact) / np.linalg.norm(exact)
+        ok, figures = model.check_accuracy(result, packet.symbols, CONFIG)
+        print(f"    {name}: tap error {20 * np.log10(tap_error):.1f} dB, "
+              f"MSE {figures['mse_fixed_db']:.2f} dB against {figures['mse_double_db']:.2f} dB, "
+              f"excess {figures['excess_db']:+.3f} dB, clamps {figures['clamps']}")
+        assert tap_error < 0.1
+        assert ok
+        assert figures["clamps"] == 0
+
+
+def test_flipped_tap_fails():
+    packet, result = one_packet(signal.two_ray(spacing=2, ratio=0.9), 40)
+    taps = list(result.solution.taps.c)
+    main = max(range(model.TAPS), key=lambda i: abs(taps[i][0]) + abs(taps[i][1]))
+    taps[main] = (-taps[main][0], taps[main][1])
+    wrong = dataclasses.replace(result.solution.taps, c=taps)
+    outputs = model.fir(wrong, result.samples, CONFIG.signed_out_shift())
+    ok, figures = model.check_accuracy(dataclasses.replace(result, outputs=outputs),
+                                       packet.symbols, CONFIG)
+    print(f"    tap {main} with its real part negated: excess {figures['excess_db']:+.2f} dB")
+    assert not ok
+
+
+def test_bad_rsqrt_fails():
+    packet, result = one_packet(signal.single_path(), 30)
+    original = model.rsqrt
+    model.rsqrt = lambda p_n: original(p_n) + 64
+    try:
+        bad = model.run_packets([packet.samples], CONFIG)[0]
+    finally:
+        model.rsqrt = original
+    assert bad.outputs != result.outputs
+
+
+# Packet rules
+
+def test_cut_short_and_reset_taps():
+    long_packet, _ = one_packet(signal.single_path(), 30, length=1300, seed=3)
+    short_packet, _ = one_packet(signal.two_ray(), 30, length=200, seed=4)
+    packets = [short_packet.samples, long_packet.samples, short_packet.samples]
+    results = model.run_packets(packets, CONFIG)
+    assert not results[0].own_taps and all(o == (0, 0) for o in results[0].outputs)
+    assert results[1].own_taps
+    assert not results[2].own_taps and results[2].source == 1
+    assert results[2].outputs == model.fir(results[1].taps, short_packet.samples,
+                                           CONFIG.signed_out_shift())
+    assert [len(r.outputs) for r in results] == [100, 650, 100]
+
+
+def test_stream_discards_before_start():
+    packet, result = one_packet(signal.single_path(), 30, length=1301, seed=5)
+    stream = [(0, (100, -100))] * 3 + [(int(n == 0), s) for n, s in enumerate(packet.samples)]
+    results = model.run_stream(stream, CONFIG)
+    assert len(results) == 1 and len(results[0].outputs) == 651
+    assert results[0].outputs == result.outputs
+
+
+# Vector files
+
+def replay(folder, name):
+    """Run the model from a case's input files and compare with its expected files."""
+    path = lambda kind: vectors.case_path(folder, name, kind)
+    writes = [vectors.unpack_cfg(w) for w in vectors.read_hex(path("cfg"))]
+    config = vectors.config_from_writes(writes, model.Config)
+    stream = [vectors.unpack_in(w) for w in vectors.read_hex(path("in"))]
+    results = model.run_stream(stream, config)
+    expected = [vectors.unpack_out(w) for w in vectors.read_hex(path("out"))]
+    produced = [(int(n == 0), s) for r in results for n, s in enumerate(r.outputs)]
+    framing = [vectors.unpack_pkt(w) for w in vectors.read_hex(path("pkt"))]
+    return (produced == expected
+            and framing == [(int(r.own_taps), len(r.samples)) for r in results]
+            and len(expected) == sum((length + 1) // 2 for _, length in framing))
+
+
+def test_vectors_replay():
+    names = [case["name"] for case in gen_cases.CASES]
+    for name in names:
+        assert replay(gen_cases.CASES_FOLDER, name), name
+    print(f"    {len(names)} cases reproduced from their input files")
+
+    folder = tempfile.mkdtemp(prefix="harbor_eq_replay_")
+    try:
+        for kind in ["cfg", "in", "out", "pkt"]:
+            shutil.copy(vectors.case_path(gen_cases.CASES_FOLDER, "plain", kind), folder)
+        target = vectors.case_path(folder, "plain", "out")
+        lines = open(target).read().split("\n")
+        lines[100] = lines[100][:-1] + ("0" if lines[100][-1] != "0" else "1")
+        open(target, "w").write("\n".join(lines))
+        assert not replay(folder, "plain")
+    finally:
+        shutil.rmtree(folder)
+
+
+def test_alternatives_hold_expected():
+    path = vectors.case_path(gen_cases.CASES_FOLDER, "short", "alt")
+    words = vectors.read_hex(path)
+    expected = [vectors.unpack_out(w) for w in
+                vectors.read_hex(vectors.case_path(gen_cases.CASES_FOLDER, "short", "out"))]
+    blocks = {}
+    position = 0
+    while position < len(words):
+        header = words[position]
+        assert header >> 34 & 1
+        packet, source, count = header >> 24 & 0xFF, header >> 16 & 0xFF, header & 0xFFFF
+        body = [vectors.unpack_out(w & ((1 << 33) - 1)) for w in words[position + 1:position + 1 + count]]
+        assert not any(w >> 34 & 1 for w in words[position + 1:position + 1 + count])
+        blocks.setdefault(packet, []).append((source, body))
+        position += 1 + count
+    framing = [vectors.unpack_pkt(w) for w in
+               vectors.read_hex(vectors.case_path(gen_cases.CASES_FOLDER, "short", "pkt"))]
+    start = 0
+    for packet, (own, length) in enumerate(framing):
+        count = (length + 1) // 2
+        first_source, first_body = blocks[packet][0]
+        assert first_body == expected[start:start + count], packet
+        assert (first_source == packet) == bool(own)
+        start += count
+    print(f"    {sum(len(b) for b in blocks.values())} blocks for {len(blocks)} packets")
+
+
+def test_regeneration_is_exact():
+    assert gen_cases.main_check(quiet=True) == 0
+    folder = tempfile.mkdtemp(prefix="harbor_eq_committed_")
+    saved = gen_cases.CASES_FOLDER
+    try:
+        for name in os.listdir(saved):
+            if name.endswith(".hex"):
+                shutil.copy(os.path.join(saved, name), folder)
+        target = os.path.join(folder, "odd.in.hex")
+        data = bytearray(open(target, "rb").read())
+        data[3] = ord("0") if data[3] != ord("0") else ord("1")
+        open(target, "wb").write(bytes(data))
+        gen_cases.CASES_FOLDER = folder
+        assert gen_cases.main_check(quiet=True) != 0
+    finally:
+        gen_cases.CASES_FOLDER = saved
+        shutil.rmtree(folder)
+
+
+TESTS = [
+    test_rounding,
+    test_rsqrt,
+    test_pivot_normalization,
+    test_solve_against_double,
+    test_flipped_tap_fails,
+    test_bad_rsqrt_fails,
+    test_cut_short_and_reset_taps,
+    test_stream_discards_before_start,
+    test_vectors_replay,
+    test_alternatives_hold_expected,
+    test_regeneration_is_exact,
+]
+
+
+def main():
+    passed = 0
+    failed = 0
+    for test in TESTS:
+        print(f"running {test.__name__}", flush=True)
+        try:
+            test()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {test.__name__}: {type(error).__name__} {error}")
+        else:
+            passed += 1
+            print(f"PASS {test.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
