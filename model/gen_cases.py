@@ -19,6 +19,7 @@ import harbor_eq_vectors as vectors
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
 MEASURED_MINIMUM = 200
+PERIOD_LENGTH = model.PERIOD
 
 
 # Channels by name
@@ -33,6 +34,28 @@ def channel(rng, kind):
     if name == "multipath":
         return signal.multipath(rng, spread=values[0])
     raise ValueError(name)
+
+
+# Crafted packets
+
+def crafted_packet(rng, period, periods, length, kind):
+    """Packets outside the channel model, for the limits of the arithmetic."""
+    preamble_length = PERIOD_LENGTH * periods
+    if kind == "zero":
+        samples = [(0, 0)] * length
+    elif kind == "full_scale":
+        chips = [period[n % PERIOD_LENGTH] for n in range(preamble_length)]
+        samples = [(max(-2048, min(2047, int(round(2047 * v.real)))),
+                    max(-2048, min(2047, int(round(2047 * v.imag))))) for v in chips]
+        samples += [(rng.choice((2047, -2048)), rng.choice((2047, -2048)))
+                    for _ in range(length - preamble_length)]
+    elif kind == "impulse":
+        samples = [(2047, -2048) if n % PERIOD_LENGTH == 0 else (0, 0) for n in range(preamble_length)]
+        samples += [(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                    for _ in range(length - preamble_length)]
+    else:
+        raise ValueError(kind)
+    return signal.Packet(symbols=None, samples=samples, clipped=0)
 
 
 # Case list
@@ -89,6 +112,16 @@ CASES = [
         ],
     },
     {
+        "name": "edge",
+        "seed": 707,
+        "periods": 8,
+        "packets": [
+            (1300, ("crafted", "full_scale"), None),
+            (1300, ("crafted", "zero"), None),
+            (1301, ("crafted", "impulse"), None),
+        ],
+    },
+    {
         "name": "long",
         "seed": 505,
         "periods": 8,
@@ -131,7 +164,10 @@ def build_case(case):
         stream.append((0, signal.make_packet(rng, period, periods, 1, signal.single_path(), 30).samples[0]))
     packets = []
     for length, kind, snr in case["packets"]:
-        packet = signal.make_packet(rng, period, periods, length, channel(rng, kind), snr)
+        if kind[0] == "crafted":
+            packet = crafted_packet(rng, period, periods, length, kind[1])
+        else:
+            packet = signal.make_packet(rng, period, periods, length, channel(rng, kind), snr)
         packets.append(packet)
         stream.extend((int(n == 0), sample) for n, sample in enumerate(packet.samples))
 
@@ -202,7 +238,8 @@ def report(case, config, packets, results):
                      f"max|w|={model.max_part(solution.w)} clamps={solution.factor.clamps}")
             if stats:
                 line += f" saturations={stats}"
-            if len(model.measured_outputs(len(result.samples), config.effective_periods())) \
+            if packet.symbols is not None and \
+                    len(model.measured_outputs(len(result.samples), config.effective_periods())) \
                     >= MEASURED_MINIMUM:
                 figures = model.accuracy(result, packet.symbols, config)
                 line += (f" mse={figures['mse_fixed_db']:.2f} dB double={figures['mse_double_db']:.2f} dB"
@@ -210,6 +247,8 @@ def report(case, config, packets, results):
                 if figures["excess_db"] > 0.5:
                     failures += 1
                     line += " FAIL"
+                elif figures["excess_db"] < -0.5:
+                    line += " (better than double precision by more than 0.5 dB)"
             if case["name"] == "high_snr" and solution.factor.clamps:
                 failures += 1
                 line += " FAIL (clamped pivot)"

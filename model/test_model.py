@@ -109,6 +109,128 @@ def test_bad_rsqrt_fails():
     assert bad.outputs != result.outputs
 
 
+# Second implementation, column by column
+
+class Gaussian:
+    def __init__(self, re, im=0):
+        self.re = re
+        self.im = im
+
+    def __add__(self, other):
+        return Gaussian(self.re + other.re, self.im + other.im)
+
+    def __sub__(self, other):
+        return Gaussian(self.re - other.re, self.im - other.im)
+
+    def __mul__(self, other):
+        if isinstance(other, int):
+            return Gaussian(self.re * other, self.im * other)
+        return Gaussian(self.re * other.re - self.im * other.im, self.re * other.im + self.im * other.re)
+
+    def conj(self):
+        return Gaussian(self.re, -self.im)
+
+    def round(self, s):
+        return Gaussian(model.rs(self.re, s), model.rs(self.im, s))
+
+    def limit(self, bits):
+        return Gaussian(model.sat(self.re, bits), model.sat(self.im, bits))
+
+    def pair(self):
+        return (self.re, self.im)
+
+
+def second_solve(x, config):
+    """The solve written again from the definitions, with a left-looking factorization."""
+    periods = config.effective_periods()
+    x = [Gaussian(*s) for s in x]
+    q = [Gaussian(*s) for s in config.sequence]
+    y = [Gaussian(0) for _ in range(32)]
+    for n in range(32, 32 * periods):
+        y[n % 32] = y[n % 32] + x[n]
+    h = [Gaussian(0) for _ in range(32)]
+    for l in range(32):
+        for n in range(32):
+            h[l] = h[l] + q[n].conj() * y[(n + l) % 32]
+    e_h = max(0, max(max(abs(v.re), abs(v.im)) for v in h).bit_length() - 14)
+    g = [v.round(e_h) for v in h]
+    v = 0
+    for n in range(64, 32 * periods):
+        d = x[n] - x[n - 32]
+        v += d.re * d.re + d.im * d.im
+
+    r = [Gaussian(0) for _ in range(60)]
+    for m in range(32):
+        for l in range(32 - m):
+            r[m] = r[m] + g[l + m] * g[l].conj()
+    a = max(min((1 << 40) - 1, v * config.noise_gain // 4 ** e_h), r[0].re // 2 ** config.load_floor)
+    d = r[0].re + a
+    e = max(0, d.bit_length() - 15)
+    a_m = max(1, model.rs(a, e))
+    A = [[r[i - j].round(e).limit(16) if i > j else Gaussian(model.sat(model.rs(d, e), 16))
+          for j in range(i + 1)] for i in range(60)]
+
+    u = [0] * 60
+    k = [0] * 60
+    clamps = 0
+    for j in range(60):
+        for i in range(j, 60):
+            for l in range(j):
+                A[i][j] = (A[i][j] - (A[i][l] * A[j][l].conj()).round(14)).limit(16)
+        p = A[j][j].re
+        if p < a_m:
+            p = a_m
+            clamps += 1
+        k[j] = 0
+        while p * 4 ** k[j] < 8192:
+            k[j] += 1
+        p_n = p * 4 ** k[j]
+        u[j] = 46340
+        while u[j] * u[j] * p_n > 1 << 44:
+            u[j] -= 1
+        for i in range(j + 1, 60):
+            A[i][j] = (A[i][j] * u[j]).round(15 - k[j]).limit(16)
+
+    b = [g[46 - i].conj() if 15 <= i <= 46 else Gaussian(0) for i in range(60)]
+    ys = []
+    for i in range(60):
+        t = b[i] * (1 << (7 + model.FY))
+        for j in range(i):
+            t = t - A[i][j] * ys[j]
+        ys.append((t * u[i]).round(29 - k[i]).limit(24))
+    w = [None] * 60
+    for i in reversed(range(60)):
+        s = ys[i] * (1 << (7 + model.FW - model.FY))
+        for j in range(i + 1, 60):
+            s = s - A[j][i].conj() * w[j]
+        w[i] = (s * u[i]).round(29 - k[i]).limit(24)
+    e_w = max(0, max(max(abs(c.re), abs(c.im)) for c in w).bit_length() - 14)
+    taps = [c.round(e_w) for c in w]
+    exponent = e_w - e - e_h
+
+    shift = -(exponent + config.signed_out_shift())
+    outputs = []
+    for n in range((len(x) + 1) // 2):
+        z = Gaussian(0)
+        for i in range(60):
+            index = 2 * n + 46 - i
+            if 0 <= index < len(x):
+                z = z + taps[i] * x[index]
+        outputs.append(z.round(shift).limit(16).pair())
+    return [c.pair() for c in taps], exponent, clamps, outputs
+
+
+def test_second_implementation():
+    for name, channel, snr in CHANNELS:
+        packet, result = one_packet(channel, snr, length=700)
+        taps, exponent, clamps, outputs = second_solve(packet.samples, CONFIG)
+        assert taps == result.solution.taps.c, name
+        assert exponent == result.solution.taps.exponent, name
+        assert clamps == result.solution.factor.clamps, name
+        assert outputs == result.outputs, name
+    print(f"    {len(CHANNELS)} packets agree bit for bit")
+
+
 # Packet rules
 
 def test_cut_short_and_reset_taps():
@@ -208,6 +330,7 @@ def test_regeneration_is_exact():
         data[3] = ord("0") if data[3] != ord("0") else ord("1")
         open(target, "wb").write(bytes(data))
         gen_cases.CASES_FOLDER = folder
+        print("    expect a difference in odd.in.hex, which was changed on purpose")
         assert gen_cases.main_check(quiet=True) != 0
     finally:
         gen_cases.CASES_FOLDER = saved
@@ -221,6 +344,7 @@ TESTS = [
     test_solve_against_double,
     test_flipped_tap_fails,
     test_bad_rsqrt_fails,
+    test_second_implementation,
     test_cut_short_and_reset_taps,
     test_stream_discards_before_start,
     test_vectors_replay,
