@@ -99,7 +99,6 @@ CASES = [
         "name": "short",
         "seed": 404,
         "periods": 8,
-        "alternatives": True,
         "packets": [
             (1300, ("single", 0.3), 30),
             (255, ("two_ray", 1, 0.5, 1.0), 30),
@@ -214,7 +213,7 @@ def write_case(folder, case):
     vectors.write_hex(path("out"), list(output_words(results)), vectors.OUT_DIGITS)
     vectors.write_hex(path("pkt"), [vectors.pkt_line(r.own_taps, len(r.samples)) for r in results],
                       vectors.PKT_DIGITS)
-    if case.get("alternatives"):
+    if sum(r.complete for r in results) >= 3:
         vectors.write_hex(path("alt"), list(alternative_words(results, config)), vectors.ALT_DIGITS)
     return config, packets, results
 

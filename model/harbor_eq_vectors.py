@@ -108,3 +108,44 @@ def config_from_writes(writes, config_type):
     return config_type(sequence=sequence, periods=registers[0x05] & 0xF,
                        noise_gain=registers[0x06] & 0xFFFFFF, load_floor=registers[0x07] & 0xF,
                        out_shift=registers[0x08] & 0x3F)
+
+
+# Alternative outcomes
+
+def read_alternatives(path):
+    """Blocks of an alternatives file as {packet: [(source, [(tuser, sample), ...]), ...]}."""
+    words = read_hex(path)
+    blocks = {}
+    position = 0
+    while position < len(words):
+        header = words[position]
+        if not header >> 34 & 1:
+            raise ValueError(f"{path}: output line where a header was expected")
+        packet, source, count = header >> 24 & 0xFF, header >> 16 & 0xFF, header & 0xFFFF
+        body = words[position + 1:position + 1 + count]
+        if len(body) != count or any(w >> 34 & 1 for w in body):
+            raise ValueError(f"{path}: block of packet {packet} is short")
+        blocks.setdefault(packet, []).append((source, [unpack_out(w & ((1 << 33) - 1)) for w in body]))
+        position += 1 + count
+    return blocks
+
+
+def accept_alternatives(blocks, observed, zero_source=0xFF):
+    """Match each packet's observed outputs to an allowed source, in packet order.
+
+    Returns the list of sources, or None at the first packet that no allowed block matches."""
+    current = zero_source
+    sources = []
+    for packet in sorted(blocks):
+        allowed = {packet, current}
+        chosen = None
+        for source, outputs in blocks[packet]:
+            if source in allowed and outputs == observed[packet]:
+                chosen = source
+                break
+        if chosen is None:
+            return None
+        if chosen == packet:
+            current = packet
+        sources.append(chosen)
+    return sources

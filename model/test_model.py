@@ -291,30 +291,49 @@ def test_vectors_replay():
 
 
 def test_alternatives_hold_expected():
-    path = vectors.case_path(gen_cases.CASES_FOLDER, "short", "alt")
-    words = vectors.read_hex(path)
-    expected = [vectors.unpack_out(w) for w in
-                vectors.read_hex(vectors.case_path(gen_cases.CASES_FOLDER, "short", "out"))]
-    blocks = {}
-    position = 0
-    while position < len(words):
-        header = words[position]
-        assert header >> 34 & 1
-        packet, source, count = header >> 24 & 0xFF, header >> 16 & 0xFF, header & 0xFFFF
-        body = [vectors.unpack_out(w & ((1 << 33) - 1)) for w in words[position + 1:position + 1 + count]]
-        assert not any(w >> 34 & 1 for w in words[position + 1:position + 1 + count])
-        blocks.setdefault(packet, []).append((source, body))
-        position += 1 + count
-    framing = [vectors.unpack_pkt(w) for w in
-               vectors.read_hex(vectors.case_path(gen_cases.CASES_FOLDER, "short", "pkt"))]
-    start = 0
-    for packet, (own, length) in enumerate(framing):
-        count = (length + 1) // 2
-        first_source, first_body = blocks[packet][0]
-        assert first_body == expected[start:start + count], packet
-        assert (first_source == packet) == bool(own)
-        start += count
-    print(f"    {sum(len(b) for b in blocks.values())} blocks for {len(blocks)} packets")
+    folder = gen_cases.CASES_FOLDER
+    names = sorted(f[:-len(".alt.hex")] for f in os.listdir(folder) if f.endswith(".alt.hex"))
+    assert "short" in names and "workload" in names
+    for name in names:
+        blocks = vectors.read_alternatives(vectors.case_path(folder, name, "alt"))
+        expected = [vectors.unpack_out(w) for w in vectors.read_hex(vectors.case_path(folder, name, "out"))]
+        framing = [vectors.unpack_pkt(w) for w in vectors.read_hex(vectors.case_path(folder, name, "pkt"))]
+        assert sorted(blocks) == list(range(len(framing)))
+        start = 0
+        for packet, (own, length) in enumerate(framing):
+            count = (length + 1) // 2
+            first_source, first_body = blocks[packet][0]
+            assert first_body == expected[start:start + count]
+            assert (first_source == packet) == bool(own)
+            sources = [s for s, _ in blocks[packet]]
+            assert len(set(sources)) == len(sources)
+            assert all(s == packet or s < packet or s == model.ZERO_SOURCE for s in sources)
+            start += count
+        print(f"    {name}: {sum(len(b) for b in blocks.values())} blocks for {len(blocks)} packets")
+
+
+def test_alternative_rule():
+    blocks = vectors.read_alternatives(vectors.case_path(gen_cases.CASES_FOLDER, "workload", "alt"))
+    by_source = {p: dict(b) for p, b in blocks.items()}
+    nominal = [by_source[p][p] for p in sorted(blocks)]
+    assert vectors.accept_alternatives(blocks, nominal) == list(range(8))
+
+    # drop packet 3, so packet 3 runs on the taps of packet 2
+    dropped = list(nominal)
+    dropped[3] = by_source[3][2]
+    assert vectors.accept_alternatives(blocks, dropped) == [0, 1, 2, 2, 4, 5, 6, 7]
+
+    # taps of packet 1 on packet 3 are not allowed once packet 2 had its own
+    stale = list(nominal)
+    stale[3] = by_source[3][1]
+    assert vectors.accept_alternatives(blocks, stale) is None
+
+    # one changed output is not allowed
+    broken = [list(outputs) for outputs in nominal]
+    tuser, (re, im) = broken[5][40]
+    broken[5][40] = (tuser, (re ^ 1, im))
+    assert vectors.accept_alternatives(blocks, broken) is None
+    print("    a dropped packet is accepted, stale taps and a changed output are not")
 
 
 def test_regeneration_is_exact():
@@ -349,6 +368,7 @@ TESTS = [
     test_stream_discards_before_start,
     test_vectors_replay,
     test_alternatives_hold_expected,
+    test_alternative_rule,
     test_regeneration_is_exact,
 ]
 
