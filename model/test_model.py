@@ -26,6 +26,7 @@ CONFIG = model.Config(sequence=SEQUENCE, periods=PERIODS,
                       out_shift=signal.default_out_shift(PERIOD, SEQUENCE, PERIODS))
 CHANNELS = [
     ("single path 30 dB", signal.single_path(phase=0.4), 30),
+    ("single path 40 dB", signal.single_path(), 40),
     ("two-ray 0.9 at 40 dB", signal.two_ray(spacing=2, ratio=0.9), 40),
     ("two-ray 0.95 at 40 dB", signal.two_ray(spacing=1, ratio=0.95), 40),
     ("multipath 25 dB", signal.multipath(random.Random(7)), 25),
