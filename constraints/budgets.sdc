@@ -1,0 +1,46 @@
+# Port budgets in the functional and BIST modes
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Sample stream
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tvalid}]
+set_input_delay {*}$core_outside -max 2.6 $stream_inputs
+set_input_delay {*}$core_outside -min 0.0 $stream_inputs
+set_output_delay {*}$core_outside -max 2.6 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports s_axis_tready]
+
+# Equalized stream
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tvalid}]
+set_output_delay {*}$core_outside -max 2.9 $stream_outputs
+set_output_delay {*}$core_outside -min 0.0 $stream_outputs
+set_input_delay {*}$core_outside -max 2.9 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
+
+# Register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_input_delay {*}$reg_outside -max 22.0 $register_inputs
+set_input_delay {*}$reg_outside -min 0.0 $register_inputs
+set_output_delay {*}$reg_outside -max 22.0 $register_outputs
+set_output_delay {*}$reg_outside -min 0.0 $register_outputs
+
+# Resets
+set_input_delay {*}$core_outside -max 2.6 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside -max 2.6 [get_ports reg_rst_n]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
+
+# Each reset asserts asynchronously and is released through a two-flop synchronizer in both clocks, so no clock edge
+# times it. Bound it to one core_clk period beyond its 2.6 ns budget, and drop the hold and removal checks.
+set_max_delay 9.05 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# Test ports
+set test_inputs [get_ports {test_mode test_scan_en test_scan_in[*] test_mbist_en}]
+set test_outputs [get_ports {test_scan_out[*] test_mbist_done test_mbist_fail}]
+set_input_delay {*}$core_outside -max 2.6 $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max 2.6 $test_outputs
+set_output_delay {*}$core_outside -min 0.0 $test_outputs

@@ -1,0 +1,18 @@
+# Margins and port environment
+
+# Clock margins
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drive every input, clocks included, and load every output
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+
+# Fanout limit of the cell library
+set_max_fanout 8 [current_design]
