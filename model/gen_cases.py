@@ -65,7 +65,7 @@ CASES = [
         "name": "plain",
         "seed": 101,
         "periods": 8,
-        "lead": 5,
+        "discarded": 5,
         "packets": [
             (1300, ("single", 0.7), 30),
             (1300, ("two_ray", 1, 0.5, 2.5), 30),
@@ -159,7 +159,7 @@ def build_case(case):
     )
 
     stream = []
-    for _ in range(case.get("lead", 0)):
+    for _ in range(case.get("discarded", 0)):
         stream.append((0, signal.make_packet(rng, period, periods, 1, signal.single_path(), 30).samples[0]))
     packets = []
     for length, kind, snr in case["packets"]:

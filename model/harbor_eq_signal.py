@@ -99,8 +99,8 @@ def make_packet(rng, period, periods, length, channel, snr_db):
     symbols = np.concatenate([preamble, data])[:length]
 
     # run the channel over the tail of the previous transmission
-    lead = qpsk(rng, CHANNEL_TAPS - 1)
-    received = np.convolve(channel, np.concatenate([lead, symbols]))[CHANNEL_TAPS - 1:][:length]
+    history = qpsk(rng, CHANNEL_TAPS - 1)
+    received = np.convolve(channel, np.concatenate([history, symbols]))[CHANNEL_TAPS - 1:][:length]
 
     signal_power = float(np.sum(np.abs(channel) ** 2))
     scale = RECEIVED_RMS / math.sqrt(signal_power)
