@@ -54,7 +54,7 @@ def test_rounding():
 def test_rsqrt():
     assert model.rsqrt(1 << 13) == 46340
     assert model.rsqrt((1 << 15) - 1) == 23170
-    for p_n in list(range(1 << 13, (1 << 15), 97)) + [(1 << 15) - 1]:
+    for p_n in range(1 << 13, 1 << 15):
         u = model.rsqrt(p_n)
         assert u * u * p_n <= 1 << 44 < (u + 1) * (u + 1) * p_n
 
