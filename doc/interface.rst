@@ -253,7 +253,7 @@ Each accepted packet start enters the packet queue, and each packet gets exactly
 
 The equalizer starts a packet when the packet's tap result is known, and for new taps when they are in the shadow set. It then makes the shadow set active. The solver writes a solution to the shadow set only when the shadow set has been taken, so a solution is never lost. While a solution waits for the shadow set, the solver does not start the next solve, and the next estimate waits in the estimator. After reset both tap sets are zero, so a packet that is given the current taps before any solve gives zero outputs.
 
-The solve of a packet starts at its preamble's last sample when the solver is idle. The taps are in the shadow set, and ``TAPS_READY`` set, within 10,000 ``core_clk`` cycles with eight lanes (18,000 with three, linearly between). That holds when every packet is at least 1,300 samples long at 10 Mbit/s and ``m_axis_tready`` is high. A shorter packet can delay its successor's taps, and the successor after that can be given the current taps.
+The solve of a packet starts at its preamble's last sample when the solver is idle. The taps are in the shadow set, and ``TAPS_READY`` set, within 10,000 ``core_clk`` cycles with eight lanes (18,000 with three, linearly between). That holds when every packet is at least as long as the bound in samples at 10 Mbit/s (the bound divided by 7.75, which is 1,300 samples at eight lanes and 2,330 at three) and ``m_axis_tready`` is high. A shorter packet can delay its successor's taps, and the successor after that can be given the current taps.
 
 Test ports (south edge)
 -----------------------

@@ -140,7 +140,7 @@ where ``OUT_SHIFT`` is the register value captured at the packet's start. A posi
 Accuracy
 ~~~~~~~~
 
-The reference model also solves the same normal equations in double precision, from the same estimate, with no rounding. For every test case in the testbench's vectors, the mean squared error of the fixed-point outputs against the transmitted symbols, after the best complex gain, must lie within 0.5 dB of that of the double-precision solution. The high-SNR case (40 dB, two rays) must also solve without a clamped pivot.
+The reference model also solves the same normal equations in double precision, from the same estimate, with no rounding. For every test case in the testbench's vectors, the mean squared error of the fixed-point outputs against the transmitted symbols, after the best complex gain, must be no more than 0.5 dB above that of the double-precision solution. It may be lower, because rounding can set taps that only fit estimation noise to zero. The high-SNR case (40 dB, two rays) must also solve without a clamped pivot.
 
 Lane count and schedule
 -----------------------
@@ -175,7 +175,7 @@ Lane count and schedule
      -
      - about 8,500
 
-The taps must be ready within 18,000 - 1,600 x (lanes - 3) cycles of the preamble's last sample, which is 10,000 at eight lanes. Samples arrive every 7.75 cycles at 10 Mbit/s, so a preamble ends at least 10,000 cycles after the previous one when every packet is at least 1,300 samples long. That is the minimum packet length that keeps the bound.
+The taps must be ready within 18,000 - 1,600 x (lanes - 3) cycles of the preamble's last sample, which is 10,000 at eight lanes. Samples arrive every 7.75 cycles at 10 Mbit/s, so the minimum packet length that keeps the bound is the bound divided by 7.75. That is 1,300 samples at eight lanes and 2,330 at three. With shorter packets an estimate waits for the solver or is dropped.
 
 The buffer holds 4,096 samples, which is 31,700 cycles of arrivals, so the solve has about 29,000 cycles before the buffer fills. The equalizer produces one output every 10 cycles, which is 1.55 times the arrival rate.
 
