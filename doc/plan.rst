@@ -284,3 +284,259 @@ Control units
 ``eq_reg_port`` holds the crossing. On the ``reg_clk`` side it passes ``reg_req`` into a two-flop synchronizer on ``core_clk``, and synchronizes the core's acknowledge and ``irq`` into ``reg_clk``. Address, write enable and write data are taken from the ports, which the master holds stable, in the core cycle in which the synchronized request is first seen. The read data is held in ``core_clk`` flops without reset, loaded once per transfer, and captured into ``reg_clk`` flops without reset on the edge at which the acknowledge is seen. A synchronized copy of each domain's reset clears the other side's synchronizer.
 
 ``eq_mbist`` synchronizes ``test_mbist_en``, holds the functional logic in reset from BIST entry to the next ``core_rst_n`` pulse, drives one BIST bus for the matrix banks and one for the buffer banks, and collects the sixteen ``bist_fail`` flags into ``test_mbist_done`` and ``test_mbist_fail``.
+
+Floorplan
+---------
+
+The core holds 16 macros and about 2.0 mm2 of standard cells, the figure before synthesis, at 66% utilization. Utilization is standard-cell area, without fill and decap, over the core area less the macro area. The macro sizes below are those of the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - 8
+     - 0.567
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 8
+     - 0.770
+
+The macros take 1.337 mm2. The cells need 2.0 / 0.66 = 3.030 mm2 of free core, so the core is 4.367 mm2. At 1.5:1 its width is the square root of 1.5 x 4.367 mm2, which gives 2,559 x 1,706 um, and the core is set at 2,560 x 1,706 um. The die is the core with the margin of the flow settings on every side. This outline is a trial until RTL freeze, when the first full pass fixes it and it joins the limits. Note that the sign-off's utilisation figure also counts the macros, so it reads about 76% for this core.
+
+Macros
+~~~~~~
+
+Both macros block Metal1 to Metal4 and have every signal pin on one long edge, on Metal2. In R0 that edge faces south. Their supply pins are upright Metal4 stripes repeated across the whole width, every 11.2 um for each net on the 256x48 macro and every 17.7 um on the 256x32 one, and the horizontal Metal5 straps of the grid reach them where they cross. Every macro is therefore placed in R0 or MX. A macro turned by 90 degrees would have its supply pins parallel to the straps, where no strap can reach them. MY and R180 would serve the grid too, but they reverse the bit order along the edge. With R0 and MX only, the two macros of a face-to-face pair have their pins at the same x positions, so each read register lines up with its pins.
+
+The buffer banks form a column of four pairs along the west edge. In each pair the lower bank is in MX and the upper one in R0, so both face the channel between them. The matrix banks form two columns of four rows. Row 1 (north) is in R0 and row 2 in MX, so both face the north lane channel, and rows 3 (R0) and 4 (MX) face the south one. Banks 0 to 3 stand in rows 1 and 2 and banks 4 to 7 in rows 3 and 4. Rows 2 and 3 stand back to back.
+
+Zones
+~~~~~
+
+A row of macros is a wall to north-south wiring, which can pass only where no macro stands. The zones follow the data flow from west to east and leave two north-south paths through the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Extent (um)
+     - Contents
+     - Free area (mm2)
+     - Cells (mm2)
+     - Density
+   * - South strip
+     - x 0 to 2,106, y 0 to 100
+     - register port, register file, sequencer, BIST controller, clock entry and reset synchronizers
+     - 0.211
+     - 0.095
+     - 45%
+   * - Buffer column
+     - x 0 to 596, y 100 to 1,290
+     - the buffer banks with four 60 um channels, which hold the read registers, the collars and the hold delay cells
+     - 0.143
+     - 0.094
+     - 66%
+   * - West street
+     - x 596 to 636, y 100 to 1,290
+     - north-south wiring to the buffer channels, and repeaters
+     - 0.048
+     - 
+     - 
+   * - Bank block
+     - x 636 to 2,102, y 100 to 1,418
+     - the matrix banks, two lane channels of about 380 um with the lanes and the crossbar, and a 60 um gap between the bank columns
+     - 1.161
+     - 0.795
+     - 68%
+   * - North strip
+     - x 0 to 2,106, above y 1,290 in the west and y 1,418 in the center
+     - ingress at the west end, estimator, solver and reciprocal square root
+     - 0.688
+     - 0.396
+     - 58%
+   * - East zone
+     - x 2,106 to 2,560
+     - equalizer with its tap sets, output stage, buffer read mux
+     - 0.774
+     - 0.620
+     - 80%
+
+Cell areas are estimates from the cell counts planned for each unit, 114,000 in all at eight lanes, among them 52,000 for the lanes, 27,000 for the equalizer, 9,000 for the estimator and 6,000 for the crossbar. Storage that the specification fixes is counted as scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2). These are the two tap sets and the filter window (5,376 bits), the estimator's period sums, previous period and correlation results (about 3,750), the SRAM read registers (640), and the ``SEQUENCE`` and other configuration registers (about 700). Every other cell counts 12.9 um2, which keeps the total at 2.0 mm2.
+
+The estimator is mostly storage (about 0.31 mm2), and only about 0.26 mm2 is free above the buffer column, so it stands in the north strip. There it sits beside the solver, which copies its 1,065-bit estimate, and only the sample stream from the ingress (27 signals) runs to it. The east zone is the densest. If the equalizer synthesizes larger than this, its tap sets move into the east end of the north strip, beside the solver that writes them. Every boundary is set again from each unit's synthesized area at the first placement.
+
+North-south wiring in the west and center has two paths, the west street and the gap between the bank columns, with about 80 and 120 tracks on each of Metal2 and Metal4. The street carries the ingress write bus, the buffer's BIST bus and its controls. The gap carries the broadcast signals (about 40) and the sequencer's controls between the lane channels and both strips. East-west wiring crosses the macros on Metal5. Each buffer channel's read data leaves that way, at the channel's own height, to the read mux in the east zone, with repeaters in the gap and a register at each end.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - West
+     - ``s_axis_``
+     - 27
+     - Metal3, beside the ingress, above the buffer column
+   * - East
+     - ``m_axis_``
+     - 35
+     - Metal3, beside the output stage
+   * - South
+     - ``reg_`` (76), ``test_`` (21), clocks and resets (4)
+     - 101
+     - Metal2, centred on the gap between the bank columns
+
+The flow places the pins on their layer's tracks at a 4.8 um pitch, so the south pins span about 485 um.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` clocks everything but the ``reg_clk`` side of the register port, which holds the register reset synchronizer, the synchronizers of the acknowledge and ``irq``, the copy of the core reset and the read-data capture flops. The two clocks are asynchronous, so every path between them is a crossing with a bound (Control units).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - ``test_mbist_en``
+     - ``core_clk``
+     - ``reg_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 6.45 ns
+     - 50 ns
+   * - ``scan_shift``
+     - 1
+     - 1
+     - no effect
+     - 40 ns
+     - 40 ns
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - 6.45 ns
+     - 50 ns
+
+The constraints of each mode set these inputs by case analysis.
+
+Resets
+~~~~~~
+
+Each reset port enters an ``eq_reset_sync`` on its own clock, which asserts at once and releases on the second edge. The functional reset ``rst_n`` is the synchronized core reset, and it is also held low from BIST entry to the next core reset. A copy of each reset in the other clock clears that side's handshake synchronizer (Control units). The minimum reset length is given in the interface page. While ``test_mode`` is 1 every reset synchronizer passes its port straight through, so the tester controls the reset of every flop. It holds both resets high while shifting.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``eq_clock_gate``, one at each solver lane, the estimator, each tap set and each SRAM. ``test_mode`` drives the gate's scan enable, so every gate is open while shifting. An enable computed in a cycle must meet the gate's setup at the edge that ends that cycle.
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+The clock tree gives every macro clock pin (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK``) an insertion delay about 0.8 ns shorter than the registers' at the slow corner. At the fast corner the difference is about 0.35 ns, because cell delays there are about 0.44 times as long. The SRAM wrappers' clock gates sit at the head of that branch, so their clock is earlier still. The reasons and the cost are in the timing budget.
+
+Scan and BIST
+~~~~~~~~~~~~~
+
+Full scan uses mux-D flops in eight chains, each holding flops of one clock only, stitched after placement. The macros are in no chain. In ``scan_shift`` both clocks run at 25 MHz. In ``mbist`` the controller runs on ``core_clk`` at 155 MHz and owns the BIST port of every macro, in the order and steps that the interface page gives.
+
+Timing budget
+-------------
+
+The figures are for the slow corner with 5% derates, early and late, and with 0.2 ns of setup and 0.05 ns of hold uncertainty, unless a row says otherwise. Macro figures are the kit's Liberty tables at a clock slew of 0.19 ns, and the launching and capturing registers are ``sg13g2_sdfrbpq_1`` (clock to Q about 0.34 ns, setup about 0.33 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Figures
+     - Budget
+   * - SRAM read to its read register
+     - Clock to ``DOUT`` 5.26 to 5.40 ns with a sharp clock over loads of 0.8 to 64 fF, 5.33 to 5.35 ns at 0.19 ns slew and 5 to 10 fF, so 5.60 to 5.62 ns derated
+     - 6.45 - 0.2 - 0.33 = 5.92 ns, so 0.30 ns of slack at equal clock arrival and the register sits within 30 um of its pin. About 1.0 ns with the early macro clock.
+   * - SRAM inputs, hold
+     - Hold 1.11 ns on the 256x48 ``DIN`` and ``BM``, 1.07 ns on the 256x32 ones, 1.00 ns on ``ADDR``. At fast 0.43, 0.41 and 0.42 ns.
+     - At equal clock arrival the inputs miss by 1.11 + 0.05 - 0.95 x 0.34 = 0.84 ns, and by 0.43 + 0.05 - 0.95 x 0.13 = 0.36 ns at fast. The early macro clock takes all but about 0.15 ns of that at slow, once the derates of its two branches are counted. Delay cells cover the rest, about one for each of the 1,800 macro inputs that have a hold check, within the 3,000 of the cell budget.
+   * - SRAM inputs, setup
+     - Setup is negative on ``DIN``, ``BM`` and ``ADDR`` (-0.6 ns or less), and up to 0.45 ns on ``MEN`` and ``WEN``
+     - 6.45 - 0.8 - 0.2 - 0.45 = 5.0 ns from the register to a control pin, so the early clock costs these paths little.
+   * - SRAM clock gate enable
+     - The gate's clock is up to 0.3 ns ahead of the macro pin, and its enable setup is up to 0.25 ns
+     - About 6.45 - 0.2 - 0.8 - 0.3 - 0.25 = 4.9 ns.
+   * - Crossbar stage, register to register, up to 1.2 mm
+     - Clock to Q 0.40 ns with its load, setup 0.33 ns
+     - 6.45 - 0.2 - 0.40 - 0.33 = 5.5 ns of wire and logic after derating.
+   * - Lane accumulator loop
+     - 
+     - One cycle.
+   * - Input ports (``s_axis_``, ``m_axis_tready``), 2.6 ns outside
+     - Counted from the mean clock arrival at the registers
+     - 6.45 - 2.6 - 0.2 = 3.65 ns to the first register, its setup included.
+   * - Output ports (``m_axis_``, ``s_axis_tready``), 2.9 ns outside
+     - Counted from the mean clock arrival at the registers
+     - 6.45 - 2.9 - 0.2 = 3.35 ns from the last register's clock pin.
+   * - Register port outputs, 22 ns outside
+     - ``reg_ack``, ``reg_rdata`` and ``reg_irq`` leave ``reg_clk`` flops
+     - 50 - 22 - 0.2 = 27.8 ns.
+   * - Register port inputs, 22 ns outside
+     - They reach only ``core_clk`` flops and the request synchronizer
+     - A crossing, bounded to 22 + 6.45 = 28.45 ns with no hold check, because the core takes the data only after the request has passed its synchronizer.
+   * - Read data, acknowledge and ``irq`` into ``reg_clk``
+     - The read data is held in ``core_clk`` flops before the acknowledge rises
+     - A crossing, bounded to 6.45 ns with no hold check.
+
+Clocking the macros early helps both SRAM checks at once. The read path gains the whole advance, and the input hold needs only what is left after it. The advance is sized to the input hold at slow. More would buy nothing, because the read path already has slack, and the control inputs and clock gates keep about 5 ns. The read registers sit at the bank edge, so the read path has no wire to spend, and the hold delay cells go into the bank-edge channels.
+
+Power and IR drop
+-----------------
+
+The grid has Metal1 rails, horizontal Metal5 straps and upright TopMetal1 straps. TopMetal2 belongs to the chip. The chip's TopMetal2 straps cross the block at one quarter and three quarters of its height (y 426.5 and 1,279.5 in the core) and drop onto the block's TopMetal1 at three points each, spread at about one sixth, one half and five sixths of the width. Each rail is therefore fed at exactly six taps, with the VDD and VSS taps of each point side by side. The Metal5 straps cross every macro to reach its Metal4 supply pins and spread current east and west between the TopMetal1 straps. Each macro has two stacks of VDD pins, ``VDD!`` in the 38.8 um (256x48) or 47.0 um (256x32) nearest its signal edge and ``VDDARRAY!`` beyond, while ``VSS!`` runs its whole height. At least one Metal5 strap of each rail must therefore cross each stack.
+
+The requirement allows 2% of 1.08 V, 21.6 mV, per rail at 1.25 times peak power, from the chip's supply to the cells. The drops of the chip's grid and of the block add, so the budget is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - At 1.25 times peak
+     - At peak
+   * - Block, from its six taps to the cells
+     - 1.25%, 13.5 mV
+     - 1.0%, 10.8 mV
+   * - Chip's grid, from its supply to the taps
+     - 0.75%, 8.1 mV
+     - 0.6%, 6.5 mV
+
+Static drop scales with current, so the block's limit is 1.0% (10.8 mV) at the workload's peak.
+
+Peak power is back-to-back packets with a factorization running while the equalizer drains. The first estimate is 195 to 215 mW at the slow corner, most of it in the matrix banks and the clock. The kit's Liberty gives the banks 22.0 pJ a read and 28.0 pJ a write, so with every bank reading and writing in every cycle at 155 MHz, which is the most they can do, the eight banks draw about 62 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Current
+     - At peak
+     - At 1.25 times peak
+   * - Per rail (P / 1.08 V)
+     - 181 to 199 mA
+     - 226 to 249 mA
+   * - Per tap (six per rail)
+     - 30 to 33 mA
+     - 38 to 42 mA
+   * - Per TopMetal2 strap (three taps)
+     - 90 to 100 mA
+     - 113 to 124 mA
+
+A sheet model of the grid, with Metal5 at 20% per rail (0.52 ohm per square) and TopMetal1 at 10% per rail (0.21 ohm per square) fed at six taps of 7.5 x 20 um, gives 9.8 mV at 249 mA when the cells draw evenly and 11.0 mV when the center zone draws three times the density of the rest. Both lie within 13.5 mV. In that second case the two middle taps carry about 58 mA each at 1.25 times peak. The model leaves out the Metal1 rails and the via stacks. Metal5 keeps about 20% per rail over the standard cells, because it is also the only signal layer over the macros, and TopMetal1 can take more where the drop needs it. The integration notes give chip integration its share and the current per tap.
