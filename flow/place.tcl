@@ -85,9 +85,9 @@ foreach inst [$block getInsts] {
 }
 set summary [open $report_dir/place_summary.txt w]
 foreach scene $scenes {
-  report_checks -scene $scene -path_delay max -group_path_count 20 -format full_clock_expanded \
+  report_checks -scene $scene -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} > $report_dir/${scene}_setup.rpt
-  report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded \
+  report_checks -scene $scene -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} > $report_dir/${scene}_hold.rpt
   report_checks -scene $scene -path_delay min -to $macro_inputs -group_path_count 20 > $report_dir/${scene}_macro_hold.rpt
   set line [format "%-16s setup WNS %7.3f TNS %9.2f  hold WNS %7.3f TNS %9.2f" $scene \
@@ -98,3 +98,6 @@ foreach scene $scenes {
 }
 close $summary
 report_design_area
+
+# Route a copy globally for the congestion map
+check_routability -report_file $report_dir/congestion.rpt

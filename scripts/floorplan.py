@@ -60,7 +60,7 @@ def read_netlist(path, top):
                 for bit in range(min(msb, lsb), max(msb, lsb) + 1):
                     ports.append((f"{name}[{bit}]", direction))
     instances = []
-    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M):
+    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
         if master not in ("module", "input", "output", "inout", "wire", "assign", "reg"):
             instances.append((master, name.lstrip("\\")))
     return ports, instances
@@ -196,6 +196,8 @@ def main():
     channels.append(("lane", "north", left_x, row2 + matrix_h, right_x + matrix_w, row1))
     channels.append(("lane", "south", left_x, row4 + matrix_h, right_x + matrix_w, row3))
     log(f"lane channels {row1 - row2 - matrix_h:.1f} and {row3 - row4 - matrix_h:.1f} um tall, east zone from x {east_x:.2f}")
+    if column_top > height or east_x > width - 100 or lane_channel < 50:
+        sys.exit(f"floorplan: a {width:.0f} x {height:.0f} um core cannot hold the buffer column, the two bank columns and the east zone")
 
     # Derive the keep-outs
     pin_halo = number("halo_pin_side")
