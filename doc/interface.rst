@@ -38,7 +38,7 @@ A core reset alone does the following:
 A register reset alone does the following:
 
 * ``reg_ack`` falls at once and stays low until the reset is released.
-* The core's copy of the request is cleared. A transfer whose request had not yet reached the core before the reset is not executed. A transfer that the core had already executed keeps its effect, but is not acknowledged.
+* The registered request is cleared, and the core's copy of it is cleared two ``core_clk`` cycles later. A transfer that the core had not yet executed is either executed whole, from the held address and data, or not at all. A transfer that the core had already executed keeps its effect, but is not acknowledged.
 * Traffic on both streams goes on, and no register value changes.
 
 Sample stream (west edge)
@@ -126,7 +126,7 @@ A four-phase request and acknowledge port on ``reg_clk``. Every register is 32 b
      - out
      - Interrupt, on ``reg_clk``. 1 while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
 
-The request and the acknowledge each cross through a two-flop synchronizer. A transfer takes about three ``reg_clk`` cycles and four ``core_clk`` cycles from ``reg_req`` to ``reg_ack``, and two ``reg_clk`` cycles from the fall of ``reg_req`` to the fall of ``reg_ack``. The core executes a transfer in the ``core_clk`` cycle in which it first sees the synchronized request, from the port values at that edge. A read returns the register's value in that cycle.
+The block registers ``reg_req`` on ``reg_clk`` and, on the same edge, holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` in flops of its own for the rest of the transfer. The request and the acknowledge each cross through a two-flop synchronizer. A transfer takes about four ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and about three from the fall of ``reg_req`` to the fall of ``reg_ack``. The core executes a transfer in the ``core_clk`` cycle in which it first sees the synchronized request, and a read returns the register's value in that cycle.
 
 Registers
 ---------

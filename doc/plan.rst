@@ -73,7 +73,7 @@ The notation is:
 * ``rs(x, s)`` rounds to nearest with ties towards plus infinity: ``floor((x + 2^(s-1)) / 2^s)`` for s > 0, x for s = 0, and ``x * 2^-s`` for s < 0. It applies to the real and imaginary parts separately.
 * ``sat16(x)`` limits each part to -32768 to 32767, and ``sat24(x)`` to -2^23 to 2^23 - 1.
 * ``bitlen(m)`` is the number of bits of a non-negative integer (0 for 0).
-* ``conj`` is the complex conjugate, and ``|x|^2`` is ``re^2 + im^2``.
+* ``conj`` is the complex conjugate, and ``abs2(x)`` is ``re^2 + im^2``.
 
 Estimator
 ~~~~~~~~~
@@ -82,11 +82,11 @@ Let x[n] be the packet's 12-bit samples and q[n] the 32 programmed coefficients 
 
 * Period sum: y[k] = sum over p = 1 to P - 1 of x[32p + k], for k = 0 to 31.
 * Channel estimate: h[l] = sum over n = 0 to 31 of conj(q[n]) * y[(n + l) mod 32], for l = 0 to 31.
-* Estimate exponent: m is the largest |re| or |im| over all h[l], and e_h = max(0, bitlen(m) - 14).
+* Estimate exponent: m is the largest absolute value of a real or imaginary part over all h[l], and e_h = max(0, bitlen(m) - 14).
 * Normalized estimate: g[l] = rs(h[l], e_h), which lies within +-2^14.
-* Noise sum: v = sum over p = 2 to P - 1 and k = 0 to 31 of |x[32p + k] - x[32(p - 1) + k]|^2.
+* Noise sum: v = sum over p = 2 to P - 1 and k = 0 to 31 of abs2(x[32p + k] - x[32(p - 1) + k]).
 
-The estimator hands g, e_h and v to the solver. With q matched to the preamble period, the correlation is the least-squares estimate of a 32-tap channel, up to a known gain.
+The estimator hands g, e_h and v to the solver. It forms one estimate at a time, so a packet whose second period (samples 32 to 63, the first that is summed) begins while the previous packet's correlation is still running is given the current taps. That happens only for packets far below the minimum length. With q matched to the preamble period, the correlation is the least-squares estimate of a 32-tap channel, up to a known gain.
 
 Matrix build
 ~~~~~~~~~~~~
@@ -97,7 +97,7 @@ Matrix build
 * Loading: a = max(a_n, a_f).
 * Matrix exponent: d = r[0] + a, and e = max(0, bitlen(d) - 15).
 * Matrix: A[i][j] = sat16(rs(r[i - j], e)) for 59 >= i > j >= 0, and A[i][i] = sat16(rs(d, e)) with a zero imaginary part.
-* Loading in mantissa units: a_m = max(1, rs(a, e)).
+* Loading in mantissa units: a_m = min(32767, max(1, rs(a, e))). The upper limit matters only when the loading is nearly the whole diagonal, which then saturates at 32,767.
 * Right-hand side: b[i] = conj(g[46 - i]) for 15 <= i <= 46, and 0 otherwise.
 
 Only the lower triangle (i >= j) is stored.
@@ -112,7 +112,7 @@ For each column j from 0 to 59, in order:
 3. Reciprocal square root: u_j is the largest integer with u_j^2 * p_n <= 2^44. It lies from 23,170 to 46,340 and is kept as an unsigned 16-bit value, so 1 / sqrt(p) = u_j * 2^(k_j - 22).
 4. Column: L[i][j] = sat16(rs(A[i][j] * u_j, 15 - k_j)) for i > j. L holds the factor scaled by 2^7.
 5. Diagonal word: A[j][j] is replaced by u_j in the real part and k_j in the imaginary part.
-6. Update: for every i >= m > j, A[i][m] = sat16(A[i][m] - rs(L[i][j] * conj(L[m][j]), 14)). On the diagonal (i = m) the product is |L[i][j]|^2.
+6. Update: for every i >= m > j, A[i][m] = sat16(A[i][m] - rs(L[i][j] * conj(L[m][j]), 14)). On the diagonal (i = m) the product is abs2(L[i][j]).
 
 Each element therefore receives its updates in increasing j, whatever the schedule. The clamp to the loading keeps every pivot at least as large as the loading that was added, so one rounding error cannot remove a whole pivot.
 
@@ -123,7 +123,7 @@ The solution is kept with FY = 6 fraction bits in the forward pass and FW = 10 i
 
 * Forward, for i = 0 to 59: t = b[i] * 2^(7 + FY) - sum over j < i of L[i][j] * y[j], and y[i] = sat24(rs(t * u_i, 29 - k_i)).
 * Backward, for i = 59 down to 0: s = y[i] * 2^(7 + FW - FY) - sum over j > i of conj(L[j][i]) * w[j], and w[i] = sat24(rs(s * u_i, 29 - k_i)).
-* Tap exponent: m is the largest |re| or |im| over all w[i], e_w = max(0, bitlen(m) - 14), and the taps are c[i] = rs(w[i], e_w).
+* Tap exponent: m is the largest absolute value of a real or imaginary part over all w[i], e_w = max(0, bitlen(m) - 14), and the taps are c[i] = rs(w[i], e_w).
 * The tap set is written with the exponent T = e_w - e - e_h (signed, 8 bits).
 
 Equalizer
@@ -281,7 +281,7 @@ Control units
 
 ``eq_regs`` holds the register file on ``core_clk``. It takes one access at a time from ``eq_reg_port`` as ``access``, ``access_write``, ``access_addr[7:0]``, ``access_wdata[31:0]``, and returns ``access_rdata[31:0]`` in the same cycle. It drives the configuration (``cfg_periods``, ``cfg_sequence[511:0]``, ``cfg_noise_gain``, ``cfg_load_floor``, ``cfg_out_shift``, ``flush``) and ``irq``, and takes the status bits and the event pulses (``taps_ready``, ``pivot_clamped``, ``estimate_dropped``, ``buffer_held_off``, ``packet_done``) with ``solve_cycles`` and ``tap_exponent``.
 
-``eq_reg_port`` holds the crossing. On the ``reg_clk`` side it passes ``reg_req`` into a two-flop synchronizer on ``core_clk``, and synchronizes the core's acknowledge and ``irq`` into ``reg_clk``. Address, write enable and write data are taken from the ports, which the master holds stable, in the core cycle in which the synchronized request is first seen. The read data is held in ``core_clk`` flops without reset, loaded once per transfer, and captured into ``reg_clk`` flops without reset on the edge at which the acknowledge is seen. A synchronized copy of each domain's reset clears the other side's synchronizer.
+``eq_reg_port`` holds the crossing. On the ``reg_clk`` side ``reg_req`` is registered, and on the edge at which the registered request rises, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are loaded into ``reg_clk`` flops without reset, which hold them to the end of the transfer. The registered request passes a two-flop synchronizer into ``core_clk``. The core executes the transfer from the held flops in the cycle in which it first sees the synchronized request, and loads the read data into ``core_clk`` flops without reset. The acknowledge passes a two-flop synchronizer into ``reg_clk``, and the read data is captured into ``reg_clk`` flops without reset on the edge at which it is seen. Each domain's reset reaches the other side through a two-flop synchronizer, on assertion as well as release, and clears that side's handshake flops synchronously. A transfer is therefore executed whole or not at all, and never from data that a reset changed.
 
 ``eq_mbist`` synchronizes ``test_mbist_en``, holds the functional logic in reset from BIST entry to the next ``core_rst_n`` pulse, drives one BIST bus for the matrix banks and one for the buffer banks, and collects the sixteen ``bist_fail`` flags into ``test_mbist_done`` and ``test_mbist_fail``.
 

@@ -158,7 +158,7 @@ def build_matrix(r, a, stats=None):
             row.append(sat16_c(rs_c(lag, e), stats, "matrix"))
         row.append((sat(rs(d, e), 16, stats, "matrix"), 0))
         lower.append(row)
-    return Matrix(lower=lower, e=e, a=a, a_m=max(1, rs(a, e)))
+    return Matrix(lower=lower, e=e, a=a, a_m=min(32767, max(1, rs(a, e))))
 
 
 def rhs(g):
