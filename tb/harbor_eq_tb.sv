@@ -1,0 +1,1749 @@
+// Harbor-EQ testbench
+module harbor_eq_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register addresses
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_IRQ_STATUS = 8'h03;
+  localparam logic [7:0] ADDR_IRQ_ENABLE = 8'h04;
+  localparam logic [7:0] ADDR_PREAMBLE = 8'h05;
+  localparam logic [7:0] ADDR_NOISE_GAIN = 8'h06;
+  localparam logic [7:0] ADDR_LOAD_FLOOR = 8'h07;
+  localparam logic [7:0] ADDR_OUT_SHIFT = 8'h08;
+  localparam logic [7:0] ADDR_CLAMP_COUNT = 8'h09;
+  localparam logic [7:0] ADDR_DROP_COUNT = 8'h0A;
+  localparam logic [7:0] ADDR_PACKET_COUNT = 8'h0B;
+  localparam logic [7:0] ADDR_SOLVE_CYCLES = 8'h0C;
+  localparam logic [7:0] ADDR_TAP_EXPONENT = 8'h0D;
+  localparam logic [7:0] ADDR_SEQUENCE = 8'h20;
+
+  localparam logic [31:0] ID_VALUE = 32'h4845_5131;
+
+  // Status and interrupt bits
+  localparam int STATUS_IDLE = 0;
+  localparam int STATUS_SOLVER_BUSY = 1;
+  localparam int STATUS_ESTIMATE_HELD = 2;
+  localparam int STATUS_SHADOW_FULL = 3;
+  localparam int STATUS_BUFFER_EMPTY = 4;
+  localparam int STATUS_BUFFER_FULL = 5;
+  localparam int IRQ_TAPS_READY = 0;
+  localparam int IRQ_PIVOT_CLAMPED = 1;
+  localparam int IRQ_ESTIMATE_DROPPED = 2;
+  localparam int IRQ_BUFFER_FULL = 3;
+
+  // Block sizes from the specification
+  localparam real RESET_NS = 150.0;
+  localparam int BUFFER_WORDS = 2048;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int BIST_CYCLES = 8000;
+
+  // Bench sizes
+  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_OUTPUTS = 32768;
+  localparam int MAX_ALT = 65536;
+  localparam int MAX_PACKETS = 512;
+  localparam int MAX_BLOCKS = 4096;
+  localparam int MAX_ERRORS = 30;
+
+  // Monitor modes
+  localparam int MODE_NONE = 0;
+  localparam int MODE_CASE = 1;
+  localparam int MODE_ALT = 2;
+
+  // Sink modes
+  localparam int SINK_READY = 0;
+  localparam int SINK_STALL = 1;
+  localparam int SINK_RANDOM = 2;
+  localparam int SINK_MANUAL = 3;
+
+  // Run options
+  string test;
+  int seed;
+  real core_period = 6.45;
+  real reg_period = 50.0;
+  real reg_phase = 17.317;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n;
+  logic reg_rst_n;
+
+  // Sample stream
+  logic [23:0] s_axis_tdata = '0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+
+  // Equalized stream
+  logic [31:0] m_axis_tdata;
+  logic m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+
+  // Register port
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_irq;
+
+  // Test port
+  logic test_mode = 1'b0;
+  logic test_scan_en = 1'b0;
+  logic [7:0] test_scan_in = '0;
+  logic [7:0] test_scan_out;
+  logic test_mbist_en = 1'b0;
+  logic test_mbist_done;
+  logic test_mbist_fail;
+
+  harbor_eq dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_irq(reg_irq),
+    .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
+    .test_scan_in(test_scan_in),
+    .test_scan_out(test_scan_out),
+    .test_mbist_en(test_mbist_en),
+    .test_mbist_done(test_mbist_done),
+    .test_mbist_fail(test_mbist_fail)
+  );
+
+  // Errors and progress
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("%0.1f ns: error: %s", $realtime, message);
+    if (errors == MAX_ERRORS)
+      $display("%0.1f ns: further errors are counted but not printed", $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("end of test %s after %0d core cycles", test, cycle));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // Count core cycles
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Case data
+  string case_name = "";
+  logic [40:0] cfg_mem [MAX_PACKETS];
+  logic [25:0] in_mem [MAX_SAMPLES];
+  logic [33:0] out_mem [MAX_OUTPUTS];
+  logic [17:0] pkt_mem [MAX_PACKETS];
+  logic [35:0] alt_mem [MAX_ALT];
+  int cfg_count = 0;
+  int in_count = 0;
+  int out_count = 0;
+  int pkt_count = 0;
+  int case_drops = 0;
+  int case_periods = 8;
+  bit alt_used = 1'b0;
+
+  // Blocks of the allowed outcomes
+  int block_count = 0;
+  int block_packet [MAX_BLOCKS];
+  int block_source [MAX_BLOCKS];
+  int block_length [MAX_BLOCKS];
+  int block_start [MAX_BLOCKS];
+
+  // Register values that the bench has written since the last core reset
+  int periods_now = 8;
+
+  // Segment bookkeeping, restarted at every core reset and case start
+  int seg_packets = 0;
+  bit seg_open = 1'b0;
+  int seg_discarded = 0;
+  int acc_len [MAX_PACKETS];
+  int pkt_periods [MAX_PACKETS];
+  bit pkt_closed [MAX_PACKETS];
+  longint pre_end_cycle [MAX_PACKETS];
+  real pre_end_ns [MAX_PACKETS];
+  longint first_out_cycle [MAX_PACKETS];
+  longint last_out_cycle [MAX_PACKETS];
+  real first_out_ns [MAX_PACKETS];
+  real last_out_ns [MAX_PACKETS];
+  longint drain_start_cycle [MAX_PACKETS];
+  int drain_start_index [MAX_PACKETS];
+  int words_bound = 0;
+
+  // Monitor state
+  int mon_mode = MODE_NONE;
+  int mon_packet = 0;
+  int mon_index = 0;
+  int mon_ptr = 0;
+  int mon_outputs = 0;
+  int last_own = 255;
+  int own_block = -1;
+  int current_block = -1;
+  bit own_match = 1'b0;
+  bit current_match = 1'b0;
+  int first_miss_index = -1;
+  logic [32:0] first_miss_got;
+  logic [32:0] first_miss_expected;
+  int drops_seen = 0;
+  int ambiguous = 0;
+  bit pkt_own [MAX_PACKETS];
+
+  // Interrupt edges
+  bit irq_watch = 1'b0;
+  int irq_count = 0;
+  longint irq_cycle [MAX_PACKETS];
+  real irq_ns [MAX_PACKETS];
+
+  // Source state
+  bit src_run = 1'b0;
+  bit src_hold_tuser = 1'b0;
+  bit src_manual = 1'b0;
+  bit src_due = 1'b0;
+  int src_pace = 0;
+  int src_step = 4;
+  int src_period = 31;
+  int src_index = 0;
+
+  // Sink state
+  int sink_mode = SINK_READY;
+  int sink_percent = 100;
+
+  // Checks that follow the resets
+  bit core_reset_seen = 1'b0;
+  bit reg_reset_seen = 1'b0;
+  int core_release_edges = 0;
+  bit hold_check = 1'b1;
+  bit hold_reported = 1'b0;
+  bit bist_active = 1'b0;
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic int ceil_half(int length);
+    return (length + 1) / 2;
+  endfunction
+
+  // Load a case from its vector files
+  task automatic load_case(string name);
+    string base;
+    int position;
+    base = $sformatf("tests/cases/%s", name);
+    foreach (cfg_mem[i]) cfg_mem[i] = '0;
+    foreach (in_mem[i]) in_mem[i] = '0;
+    foreach (out_mem[i]) out_mem[i] = '0;
+    foreach (pkt_mem[i]) pkt_mem[i] = '0;
+    foreach (alt_mem[i]) alt_mem[i] = '0;
+    if (!file_exists({base, ".in.hex"})) begin
+      fail($sformatf("case %s has no vectors", name));
+      finish_run();
+    end
+    $readmemh({base, ".cfg.hex"}, cfg_mem);
+    $readmemh({base, ".in.hex"}, in_mem);
+    $readmemh({base, ".out.hex"}, out_mem);
+    $readmemh({base, ".pkt.hex"}, pkt_mem);
+    alt_used = file_exists({base, ".alt.hex"});
+    if (alt_used)
+      $readmemh({base, ".alt.hex"}, alt_mem);
+    case_name = name;
+
+    // Count the lists up to their end markers
+    cfg_count = 0;
+    while (cfg_count < MAX_PACKETS && cfg_mem[cfg_count][40]) cfg_count++;
+    in_count = 0;
+    while (in_count < MAX_SAMPLES && in_mem[in_count][25]) in_count++;
+    out_count = 0;
+    while (out_count < MAX_OUTPUTS && out_mem[out_count][33]) out_count++;
+    pkt_count = 0;
+    while (pkt_count < MAX_PACKETS && pkt_mem[pkt_count][17]) pkt_count++;
+
+    // Take the preamble length from the register writes
+    case_periods = 8;
+    for (int i = 0; i < cfg_count; i++)
+      if (cfg_mem[i][39:32] == ADDR_PREAMBLE)
+        case_periods = int'(cfg_mem[i][3:0]) < 3 ? 3 : int'(cfg_mem[i][3:0]);
+
+    // Check the framing of the lists against each other
+    begin
+      int outputs;
+      int starts;
+      outputs = 0;
+      case_drops = 0;
+      for (int p = 0; p < pkt_count; p++) begin
+        outputs += ceil_half(int'(pkt_mem[p][15:0]));
+        if (!pkt_mem[p][16])
+          case_drops++;
+      end
+      starts = 0;
+      for (int i = 0; i < in_count; i++)
+        if (in_mem[i][24])
+          starts++;
+      if (outputs != out_count)
+        fail($sformatf("case %s: %0d outputs listed, packets give %0d", name, out_count, outputs));
+      if (starts != pkt_count)
+        fail($sformatf("case %s: %0d packet starts, %0d packets listed", name, starts, pkt_count));
+    end
+
+    // Index the blocks of allowed outcomes
+    block_count = 0;
+    position = 0;
+    if (alt_used) begin
+      while (position < MAX_ALT && alt_mem[position][35] && block_count < MAX_BLOCKS) begin
+        if (!alt_mem[position][34]) begin
+          fail($sformatf("case %s: alternative list out of step at line %0d", name, position));
+          break;
+        end
+        block_packet[block_count] = int'(alt_mem[position][31:24]);
+        block_source[block_count] = int'(alt_mem[position][23:16]);
+        block_length[block_count] = int'(alt_mem[position][15:0]);
+        block_start[block_count] = position + 1;
+        position += 1 + block_length[block_count];
+        block_count++;
+      end
+    end
+    note($sformatf("case %s: %0d samples, %0d packets, %0d outputs, %0d register writes, %0d preamble periods%s",
+                   name, in_count, pkt_count, out_count, cfg_count, case_periods,
+                   alt_used ? $sformatf(", %0d outcome blocks", block_count) : ""));
+  endtask
+
+  // Build a case of short packets that are all cut short, so that every output is zero after reset
+  task automatic build_zero_case(int packets, int length);
+    foreach (in_mem[i]) in_mem[i] = '0;
+    foreach (out_mem[i]) out_mem[i] = '0;
+    foreach (pkt_mem[i]) pkt_mem[i] = '0;
+    in_count = 0;
+    out_count = 0;
+    for (int p = 0; p < packets; p++) begin
+      for (int i = 0; i < length; i++) begin
+        in_mem[in_count] = {1'b1, i == 0, 24'($urandom)};
+        in_count++;
+      end
+      for (int k = 0; k < ceil_half(length); k++) begin
+        out_mem[out_count] = {1'b1, k == 0, 32'd0};
+        out_count++;
+      end
+      pkt_mem[p] = {1'b1, 1'b0, 16'(length)};
+    end
+    pkt_count = packets;
+    case_drops = packets;
+    cfg_count = 0;
+    alt_used = 1'b0;
+    block_count = 0;
+    case_name = "zero";
+  endtask
+
+  // Check exactly only where the vectors promise one outcome: eight lanes and the output ready held high
+  int lanes_seen = 0;
+  function automatic int case_mode(bit ready_high);
+    if (!alt_used)
+      return MODE_CASE;
+    if (case_name != "short" && ready_high && lanes_seen >= 8)
+      return MODE_CASE;
+    return MODE_ALT;
+  endfunction
+
+  task automatic read_lanes();
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    lanes_seen = int'(data[15:12]);
+  endtask
+
+  // Restart the bookkeeping of packets, outputs and interrupts
+  function automatic void segment_start();
+    seg_packets = 0;
+    seg_open = 1'b0;
+    seg_discarded = 0;
+    words_bound = 0;
+    mon_packet = 0;
+    mon_index = 0;
+    mon_ptr = 0;
+    mon_outputs = 0;
+    last_own = 255;
+    drops_seen = 0;
+    ambiguous = 0;
+    irq_count = 0;
+    for (int p = 0; p < MAX_PACKETS; p++) begin
+      acc_len[p] = 0;
+      pkt_closed[p] = 1'b0;
+      pre_end_cycle[p] = -1;
+      first_out_cycle[p] = -1;
+      last_out_cycle[p] = -1;
+      drain_start_cycle[p] = -1;
+      drain_start_index[p] = 0;
+      pkt_own[p] = 1'b0;
+    end
+  endfunction
+
+  // Record a packet's end
+  function automatic void close_packet();
+    int p;
+    p = seg_packets - 1;
+    pkt_closed[p] = 1'b1;
+    seg_open = 1'b0;
+    if (mon_mode != MODE_NONE && p < pkt_count && acc_len[p] != int'(pkt_mem[p][15:0]))
+      fail($sformatf("packet %0d ended after %0d samples, the case has %0d", p, acc_len[p], pkt_mem[p][15:0]));
+  endfunction
+
+  // Record an accepted sample
+  function automatic void accept_sample(logic user);
+    int p;
+    if (user) begin
+      if (seg_open)
+        close_packet();
+      if (seg_packets == MAX_PACKETS) begin
+        fail("too many packets for the bench");
+        return;
+      end
+      p = seg_packets;
+      seg_packets++;
+      seg_open = 1'b1;
+      acc_len[p] = 1;
+      pkt_periods[p] = periods_now;
+      words_bound++;
+    end else if (seg_open) begin
+      p = seg_packets - 1;
+      if (acc_len[p] % 2 == 0)
+        words_bound++;
+      acc_len[p]++;
+      if (acc_len[p] == 32 * pkt_periods[p]) begin
+        pre_end_cycle[p] = cycle;
+        pre_end_ns[p] = $realtime;
+      end
+    end else begin
+      seg_discarded++;
+    end
+  endfunction
+
+  // Find the block of packet p that uses the taps of packet s
+  function automatic int find_block(int p, int s);
+    for (int b = 0; b < block_count; b++)
+      if (block_packet[b] == p && block_source[b] == s)
+        return b;
+    return -1;
+  endfunction
+
+  // Judge a packet whose last output has arrived
+  function automatic void end_packet();
+    int p;
+    p = mon_packet;
+    if (mon_mode == MODE_ALT) begin
+      if (own_match && current_match)
+        ambiguous++;
+      if (own_match) begin
+        last_own = p;
+        pkt_own[p] = 1'b1;
+      end else if (current_match) begin
+        drops_seen++;
+      end else begin
+        fail($sformatf("packet %0d matches none of its allowed outcomes (own taps %s, current taps of %0d %s); output %0d is %h, own taps give %h",
+                       p, own_block >= 0 ? "listed" : "not listed", last_own,
+                       current_block >= 0 ? "listed" : "not listed",
+                       first_miss_index, first_miss_got, first_miss_expected));
+      end
+    end else begin
+      pkt_own[p] = pkt_mem[p][16];
+      if (!pkt_mem[p][16])
+        drops_seen++;
+    end
+    mon_packet++;
+    mon_index = 0;
+  endfunction
+
+  // Check one output against the expected ones
+  function automatic void take_output(logic user, logic [31:0] data);
+    int p;
+    int length;
+    logic [32:0] got;
+    logic [32:0] expected;
+    p = mon_packet;
+    got = {user, data};
+    words_bound--;
+    mon_outputs++;
+    if (mon_mode == MODE_NONE) begin
+      fail($sformatf("output %h with no packet expected", got));
+      return;
+    end
+    if (p >= pkt_count) begin
+      fail($sformatf("output %h after the last packet of case %s", got, case_name));
+      return;
+    end
+    if (p >= seg_packets)
+      fail($sformatf("output for packet %0d, which has not started", p));
+
+    // Time the packet's outputs
+    if (mon_index == 0) begin
+      first_out_cycle[p] = cycle;
+      first_out_ns[p] = $realtime;
+    end
+    last_out_cycle[p] = cycle;
+    last_out_ns[p] = $realtime;
+    if (pkt_closed[p] && drain_start_cycle[p] < 0) begin
+      drain_start_cycle[p] = cycle;
+      drain_start_index[p] = mon_index;
+    end
+
+    length = ceil_half(int'(pkt_mem[p][15:0]));
+    if (mon_mode == MODE_CASE) begin
+      expected = out_mem[mon_ptr][32:0];
+      if (got !== expected && errors < MAX_ERRORS)
+        fail($sformatf("packet %0d output %0d is %h, expected %h", p, mon_index, got, expected));
+      else if (got !== expected)
+        fail("output mismatch");
+    end else begin
+      if (mon_index == 0) begin
+        own_block = find_block(p, p);
+        current_block = find_block(p, last_own);
+        own_match = own_block >= 0;
+        current_match = current_block >= 0;
+        first_miss_index = -1;
+        if (own_block < 0 && current_block < 0)
+          fail($sformatf("packet %0d has no allowed outcome with the current taps of %0d", p, last_own));
+      end
+      if (own_block >= 0) begin
+        expected = {alt_mem[block_start[own_block] + mon_index][32], alt_mem[block_start[own_block] + mon_index][31:0]};
+        if (got !== expected) begin
+          if (own_match && first_miss_index < 0) begin
+            first_miss_index = mon_index;
+            first_miss_got = got;
+            first_miss_expected = expected;
+          end
+          own_match = 1'b0;
+        end
+      end
+      if (current_block >= 0) begin
+        expected = {alt_mem[block_start[current_block] + mon_index][32], alt_mem[block_start[current_block] + mon_index][31:0]};
+        if (got !== expected)
+          current_match = 1'b0;
+      end
+    end
+    mon_ptr++;
+    mon_index++;
+    if (mon_index == length)
+      end_packet();
+  endfunction
+
+  // Drive the sample stream at its pace
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && s_axis_tready)
+      accept_sample(s_axis_tuser);
+
+    if (src_run) begin
+      src_pace += src_step;
+      if (src_pace >= src_period) begin
+        src_pace -= src_period;
+        src_due = 1'b1;
+      end
+    end
+    if (!src_manual && (!s_axis_tvalid || s_axis_tready)) begin
+      if (src_run && src_due && src_index < in_count && !(src_hold_tuser && in_mem[src_index][24])) begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tuser <= in_mem[src_index][24];
+        s_axis_tdata <= in_mem[src_index][23:0];
+        src_index++;
+        src_due = 1'b0;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Take and check outputs
+  logic out_stalled = 1'b0;
+  logic [32:0] out_held = '0;
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_reset_seen) begin
+      if (out_stalled && !(m_axis_tvalid && {m_axis_tuser, m_axis_tdata} === out_held))
+        fail("m_axis changed while it was stalled");
+      if (m_axis_tvalid && m_axis_tready)
+        take_output(m_axis_tuser, m_axis_tdata);
+    end
+    out_stalled = core_rst_n && core_reset_seen && m_axis_tvalid && !m_axis_tready;
+    out_held = {m_axis_tuser, m_axis_tdata};
+  end
+
+  // Drive the output ready
+  always @(posedge core_clk) begin
+    case (sink_mode)
+      SINK_READY: m_axis_tready <= 1'b1;
+      SINK_STALL: m_axis_tready <= 1'b0;
+      SINK_RANDOM: m_axis_tready <= $urandom_range(99) < sink_percent;
+      default: ;
+    endcase
+  end
+
+  // Check the ports in and after a core reset
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_reset_seen = 1'b1;
+    if (core_reset_seen) begin
+      if ((!core_rst_n || core_release_edges < 2) && s_axis_tready)
+        fail(core_rst_n ? "s_axis_tready is 1 in the synchronizer release" : "s_axis_tready is 1 in core reset");
+      if (!core_rst_n && m_axis_tvalid)
+        fail("m_axis_tvalid is 1 in core reset");
+    end
+    // Check that the input is held off only for a full buffer or queue
+    if (hold_check && core_reset_seen && core_rst_n && core_release_edges >= 2 && !bist_active
+        && s_axis_tvalid && !s_axis_tready && !hold_reported) begin
+      if (words_bound < BUFFER_WORDS - 48 && (!s_axis_tuser || seg_packets - mon_packet < QUEUE_DEPTH - 1)) begin
+        fail($sformatf("input held off with at most %0d buffer words and %0d packets in use", words_bound, seg_packets - mon_packet));
+        hold_reported = 1'b1;
+      end
+    end
+
+    if (!core_rst_n)
+      core_release_edges = 0;
+    else if (core_release_edges < 1000)
+      core_release_edges++;
+  end
+
+  // Restart the bookkeeping when the core is reset
+  always @(negedge core_rst_n) begin
+    segment_start();
+    periods_now = 8;
+    src_hold_tuser = 1'b1;
+    hold_reported = 1'b0;
+  end
+
+  // Check the acknowledge in and after the resets
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      reg_reset_seen = 1'b1;
+    if (reg_reset_seen && core_reset_seen && (!reg_rst_n || !core_rst_n) && reg_ack)
+      fail(reg_rst_n ? "reg_ack is 1 in core reset" : "reg_ack is 1 in register reset");
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_req <= 1'b0;
+    #0.1;
+    if (reg_reset_seen && reg_ack)
+      fail("reg_ack did not fall at once in register reset");
+  end
+
+  // Time the interrupt edges
+  always @(posedge reg_irq) begin
+    if (irq_watch && core_reset_seen && irq_count < MAX_PACKETS) begin
+      irq_cycle[irq_count] = cycle;
+      irq_ns[irq_count] = $realtime;
+      irq_count++;
+    end
+  end
+
+  // Register transfers
+  real req_rise_ns = 0.0;
+  real ack_ns = 0.0;
+
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit acked, input int lead = 1, input int patience = 200);
+    acked = 1'b0;
+    rdata = '0;
+    repeat (lead) @(posedge reg_clk);
+    if (!reg_rst_n)
+      return;
+    reg_we <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_req <= 1'b1;
+    req_rise_ns = $realtime;
+    for (int n = 0; ; n++) begin
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        return;
+      if (reg_ack)
+        break;
+      if (n == patience) begin
+        fail($sformatf("no acknowledge for a %s of address %h", write ? "write" : "read", addr));
+        reg_req <= 1'b0;
+        return;
+      end
+    end
+    acked = 1'b1;
+    ack_ns = $realtime;
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    for (int n = 0; ; n++) begin
+      @(posedge reg_clk);
+      if (!reg_ack || !reg_rst_n)
+        break;
+      if (n == 20) begin
+        fail("reg_ack stays high after the request fell");
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    reg_access(1'b1, addr, data, unused, acked);
+    if (acked && addr == ADDR_PREAMBLE)
+      periods_now = int'(data[3:0]) < 3 ? 3 : int'(data[3:0]);
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, addr, 32'd0, data, acked);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: address %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  // Reset helpers
+  real last_core_edge_ns = 0.0;
+  always @(posedge core_clk)
+    last_core_edge_ns = $realtime;
+
+  real last_reg_edge_ns = 0.0;
+  always @(posedge reg_clk)
+    last_reg_edge_ns = $realtime;
+
+  // Move a reset edge off the clock edges, where its order against the flops would be a race of the bench
+  task automatic avoid_edges();
+    real core_since;
+    real reg_since;
+    forever begin
+      core_since = $realtime - last_core_edge_ns;
+      reg_since = $realtime - last_reg_edge_ns;
+      if (core_since > 0.2 && core_since < core_period - 0.2 && reg_since > 0.2 && reg_since < reg_period - 0.2)
+        break;
+      #0.3;
+    end
+  endtask
+
+  real reset_asserted_ns = 0.0;
+  task automatic pulse_reset(bit core, bit regs, real length_ns);
+    avoid_edges();
+    reset_asserted_ns = $realtime;
+    if (core)
+      core_rst_n = 1'b0;
+    if (regs)
+      reg_rst_n = 1'b0;
+    #(length_ns);
+    avoid_edges();
+    if (core)
+      core_rst_n = 1'b1;
+    if (regs)
+      reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Write the case's registers
+  task automatic configure_case();
+    for (int i = 0; i < cfg_count; i++)
+      reg_write(cfg_mem[i][39:32], cfg_mem[i][31:0]);
+  endtask
+
+  // Start the loaded case from its first sample
+  task automatic start_case(int mode);
+    src_run = 1'b0;
+    @(posedge core_clk);
+    segment_start();
+    mon_mode = mode;
+    src_index = 0;
+    src_pace = 0;
+    src_due = 1'b0;
+    src_hold_tuser = 1'b0;
+    src_run = 1'b1;
+  endtask
+
+  // Wait until every sample is accepted, end the last packet and wait for every output
+  task automatic finish_case(int patience_cycles, bit serve_irq = 1'b0);
+    int served;
+    longint start;
+    bit flushed;
+    served = 0;
+    flushed = 1'b0;
+    start = cycle;
+    while (mon_packet < pkt_count) begin
+      @(posedge reg_clk);
+      if (serve_irq && irq_count > served) begin
+        served = irq_count;
+        serve_taps_ready(served - 1);
+      end
+      if (!flushed && src_index == in_count && !s_axis_tvalid) begin
+        reg_write(ADDR_CTRL, 32'd1);
+        if (seg_open)
+          close_packet();
+        flushed = 1'b1;
+      end
+      if (cycle - start > patience_cycles) begin
+        fail($sformatf("case %s: %0d of %0d packets, %0d of %0d outputs after %0d cycles",
+                       case_name, mon_packet, pkt_count, mon_outputs, out_count, patience_cycles));
+        break;
+      end
+    end
+    src_run = 1'b0;
+    if (serve_irq && irq_count > served)
+      serve_taps_ready(irq_count - 1);
+  endtask
+
+  // Clear TAPS_READY after its interrupt and read the solver's own count
+  longint solve_register [MAX_PACKETS];
+  task automatic serve_taps_ready(int index);
+    logic [31:0] data;
+    reg_write(ADDR_IRQ_STATUS, 32'd1 << IRQ_TAPS_READY);
+    reg_read(ADDR_SOLVE_CYCLES, data);
+    solve_register[index] = longint'(data[15:0]);
+  endtask
+
+  // Compare the packet counters with the outcomes seen
+  task automatic check_counters(bit exact_packets = 1'b1);
+    logic [31:0] data;
+    reg_read(ADDR_DROP_COUNT, data);
+    if (int'(data[15:0]) < drops_seen || int'(data[15:0]) > drops_seen + ambiguous)
+      fail($sformatf("DROP_COUNT is %0d, the outputs show %0d dropped packets", data[15:0], drops_seen));
+    if (mon_mode == MODE_CASE && drops_seen != case_drops)
+      fail($sformatf("%0d packets used the current taps, the case lists %0d", drops_seen, case_drops));
+    reg_read(ADDR_PACKET_COUNT, data);
+    if (exact_packets && int'(data[15:0]) != mon_packet)
+      fail($sformatf("PACKET_COUNT is %0d after %0d packets", data[15:0], mon_packet));
+    if (drops_seen > 0) begin
+      reg_read(ADDR_IRQ_STATUS, data);
+      if (!data[IRQ_ESTIMATE_DROPPED])
+        fail("ESTIMATE_DROPPED is not set after a packet used the current taps");
+    end
+  endtask
+
+  // Wait for the block to go idle with an empty buffer and queue
+  task automatic expect_idle(string what);
+    logic [31:0] data;
+    wait_core(400);
+    reg_read(ADDR_STATUS, data);
+    if (!data[STATUS_IDLE] || !data[STATUS_BUFFER_EMPTY] || data[11:8] != 0 || data[STATUS_SOLVER_BUSY]
+        || data[STATUS_BUFFER_FULL] || data[STATUS_ESTIMATE_HELD] || data[STATUS_SHADOW_FULL])
+      fail($sformatf("%s: STATUS is %h, expected idle and empty", what, data));
+  endtask
+
+  // Reset both domains at the start of a run
+  task automatic start_reset();
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    wait_core(4);
+  endtask
+
+  // Run one case from reset to its last output
+  task automatic run_case(string name, int patience_cycles);
+    load_case(name);
+    if (lanes_seen == 0)
+      read_lanes();
+    configure_case();
+    start_case(case_mode(sink_mode == SINK_READY));
+    finish_case(patience_cycles);
+    note($sformatf("case %s: %0d packets and %0d outputs checked, %0d with the current taps",
+                   name, mon_packet, mon_outputs, drops_seen));
+    check_counters();
+  endtask
+
+
+  // Stop a run that hangs
+  task automatic arm_watchdog(real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+  endtask
+
+  // Workload: back-to-back packets of 1,300 samples with the figures for throughput and power
+  task automatic run_workload();
+    logic [31:0] data;
+    int lanes;
+    int bound;
+    int own;
+    longint solve_time;
+    longint worst;
+    int worst_packet;
+    real drain;
+    real rate;
+    real peak_start;
+    real peak_end;
+    real overlap_start;
+    real overlap_end;
+    arm_watchdog(2.0e6);
+    start_reset();
+    read_lanes();
+    lanes = lanes_seen;
+    $display("FIGURE solver_lanes %0d", lanes);
+    if (lanes < 3 || lanes > 10)
+      fail($sformatf("STATUS.SOLVER_LANES is %0d", lanes));
+
+    load_case("workload");
+    configure_case();
+    reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_TAPS_READY);
+    irq_watch = 1'b1;
+    start_case(case_mode(sink_mode == SINK_READY));
+    finish_case(40000 * pkt_count + 40000, 1'b1);
+    wait_core(200);
+    note($sformatf("case %s: %0d packets and %0d outputs checked", case_name, mon_packet, mon_outputs));
+
+    // Solve time of each packet, from its preamble's last sample to the interrupt
+    own = 0;
+    worst = 0;
+    worst_packet = -1;
+    for (int p = 0; p < mon_packet; p++) begin
+      if (!pkt_own[p] || pre_end_cycle[p] < 0)
+        continue;
+      if (own >= irq_count) begin
+        fail($sformatf("no TAPS_READY interrupt for packet %0d", p));
+        break;
+      end
+      solve_time = irq_cycle[own] - pre_end_cycle[p];
+      note($sformatf("packet %0d: preamble ends at cycle %0d, interrupt after %0d cycles, SOLVE_CYCLES %0d",
+                     p, pre_end_cycle[p], solve_time, solve_register[own]));
+      if (solve_time <= 0)
+        fail($sformatf("packet %0d: interrupt before its preamble ended", p));
+      if (solve_register[own] == 0 || solve_register[own] > solve_time)
+        fail($sformatf("packet %0d: SOLVE_CYCLES %0d against %0d cycles seen at the ports", p, solve_register[own], solve_time));
+      if (solve_time > worst) begin
+        worst = solve_time;
+        worst_packet = p;
+      end
+      own++;
+    end
+    if (own != irq_count)
+      fail($sformatf("%0d TAPS_READY interrupts for %0d solved packets", irq_count, own));
+    $display("FIGURE solve_cycles %0d", worst);
+    bound = 18000 - 1600 * ((lanes < 3 ? 3 : lanes > 8 ? 8 : lanes) - 3);
+    if (worst > bound)
+      fail($sformatf("solve of packet %0d takes %0d cycles, the bound at %0d lanes is %0d", worst_packet, worst, lanes, bound));
+
+    // Drain rate, over the outputs of each packet that follow its end
+    drain = 0.0;
+    for (int p = 0; p < mon_packet; p++) begin
+      int remaining;
+      remaining = ceil_half(int'(pkt_mem[p][15:0])) - 1 - drain_start_index[p];
+      if (drain_start_cycle[p] < 0 || remaining < 16)
+        continue;
+      rate = real'(last_out_cycle[p] - drain_start_cycle[p]) / real'(remaining);
+      if (rate > drain)
+        drain = rate;
+    end
+    $display("FIGURE drain_cycles_per_bit %0.3f", drain);
+    if (drain == 0.0)
+      fail("no packet drained from a closed buffer");
+
+    // Longest interval with a solve in progress while outputs flow
+    peak_start = 0.0;
+    peak_end = 0.0;
+    own = 0;
+    for (int p = 0; p < mon_packet; p++) begin
+      if (!pkt_own[p] || pre_end_cycle[p] < 0)
+        continue;
+      if (own >= irq_count)
+        break;
+      for (int q = 0; q < mon_packet; q++) begin
+        if (first_out_cycle[q] < 0)
+          continue;
+        overlap_start = pre_end_ns[p] > first_out_ns[q] ? pre_end_ns[p] : first_out_ns[q];
+        overlap_end = irq_ns[own] < last_out_ns[q] ? irq_ns[own] : last_out_ns[q];
+        if (overlap_end - overlap_start > peak_end - peak_start) begin
+          peak_start = overlap_start;
+          peak_end = overlap_end;
+        end
+      end
+      own++;
+    end
+    $display("FIGURE peak_start_ns %0.1f", peak_start);
+    $display("FIGURE peak_end_ns %0.1f", peak_end);
+    if (peak_end - peak_start < 2000.0 * core_period)
+      fail($sformatf("solve and drain overlap for %0.0f cycles, at least 2000 are needed", (peak_end - peak_start) / core_period));
+
+    check_counters();
+    expect_idle("after the workload");
+  endtask
+
+  // Check the register values that the loaded case wrote
+  task automatic expect_case_registers(string what);
+    logic [31:0] mask;
+    for (int i = 0; i < cfg_count; i++) begin
+      case (cfg_mem[i][39:32])
+        ADDR_PREAMBLE, ADDR_LOAD_FLOOR: mask = 32'h0000_000F;
+        ADDR_NOISE_GAIN: mask = 32'h00FF_FFFF;
+        ADDR_OUT_SHIFT: mask = 32'h0000_003F;
+        ADDR_IRQ_ENABLE: mask = 32'h0000_000F;
+        default: mask = 32'h0000_FFFF;
+      endcase
+      reg_expect(cfg_mem[i][39:32], mask, cfg_mem[i][31:0], what);
+    end
+  endtask
+
+  // Check the reset values of the configuration
+  task automatic expect_reset_registers(string what);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, what);
+    reg_expect(ADDR_PREAMBLE, 32'h0000_000F, 32'd8, what);
+    reg_expect(ADDR_NOISE_GAIN, 32'h00FF_FFFF, 32'd0, what);
+    reg_expect(ADDR_LOAD_FLOOR, 32'h0000_000F, 32'd10, what);
+    reg_expect(ADDR_OUT_SHIFT, 32'h0000_003F, 32'd0, what);
+    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_000F, 32'd0, what);
+    reg_expect(ADDR_IRQ_STATUS, 32'h0000_000F, 32'd0, what);
+    reg_expect(ADDR_PACKET_COUNT, 32'h0000_FFFF, 32'd0, what);
+    reg_expect(ADDR_DROP_COUNT, 32'h0000_FFFF, 32'd0, what);
+    for (int n = 0; n < 32; n += 7)
+      reg_expect(ADDR_SEQUENCE + 8'(n), 32'h0000_FFFF, 32'd0, what);
+  endtask
+
+  // Read ID in the first register cycle after a reset has ended
+  task automatic first_access(string what);
+    logic [31:0] data;
+    bit acked;
+    reg_access(1'b0, ADDR_ID, 32'd0, data, acked, 1, 200);
+    if (!acked)
+      fail($sformatf("%s: the first access was not acknowledged", what));
+    else if (data !== ID_VALUE)
+      fail($sformatf("%s: the first access read ID as %h", what, data));
+    else
+      note($sformatf("%s: first access read ID, requested at %0.1f ns", what, req_rise_ns));
+  endtask
+
+  // Wait for a packet's preamble end and then a random share of a solve
+  task automatic wait_in_solve(int packet, int spread);
+    while (pre_end_cycle[packet] < 0)
+      @(posedge core_clk);
+    wait_core(200 + $urandom_range(spread));
+  endtask
+
+  // Resets: each domain alone and both, in traffic and across register transfers
+  task automatic run_resets();
+    arm_watchdog(3.0e6);
+
+    // Reset both domains from a random state
+    wait_core(12);
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    first_access("both resets from a random state");
+    expect_reset_registers("after the first reset");
+
+    // Register reset alone while a packet is solved
+    load_case("plain");
+    configure_case();
+    start_case(case_mode(sink_mode == SINK_READY));
+    wait_in_solve(0, 3000);
+    note("register reset alone in traffic");
+    pulse_reset(1'b0, 1'b1, RESET_NS);
+    first_access("register reset alone");
+    expect_case_registers("after a register reset");
+
+    // Core reset alone while outputs flow and the next packet is solved
+    if (pkt_count > 1)
+      wait_in_solve(1, 2000);
+    while (mon_outputs == 0)
+      @(posedge core_clk);
+    note($sformatf("core reset alone in traffic after %0d outputs", mon_outputs));
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    first_access("core reset alone");
+    wait_core(300);
+    src_run = 1'b0;
+    note($sformatf("%0d samples discarded after the core reset", seg_discarded));
+    expect_reset_registers("after a core reset");
+
+    // Traffic again, and both resets while it flows
+    configure_case();
+    start_case(case_mode(sink_mode == SINK_READY));
+    while (mon_packet < 1)
+      @(posedge core_clk);
+    wait_core($urandom_range(3000));
+    note($sformatf("both resets in traffic after %0d outputs", mon_outputs));
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    first_access("both resets in traffic");
+    expect_reset_registers("after both resets");
+
+    // Whole case after the resets
+    run_case("plain", 80000);
+    expect_idle("after the resets in traffic");
+
+    sweep_transfer_resets();
+  endtask
+
+  function automatic string reset_name(int kind);
+    string names [3];
+    names = '{"core", "register", "both"};
+    return names[kind];
+  endfunction
+
+  function automatic string access_name(bit write);
+    string name;
+    name = write ? "write" : "read";
+    return name;
+  endfunction
+
+  // Reset one or both domains at each point of a register transfer
+  task automatic reset_trial(int kind, bit write, real offset_ns, int index);
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit acked;
+    bit after_acked;
+    bit core;
+    bit regs;
+    real reset_ns;
+    real trial_ack_ns;
+    string what;
+    core = kind != 1;
+    regs = kind != 0;
+    old_value = 32'd4 + 32'(index % 3);
+    new_value = 32'd12 + 32'(index % 3);
+    what = $sformatf("%s reset %0.1f ns after the request of a %s", reset_name(kind), offset_ns, access_name(write));
+    reg_write(ADDR_PREAMBLE, old_value);
+    @(posedge reg_clk);
+    reset_ns = $realtime + 4.0 * reg_period + offset_ns;
+    fork
+      reg_access(write, ADDR_PREAMBLE, new_value, data, acked, 4, 100);
+      begin
+        #(reset_ns - $realtime);
+        pulse_reset(core, regs, RESET_NS);
+      end
+    join
+    reset_ns = reset_asserted_ns;
+    trial_ack_ns = ack_ns;
+    reg_access(1'b0, ADDR_PREAMBLE, 32'd0, after, after_acked, 1, 100);
+    if (!after_acked) begin
+      fail({what, ": the next access was not acknowledged"});
+      return;
+    end
+    after &= 32'hF;
+    data &= 32'hF;
+    if (acked && trial_ack_ns > reset_ns && trial_ack_ns < reset_ns + RESET_NS)
+      fail({what, ": acknowledged in reset"});
+
+    // Judge the outcome against the rules of the interface
+    if (kind == 0) begin
+      if (!acked)
+        fail({what, ": the request held through the core reset was not executed"});
+      else if (trial_ack_ns < reset_ns) begin
+        if (after != 8)
+          fail($sformatf("%s: PREAMBLE is %0d, the reset value is 8", what, after));
+        if (!write && data != old_value)
+          fail($sformatf("%s: read %0d before the reset, expected %0d", what, data, old_value));
+      end else begin
+        if (write && after != new_value)
+          fail($sformatf("%s: PREAMBLE is %0d, the held write of %0d executes after the reset", what, after, new_value));
+        if (!write && (data != 8 || after != 8))
+          fail($sformatf("%s: read %0d after the reset, then %0d, expected 8", what, data, after));
+      end
+    end else if (kind == 1) begin
+      if (write && acked && after != new_value)
+        fail($sformatf("%s: PREAMBLE is %0d after an acknowledged write of %0d", what, after, new_value));
+      if (write && after != old_value && after != new_value)
+        fail($sformatf("%s: PREAMBLE is %0d, neither %0d nor %0d", what, after, old_value, new_value));
+      if (!write && acked && data != old_value)
+        fail($sformatf("%s: read %0d, expected %0d", what, data, old_value));
+      if (!write && after != old_value)
+        fail($sformatf("%s: PREAMBLE changed to %0d", what, after));
+    end else if (acked && trial_ack_ns > reset_ns) begin
+      if (write && after != new_value)
+        fail($sformatf("%s: PREAMBLE is %0d after a write of %0d that followed the resets", what, after, new_value));
+      if (!write && (data != 8 || after != 8))
+        fail($sformatf("%s: read %0d after the resets, then %0d, expected 8", what, data, after));
+    end else begin
+      if (after != 8)
+        fail($sformatf("%s: PREAMBLE is %0d, the reset value is 8", what, after));
+      if (!write && acked && data != old_value)
+        fail($sformatf("%s: read %0d, expected %0d", what, data, old_value));
+    end
+  endtask
+
+  task automatic sweep_transfer_resets();
+    int trials;
+    trials = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int write = 0; write < 2; write++) begin
+        note($sformatf("sweep %s reset across register %ss", reset_name(kind), access_name(write[0])));
+        for (real offset = -170.0; offset < 310.0; offset += 9.7) begin
+          reset_trial(kind, write[0], offset, trials);
+          trials++;
+        end
+      end
+    end
+    note($sformatf("%0d reset trials across register transfers", trials));
+  endtask
+
+  // Check that BIST holds both streams
+  bit bist_hold_check = 1'b0;
+  always @(posedge core_clk) begin
+    if (bist_hold_check && core_rst_n) begin
+      if (s_axis_tready)
+        fail("s_axis_tready is 1 while BIST holds the logic");
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid is 1 while BIST holds the logic");
+    end
+  end
+
+  // Enter BIST in traffic, and leave it after done or before
+  task automatic bist_in_traffic(bit complete);
+    int waited;
+    start_case(case_mode(sink_mode == SINK_READY));
+    wait_in_solve(0, 3000);
+    note($sformatf("BIST entry in traffic after %0d outputs", mon_outputs));
+    #(0.37 * core_period);
+    test_mbist_en = 1'b1;
+    bist_active = 1'b1;
+    wait_core(8);
+    bist_hold_check = 1'b1;
+    waited = 8;
+    while (!test_mbist_done && waited < (complete ? BIST_CYCLES + 16 : 1500)) begin
+      @(posedge core_clk);
+      if (test_mbist_fail && !test_mbist_done)
+        fail("test_mbist_fail before test_mbist_done");
+      waited++;
+    end
+    if (complete) begin
+      if (!test_mbist_done)
+        fail($sformatf("test_mbist_done is not set %0d cycles after entry", waited));
+      else
+        note($sformatf("BIST done %0d cycles after entry, fail %0d", waited, test_mbist_fail));
+      if (test_mbist_fail)
+        fail("BIST reports a miscompare");
+      wait_core(64);
+      if (!test_mbist_done || test_mbist_fail)
+        fail("BIST result not held while test_mbist_en is 1");
+    end else if (test_mbist_done) begin
+      fail("test_mbist_done within 1,500 cycles of entry");
+    end
+    #(0.61 * core_period);
+    test_mbist_en = 1'b0;
+    wait_core(8);
+    if (test_mbist_done || test_mbist_fail)
+      fail("BIST result not cleared after test_mbist_en fell");
+    note("BIST left, the logic stays held until a core reset");
+    wait_core(1500);
+    if (test_mbist_done || test_mbist_fail)
+      fail("BIST result set again after test_mbist_en fell");
+    src_run = 1'b0;
+    bist_hold_check = 1'b0;
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    bist_active = 1'b0;
+    first_access("core reset after BIST");
+    expect_reset_registers("after BIST");
+    configure_case();
+  endtask
+
+  // BIST: entry in traffic, an aborted run, a full run and traffic after it
+  task automatic run_bist();
+    int waited;
+    arm_watchdog(3.0e6);
+    start_reset();
+    load_case("plain");
+    configure_case();
+    bist_in_traffic(1'b0);
+    bist_in_traffic(1'b1);
+
+    // BIST stays off while test_mode is 1
+    test_mode = 1'b1;
+    wait_core(4);
+    test_mbist_en = 1'b1;
+    waited = 0;
+    while (!test_mbist_done && waited < BIST_CYCLES + 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (test_mbist_done)
+      fail("BIST ran while test_mode was 1");
+    test_mbist_en = 1'b0;
+    wait_core(4);
+    test_mode = 1'b0;
+    pulse_reset(1'b1, 1'b1, RESET_NS);
+    first_access("resets after test_mode");
+
+    // Whole case after BIST
+    run_case("plain", 80000);
+    expect_idle("after BIST");
+  endtask
+
+  // High SNR: a two-ray channel at 40 dB without a clamped pivot
+  task automatic run_high_snr();
+    arm_watchdog(2.0e6);
+    start_reset();
+    run_case("high_snr", 80000);
+    reg_expect(ADDR_CLAMP_COUNT, 32'h0000_FFFF, 32'd0, "CLAMP_COUNT after the high-SNR case");
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_PIVOT_CLAMPED, 32'd0, "PIVOT_CLAMPED after the high-SNR case");
+    expect_idle("after the high-SNR case");
+  endtask
+
+  // Edge: full-scale inputs, an all-zero packet whose pivots are all clamped, and saturating outputs
+  task automatic run_edge();
+    arm_watchdog(2.0e6);
+    start_reset();
+    run_case("edge", 80000);
+    reg_expect(ADDR_CLAMP_COUNT, 32'h0000_FFFF, 32'd60, "CLAMP_COUNT after the all-zero packet");
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_PIVOT_CLAMPED, 32'd1 << IRQ_PIVOT_CLAMPED, "PIVOT_CLAMPED after the all-zero packet");
+    expect_idle("after the edge case");
+  endtask
+
+  // Short packets: cut-short and back-to-back, with the output ready high and then random
+  task automatic run_short();
+    arm_watchdog(3.0e6);
+    start_reset();
+    run_case("short", 200000);
+    expect_idle("after the short packets");
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    note("short packets again with random output backpressure");
+    sink_mode = SINK_RANDOM;
+    sink_percent = 70;
+    run_case("short", 300000);
+    sink_mode = SINK_READY;
+    expect_idle("after the short packets with backpressure");
+  endtask
+
+
+  // Stall: a stall shorter than the buffer fill, one past it, random backpressure and a full packet queue
+  task automatic run_stall();
+    logic [31:0] data;
+    int held;
+    int fill_cycles;
+    arm_watchdog(4.0e6);
+    start_reset();
+    load_case("long");
+    configure_case();
+    start_case(case_mode(1'b1));
+
+    // Stall the output for most of the time that would fill the buffer
+    while (mon_outputs == 0)
+      @(posedge core_clk);
+    fill_cycles = (BUFFER_WORDS - words_bound) * 2 * src_period / src_step;
+    note($sformatf("output stall of %0d cycles with %0d buffer words in use", fill_cycles * 4 / 5, words_bound));
+    sink_mode = SINK_STALL;
+    wait_core(fill_cycles * 4 / 5);
+    sink_mode = SINK_READY;
+    wait_core(2000);
+
+    // Stall the output until the buffer holds off the input
+    note($sformatf("output stall until the buffer is full, with %0d buffer words in use", words_bound));
+    sink_mode = SINK_STALL;
+    held = 0;
+    while (held < 3000 && src_index < in_count) begin
+      @(posedge core_clk);
+      held = s_axis_tvalid && !s_axis_tready ? held + 1 : 0;
+    end
+    if (held < 3000)
+      fail($sformatf("case %s sent every sample without filling the buffer", case_name));
+    else
+      note($sformatf("input held off with %0d samples accepted and %0d outputs taken", src_index - 1, mon_outputs));
+    reg_read(ADDR_STATUS, data);
+    if (!data[STATUS_BUFFER_FULL] || data[STATUS_BUFFER_EMPTY])
+      fail($sformatf("STATUS is %h with the buffer full", data));
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_BUFFER_FULL, 32'd1 << IRQ_BUFFER_FULL, "BUFFER_FULL after the buffer held off a sample");
+
+    // Random backpressure to the end
+    sink_mode = SINK_RANDOM;
+    sink_percent = 60;
+    finish_case(200000);
+    sink_mode = SINK_READY;
+    note($sformatf("case %s: %0d packets and %0d outputs checked", case_name, mon_packet, mon_outputs));
+    check_counters();
+    expect_idle("after the stalls");
+
+    // Fill the packet queue with short packets while the output is stalled
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    build_zero_case(QUEUE_DEPTH + 2, 24);
+    sink_mode = SINK_STALL;
+    start_case(MODE_CASE);
+    held = 0;
+    while (held < 1000) begin
+      @(posedge core_clk);
+      held = s_axis_tvalid && !s_axis_tready && s_axis_tuser ? held + 1 : 0;
+      if (src_index == in_count && !s_axis_tvalid) begin
+        fail("no packet start was held off with the queue full");
+        break;
+      end
+    end
+    reg_read(ADDR_STATUS, data);
+    note($sformatf("packet start held off after %0d packets, QUEUE_COUNT %0d", seg_packets, data[11:8]));
+    if (seg_packets != QUEUE_DEPTH || int'(data[11:8]) != QUEUE_DEPTH)
+      fail($sformatf("queue full after %0d packet starts with QUEUE_COUNT %0d, expected %0d", seg_packets, data[11:8], QUEUE_DEPTH));
+    sink_mode = SINK_READY;
+    finish_case(50000);
+    check_counters();
+    expect_idle("after the full queue");
+  endtask
+
+  // Start a case of short packets with zero outputs
+  task automatic zero_case_begin();
+    foreach (in_mem[i]) in_mem[i] = '0;
+    foreach (out_mem[i]) out_mem[i] = '0;
+    foreach (pkt_mem[i]) pkt_mem[i] = '0;
+    in_count = 0;
+    out_count = 0;
+    pkt_count = 0;
+    case_drops = 0;
+    cfg_count = 0;
+    alt_used = 1'b0;
+    block_count = 0;
+    case_name = "zero";
+  endtask
+
+  task automatic zero_case_add(int length);
+    for (int i = 0; i < length; i++) begin
+      in_mem[in_count] = {1'b1, i == 0, 24'($urandom)};
+      in_count++;
+    end
+    for (int k = 0; k < ceil_half(length); k++) begin
+      out_mem[out_count] = {1'b1, k == 0, 32'd0};
+      out_count++;
+    end
+    pkt_mem[pkt_count] = {1'b1, 1'b0, 16'(length)};
+    pkt_count++;
+    case_drops++;
+  endtask
+
+  // Send samples by hand, one every eight cycles
+
+  task automatic present_next();
+    s_axis_tvalid <= 1'b1;
+    s_axis_tuser <= in_mem[src_index][24];
+    s_axis_tdata <= in_mem[src_index][23:0];
+    src_index++;
+  endtask
+
+  task automatic send_manual(int count);
+    int waited;
+    for (int i = 0; i < count; i++) begin
+      @(posedge core_clk);
+      present_next();
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+      end while (!s_axis_tready && waited < 2000);
+      s_axis_tvalid <= 1'b0;
+      if (waited == 2000)
+        fail("a sample was held off for 2,000 cycles");
+      wait_core(6);
+    end
+  endtask
+
+  // Meet a register access with the event of a packet start in the core cycle chosen by offset
+  task automatic meeting_trial(bit counter, bit write, int offset, output logic [31:0] result);
+    logic [31:0] data;
+    logic [31:0] wdata;
+    logic [7:0] addr;
+    bit acked;
+    real phase;
+    real lead;
+    real rest;
+    int edges;
+    addr = counter ? ADDR_DROP_COUNT : ADDR_IRQ_STATUS;
+    wdata = counter ? 32'd0 : 32'd1 << IRQ_ESTIMATE_DROPPED;
+    reg_write(addr, wdata);
+
+    // Take a register edge whose request lands well inside a core cycle
+    lead = 3.0 * reg_period;
+    do begin
+      @(posedge reg_clk);
+      phase = $realtime - last_core_edge_ns;
+      rest = (phase + lead) - core_period * $floor((phase + lead) / core_period);
+    end while (phase < 0.1 * core_period || phase > 0.9 * core_period || rest < 0.25 * core_period || rest > 0.75 * core_period);
+    edges = int'($floor((phase + lead) / core_period)) + 1 + offset;
+    fork
+      reg_access(write, addr, wdata, data, acked, 3, 100);
+      begin
+        repeat (edges - 1) @(posedge core_clk);
+        present_next();
+        @(posedge core_clk);
+        if (!s_axis_tready)
+          fail("a packet start was held off in a meeting trial");
+        s_axis_tvalid <= 1'b0;
+      end
+    join
+    if (write)
+      reg_read(addr, data);
+    result = counter ? data : 32'(data[IRQ_ESTIMATE_DROPPED]);
+    send_manual(5);
+  endtask
+
+  task automatic sweep_meetings();
+    localparam int FIRST = -18;
+    localparam int LAST = 14;
+    logic [31:0] read_bit [LAST - FIRST + 1];
+    logic [31:0] clear_bit [LAST - FIRST + 1];
+    logic [31:0] read_count [LAST - FIRST + 1];
+    logic [31:0] clear_count [LAST - FIRST + 1];
+    int seen_before;
+    int seen_after;
+    zero_case_begin();
+    for (int i = 0; i < 4 * (LAST - FIRST + 1) + 1; i++)
+      zero_case_add(6);
+    src_manual = 1'b1;
+    start_case(MODE_CASE);
+    src_run = 1'b0;
+    send_manual(6);
+    for (int d = FIRST; d <= LAST; d++) begin
+      meeting_trial(1'b0, 1'b0, d, read_bit[d - FIRST]);
+      meeting_trial(1'b0, 1'b1, d, clear_bit[d - FIRST]);
+      meeting_trial(1'b1, 1'b0, d, read_count[d - FIRST]);
+      meeting_trial(1'b1, 1'b1, d, clear_count[d - FIRST]);
+    end
+    src_manual = 1'b0;
+    reg_write(ADDR_CTRL, 32'd1);
+    close_packet();
+    finish_case(20000);
+
+    // Judge each offset by the read at the same offset
+    seen_before = 0;
+    seen_after = 0;
+    for (int d = FIRST; d <= LAST; d++) begin
+      int i;
+      i = d - FIRST;
+      if (read_count[i] > 1 || clear_count[i] > 1)
+        fail($sformatf("offset %0d: DROP_COUNT reads %0d and %0d after one packet", d, read_count[i], clear_count[i]));
+      if (read_bit[i] != read_count[i])
+        fail($sformatf("offset %0d: ESTIMATE_DROPPED and DROP_COUNT follow the packet start in different cycles", d));
+      if (clear_bit[i] != 32'(!read_bit[i][0]))
+        fail($sformatf("offset %0d: ESTIMATE_DROPPED is %0d after a clear, the read in that cycle gave %0d", d, clear_bit[i], read_bit[i]));
+      if (clear_count[i] != 32'(!read_count[i][0]))
+        fail($sformatf("offset %0d: DROP_COUNT is %0d after a clear, the read in that cycle gave %0d", d, clear_count[i], read_count[i]));
+      if (read_bit[i][0])
+        seen_before++;
+      else
+        seen_after++;
+      if (i > 0 && read_bit[i][0] && !read_bit[i - 1][0])
+        fail($sformatf("offset %0d: the event is seen earlier than at offset %0d", d, d - 1));
+    end
+    if (seen_before == 0 || seen_after == 0)
+      fail($sformatf("the sweep did not reach the meeting cycle (%0d offsets before, %0d after)", seen_before, seen_after));
+    else
+      note($sformatf("register access met the event at offset %0d; %0d offsets before and %0d after checked",
+                     FIRST + seen_before, seen_before, seen_after));
+  endtask
+
+  // Expected reset value and field mask of each address
+  function automatic logic [31:0] reset_value(int addr, output logic [31:0] mask);
+    mask = 32'hFFFF_FFFF;
+    case (addr)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CTRL: begin mask = 32'h1; return 32'd0; end
+      ADDR_STATUS: begin mask = 32'h0000_0F3F; return 32'h0000_0011; end
+      ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE: begin mask = 32'hF; return 32'd0; end
+      ADDR_PREAMBLE: begin mask = 32'hF; return 32'd8; end
+      ADDR_NOISE_GAIN: begin mask = 32'h00FF_FFFF; return 32'd0; end
+      ADDR_LOAD_FLOOR: begin mask = 32'hF; return 32'd10; end
+      ADDR_OUT_SHIFT: begin mask = 32'h3F; return 32'd0; end
+      ADDR_CLAMP_COUNT, ADDR_DROP_COUNT, ADDR_PACKET_COUNT, ADDR_SOLVE_CYCLES: begin mask = 32'hFFFF; return 32'd0; end
+      ADDR_TAP_EXPONENT: begin mask = 32'hFF; return 32'd0; end
+      default: begin
+        if (addr >= 32 && addr < 64)
+          mask = 32'hFFFF;
+        return 32'd0;
+      end
+    endcase
+  endfunction
+
+  // Registers: every address, read-write fields, clears, the flush and packets of odd length
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] value;
+    logic [7:0] rw_addr [6];
+    logic [31:0] rw_mask [6];
+    logic [31:0] patterns [3];
+    arm_watchdog(4.0e6);
+    start_reset();
+
+    // Reset value of every address
+    for (int a = 0; a < 256; a++) begin
+      value = reset_value(a, mask);
+      reg_read(8'(a), data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("address %h reads %h after reset, expected %h under mask %h", a, data, value, mask));
+      if (a == ADDR_STATUS && (data[15:12] < 3 || data[15:12] > 10))
+        fail($sformatf("STATUS.SOLVER_LANES is %0d", data[15:12]));
+    end
+    note("reset value of every address checked");
+
+    // Read-write fields
+    rw_addr = '{ADDR_IRQ_ENABLE, ADDR_PREAMBLE, ADDR_NOISE_GAIN, ADDR_LOAD_FLOOR, ADDR_OUT_SHIFT, ADDR_SEQUENCE + 8'd5};
+    rw_mask = '{32'hF, 32'hF, 32'h00FF_FFFF, 32'hF, 32'h3F, 32'hFFFF};
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    foreach (patterns[k]) begin
+      foreach (rw_addr[i])
+        reg_write(rw_addr[i], patterns[k]);
+      foreach (rw_addr[i])
+        reg_expect(rw_addr[i], rw_mask[i], patterns[k], "read-write field");
+    end
+    for (int n = 0; n < 32; n++)
+      reg_write(ADDR_SEQUENCE + 8'(n), {16'd0, 8'(n * 37 + 11), 8'(255 - n)});
+    for (int n = 0; n < 32; n++)
+      reg_expect(ADDR_SEQUENCE + 8'(n), 32'hFFFF, {16'd0, 8'(n * 37 + 11), 8'(255 - n)}, "SEQUENCE");
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    reg_write(ADDR_PREAMBLE, 32'd8);
+    reg_write(ADDR_NOISE_GAIN, 32'd0);
+    reg_write(ADDR_LOAD_FLOOR, 32'd10);
+    reg_write(ADDR_OUT_SHIFT, 32'd0);
+    note("read-write fields checked");
+
+    // Writes to read-only and unlisted addresses change nothing
+    reg_write(ADDR_ID, 32'd0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_SOLVE_CYCLES, 32'hFFFF_FFFF);
+    reg_write(ADDR_TAP_EXPONENT, 32'hFFFF_FFFF);
+    reg_write(8'h0E, 32'hFFFF_FFFF);
+    reg_write(8'h1F, 32'hFFFF_FFFF);
+    reg_write(8'h40, 32'hFFFF_FFFF);
+    reg_write(8'hFF, 32'hFFFF_FFFF);
+    for (int a = 0; a < 32; a++) begin
+      value = reset_value(a, mask);
+      reg_expect(8'(a), mask, value, "after writes to read-only and unlisted addresses");
+    end
+    for (int n = 0; n < 32; n += 5)
+      reg_expect(ADDR_SEQUENCE + 8'(n), 32'hFFFF, {16'd0, 8'(n * 37 + 11), 8'(255 - n)}, "SEQUENCE after writes elsewhere");
+    reg_expect(8'h40, 32'hFFFF_FFFF, 32'd0, "unlisted address after a write");
+    reg_expect(8'hFF, 32'hFFFF_FFFF, 32'd0, "unlisted address after a write");
+
+    // Flush with no packet open has no effect
+    reg_write(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_CTRL, 32'h1, 32'd0, "CTRL after a flush");
+    expect_idle("after a flush with no packet open");
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, 32'd0, "DROP_COUNT after a flush with no packet open");
+    for (int n = 0; n < 32; n++)
+      reg_write(ADDR_SEQUENCE + 8'(n), 32'd0);
+
+    // Packets of odd length
+    run_case("odd", 120000);
+    expect_idle("after the odd packets");
+
+    // Interrupt enables and clears
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (!data[IRQ_TAPS_READY])
+      fail($sformatf("IRQ_STATUS is %h after solved packets", data));
+    wait_core(40);
+    if (reg_irq)
+      fail("reg_irq is 1 with no enable");
+    reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_TAPS_READY);
+    wait_core(40);
+    if (!reg_irq)
+      fail("reg_irq is 0 with TAPS_READY set and enabled");
+    reg_write(ADDR_IRQ_STATUS, 32'd0);
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_TAPS_READY, 32'd1 << IRQ_TAPS_READY, "TAPS_READY after writing 0");
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_expect(ADDR_IRQ_STATUS, 32'hF, 32'd0, "IRQ_STATUS after writing ones");
+    wait_core(40);
+    if (reg_irq)
+      fail("reg_irq is 1 after IRQ_STATUS was cleared");
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+
+    // Counters and solve figures
+    reg_read(ADDR_SOLVE_CYCLES, data);
+    note($sformatf("SOLVE_CYCLES %0d after the odd packets", data[15:0]));
+    if (data[15:0] == 0 || data[15:0] > 18000)
+      fail($sformatf("SOLVE_CYCLES is %0d", data[15:0]));
+    reg_read(ADDR_TAP_EXPONENT, data);
+    note($sformatf("TAP_EXPONENT %0d", $signed(data[7:0])));
+    reg_write(ADDR_CLAMP_COUNT, 32'd0);
+    reg_write(ADDR_DROP_COUNT, 32'd0);
+    reg_write(ADDR_PACKET_COUNT, 32'hFFFF);
+    reg_expect(ADDR_CLAMP_COUNT, 32'hFFFF, 32'd0, "CLAMP_COUNT after a clear");
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, 32'd0, "DROP_COUNT after a clear");
+    reg_expect(ADDR_PACKET_COUNT, 32'hFFFF, 32'd0, "PACKET_COUNT after a clear");
+
+    // Preamble length captured at each packet start, and values below 3 acting as 3
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    zero_case_begin();
+    zero_case_add(95);
+    zero_case_add(200);
+    reg_write(ADDR_PREAMBLE, 32'd1);
+    start_case(MODE_CASE);
+    while (seg_packets < 1)
+      @(posedge core_clk);
+    reg_write(ADDR_PREAMBLE, 32'd15);
+    while (seg_packets < 2)
+      @(posedge core_clk);
+    reg_write(ADDR_PREAMBLE, 32'd3);
+    finish_case(20000);
+    check_counters();
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_TAPS_READY, 32'd0, "TAPS_READY after packets cut short");
+    note("PREAMBLE below 3 and a change within a packet checked");
+
+    // Register accesses that meet a hardware event in one cycle
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    sweep_meetings();
+    expect_idle("after the meeting sweep");
+  endtask
+
+  // Select the run
+  initial begin
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    if (test == "resets")
+      reg_phase = 1.0 + 0.001 * $urandom_range(47000);
+    else begin
+      core_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+    end
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(reg_phase);
+        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+    note($sformatf("test %s, seed %0d, core_clk %0.3f ns, reg_clk %0.1f ns from %0.3f ns",
+                   test, seed, core_period, reg_period, reg_phase));
+    case (test)
+      "workload": run_workload();
+      "resets": run_resets();
+      "stall": run_stall();
+      "short": run_short();
+      "bist": run_bist();
+      "high_snr": run_high_snr();
+      "edge": run_edge();
+      "registers": run_registers();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
