@@ -21,54 +21,97 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the rails and the Metal5 straps
-# Rails and Metal5 straps run in parallel, and pdngen's channel repair takes every rail between two Metal5 straps
-# for a gap, so the rails are drawn as straps on the row edges, VSS on even edges and VDD on odd ones.
-# Each Metal5 strap is centred on a rail of its own net.
+# The rails are drawn as straps on the row edges, VSS on even edges and VDD on odd ones, and an offset places a strap's centre line.
+# Each Metal5 strap runs along the middle of a row, clear of the rails, because pdngen drops a rail whose
+# stacks to TopMetal1 a Metal5 strap would cover, and a via between parallel wires would wall off Metal2 to Metal4.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -pitch [expr {2 * $row_height}] \
-  -offset [expr {-$rail_width / 2.0}] -spacing [expr {$row_height - $rail_width}] -allow_out_of_core
-set metal5_offset [expr {2 * $row_height - $metal5_width / 2.0}]
-set metal5_spacing [expr {3 * $row_height - $metal5_width}]
+  -offset 0 -spacing [expr {$row_height - $rail_width}] -allow_out_of_core
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-  -offset $metal5_offset -spacing $metal5_spacing -starts_with GROUND
+  -offset [expr {$row_height / 2.0}] -spacing [expr {$row_height - $metal5_width}] -starts_with GROUND
 
 # Lay the TopMetal1 straps
-# Three wide straps a net take the chip's feed, at odd twelfths of the core width, VDD and VSS in turn.
-# Narrow straps between them tie every rail to the Metal5 straps. Rails and Metal5 run in parallel, and a
-# via between parallel wires is drawn as one array whose landing metal would wall off Metal2 to Metal4.
+# Three wide pairs of straps take the chip's feed, each pair centred on an odd sixth of the core width,
+# so that no cell of either net lies more than a sixth of the width from its nearest feed.
+# Narrow straps between them feed every rail and tie the Metal5 straps together.
 set core_x [expr {[$core xMin] / double($dbu)}]
 set feeds {}
+set pair_half [expr {$topmetal1_width / 2.0 + $topmetal1_tie_gap}]
 for {set i 0} {$i < $topmetal1_straps} {incr i} {
-  lappend feeds VDD [expr {(4 * $i + 1) * $core_width / 12.0}]
-  lappend feeds VSS [expr {(4 * $i + 3) * $core_width / 12.0}]
+  lappend feeds VDD [expr {(2 * $i + 1) * $core_width / 6.0 - $pair_half}]
+  lappend feeds VSS [expr {(2 * $i + 1) * $core_width / 6.0 + $pair_half}]
 }
 set straps {}
 foreach {net centre} $feeds {
   lappend straps $net $centre $topmetal1_width
 }
+
+# Move a tie of the other net that would touch a feed strap to just beside it, and drop one of the same net.
+set clearance [expr {($topmetal1_width + $topmetal1_tie_width) / 2.0 + $topmetal1_tie_gap}]
 for {set x [expr {$topmetal1_tie_pitch / 4.0}]} {$x < $core_width} {set x [expr {$x + $topmetal1_tie_pitch / 2.0}]} {
   set net [expr {round(($x - $topmetal1_tie_pitch / 4.0) / ($topmetal1_tie_pitch / 2.0)) % 2 ? "VSS" : "VDD"}]
-  set clear 1
-  foreach {feed_net centre} $feeds {
-    if {abs($x - $centre) < ($topmetal1_width + $topmetal1_tie_width) / 2.0 + $topmetal1_tie_pitch / 4.0} {
-      set clear 0
+  set centre $x
+  foreach {feed_net feed_centre} $feeds {
+    if {abs($x - $feed_centre) < $clearance} {
+      set centre [expr {$feed_net eq $net ? -1 : $feed_centre + ($x < $feed_centre ? -$clearance : $clearance)}]
     }
   }
-  if {$clear && $x + $topmetal1_tie_width / 2.0 < $core_width} {
-    lappend straps $net $x $topmetal1_tie_width
+  if {$centre - $topmetal1_tie_width / 2.0 > 0 && $centre + $topmetal1_tie_width / 2.0 < $core_width} {
+    lappend straps $net $centre $topmetal1_tie_width
   }
 }
+# Add a tie wherever a stretch of rows between macros would have no strap of a net
+set stretches {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set stretch [list [expr {[$box xMin] / double($dbu) - $core_x}] [expr {[$box xMax] / double($dbu) - $core_x}]]
+  if {[lsearch -exact $stretches $stretch] < 0} {
+    lappend stretches $stretch
+  }
+}
+foreach stretch $stretches {
+  lassign $stretch left right
+  foreach net {VDD VSS} {
+    set covered 0
+    foreach {strap_net centre width} $straps {
+      if {$strap_net eq $net && $centre - $width / 2.0 >= $left && $centre + $width / 2.0 <= $right} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set found 0
+    for {set centre [expr {$left + $topmetal1_tie_width / 2.0}]} {$centre <= $right - $topmetal1_tie_width / 2.0} {set centre [expr {$centre + $site_width}]} {
+      set clear 1
+      foreach {strap_net strap_centre width} $straps {
+        if {abs($centre - $strap_centre) < ($width + $topmetal1_tie_width) / 2.0 + $topmetal1_tie_gap} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "power grid: no room for a $net tie in the rows from [expr {$left + $core_x}] to [expr {$right + $core_x}]"
+    }
+    puts "power grid: $net tie added at [format %.2f [expr {$centre + $core_x}]] for the rows from [format %.2f [expr {$left + $core_x}]] to [format %.2f [expr {$right + $core_x}]]"
+    lappend straps $net $centre $topmetal1_tie_width
+  }
+}
+
 foreach {net centre width} $straps {
-  add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $core_width -offset [expr {$centre - $width / 2.0}] \
+  add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $core_width -offset $centre \
     -number_of_straps 1 -nets $net
 }
 # Keep the stacks from the rails narrow, so that vertical routes can pass under the wide straps.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
-
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Join the macros' Metal4 supply pins to the Metal5 straps above them

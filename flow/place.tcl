@@ -65,6 +65,10 @@ repair_design
 detailed_placement
 check_placement
 
+# Check that every placed cell reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # Save the stage
 write_db $build_dir/3_place.odb
 write_def $build_dir/placed.def

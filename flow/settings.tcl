@@ -69,13 +69,14 @@ set scan_enable_port test_scan_en
 
 # Power grid
 set rail_width 0.44
-set metal5_width 6.0
-set metal5_pitch 30.24
+set metal5_width 2.2
+set metal5_pitch 11.34
 set rail_stack_columns 4
 set topmetal1_width 30.0
 set topmetal1_straps 3
-set topmetal1_tie_width 5.0
+set topmetal1_tie_width 8.0
 set topmetal1_tie_pitch 75.6
+set topmetal1_tie_gap 5.0
 set feed_rows {0.25 0.75}
 
 # Routing layers
