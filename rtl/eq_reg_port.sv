@@ -24,19 +24,26 @@ module eq_reg_port (
 );
 
   logic        reg_reset_n;
-  logic        core_copy_n;
-  logic        reg_side_rst_n;
-  logic        reg_copy_n;
-  logic        core_side_rst_n;
+  logic        core_reset_n;
+  logic        ack_reset_n;
+  logic        reg_ready;
+  logic        core_ready;
+  logic        reg_alive;
+  logic        core_alive;
+
+  logic        request_q;
+  logic        hold_we;
+  logic [7:0]  hold_addr;
+  logic [31:0] hold_wdata;
   logic        request_seen;
   logic        core_ack;
   logic [31:0] read_hold;
   logic        ack_synced;
-  logic        ack_seen;
-  logic        read_capture;
+  logic        ack_q;
+  logic        ack_rise;
   logic [31:0] rdata_q;
 
-  // Synchronize each reset into both clocks
+  // Release the register reset on reg_clk
   eq_reset_sync u_reg_reset (
     .clk       (reg_clk),
     .rst_in_n  (reg_rst_n),
@@ -44,23 +51,60 @@ module eq_reg_port (
     .rst_out_n (reg_reset_n)
   );
 
-  eq_reset_sync u_core_copy (
-    .clk       (reg_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_copy_n)
+  // Mark each side out of reset in a flop of its own clock
+  always_ff @(posedge reg_clk or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
+      reg_ready <= 1'b0;
+    end else begin
+      reg_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  // Pass each side's state to the other, on assertion as well as release
+  eq_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_reg_copy (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .d     (reg_ready),
+    .q     (reg_alive)
   );
 
-  eq_reset_sync u_reg_copy (
-    .clk       (core_clk),
-    .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (reg_copy_n)
+  eq_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_core_copy (
+    .clk   (reg_clk),
+    .rst_n (reg_reset_n),
+    .d     (core_ready),
+    .q     (core_alive)
   );
 
-  // Clear each handshake synchronizer from either reset
-  assign core_side_rst_n = rst_n & reg_copy_n;
-  assign reg_side_rst_n  = reg_reset_n & core_copy_n;
+  // Register the request, and hold the transfer from its first edge
+  always_ff @(posedge reg_clk or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_req && !request_q) begin
+      hold_we    <= reg_we;
+      hold_addr  <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
 
   // Take the request into the core
   eq_sync #(
@@ -68,24 +112,24 @@ module eq_reg_port (
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_side_rst_n),
-    .d     (reg_req),
+    .rst_n (rst_n),
+    .d     (request_q),
     .q     (request_seen)
   );
 
-  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  // Execute once from the held flops, while the register side is out of reset
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_ack <= 1'b0;
     end else begin
-      core_ack <= request_seen;
+      core_ack <= request_seen & reg_alive;
     end
   end
 
-  // Execute once, from the port values that the master holds
-  assign access       = request_seen & ~core_ack;
-  assign access_write = reg_we;
-  assign access_addr  = reg_addr;
-  assign access_wdata = reg_wdata;
+  assign access       = request_seen & ~core_ack & reg_alive;
+  assign access_write = hold_we;
+  assign access_addr  = hold_addr;
+  assign access_wdata = hold_wdata;
 
   always_ff @(posedge core_clk) begin
     if (access) begin
@@ -99,30 +143,43 @@ module eq_reg_port (
     .RESET_VALUE (1'b0)
   ) u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (reg_side_rst_n),
+    .rst_n (reg_reset_n),
     .d     (core_ack),
     .q     (ack_synced)
   );
 
-  always_ff @(posedge reg_clk or negedge reg_side_rst_n) begin
-    if (!reg_side_rst_n) begin
-      ack_seen <= 1'b0;
-    end else begin
-      ack_seen <= ack_synced;
+  // Clear the acknowledge output at once in a core reset too, so that the port
+  // never shows an acknowledge for a core that is in reset. The handshake itself
+  // is cleared only through the synchronized copy.
+  eq_reset_sync u_core_reset (
+    .clk       (reg_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_reset_n)
+  );
+
+  assign ack_reset_n = reg_reset_n & core_reset_n;
+
+  assign ack_rise = ack_synced & request_q & core_alive & ~ack_q;
+
+  always_ff @(posedge reg_clk or negedge ack_reset_n) begin
+    if (!ack_reset_n) begin
+      ack_q <= 1'b0;
+    end else if (!core_alive || !ack_synced) begin
+      ack_q <= 1'b0;
+    end else if (ack_rise) begin
+      ack_q <= 1'b1;
     end
   end
 
   // Capture read data on the edge at which the acknowledge rises
-  assign read_capture = ack_synced & ~ack_seen & ~reg_we;
-
   always_ff @(posedge reg_clk) begin
-    if (read_capture) begin
+    if (ack_rise && !hold_we) begin
       rdata_q <= read_hold;
     end
   end
 
-  // Rise with the captured data, fall as soon as the core drops its acknowledge
-  assign reg_ack   = ack_synced & ack_seen;
+  assign reg_ack   = ack_q;
   assign reg_rdata = rdata_q;
 
   eq_sync #(

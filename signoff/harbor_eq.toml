@@ -31,13 +31,13 @@ reason = "scan flops are swapped in and stitched by placement after synthesis, s
 # Register port into core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the request from the reg_clk master passes a two-flop synchronizer on core_clk"
+from = ["u_reg_port.request_q"]
+reason = "reg_req is registered on reg_clk and the registered request passes a two-flop synchronizer on core_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata"]
-reason = "the master holds write enable, address and data stable while reg_req is high, and the core takes them only in the cycle in which the synchronized request is first seen"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "write enable, address and data are held in reg_clk flops from the edge at which the registered request rises to the end of the transfer, and the core uses them only once the synchronized request is seen"
 
 # Acknowledge, interrupt and read data into reg_clk
 [[crossing]]
@@ -55,11 +55,16 @@ scheme = "qualified"
 from = ["u_reg_port.read_hold"]
 reason = "read data is loaded once per transfer before the core raises its acknowledge, and is captured in reg_clk flops only on the edge after the synchronized acknowledge rises"
 
-# Reset copies between the two domains
+# Reset state of each side, seen by the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.reg_ready", "u_reg_port.core_ready"]
+reason = "each side marks itself out of reset in a flop of its own clock, which passes a two-flop synchronizer into the other clock and clears that side's handshake flops synchronously"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in core_clk and in reg_clk, which clears the other domain's handshake synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer, and core_rst_n also clears the reg_ack flop through a reset synchronizer on reg_clk"
 
 # BIST request
 [[crossing]]
