@@ -54,6 +54,48 @@ foreach {mode sdc} $mode_sdcs {
 }
 set_mode func_slow
 
+# Keep each macro's read registers in the strip of channel along its pins
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($read_register_reach * $dbu)}]
+set halo [expr {round($halo_pin_side * $dbu)}]
+set grouped 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set strip [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMin] - $halo}]]
+  } else {
+    set strip [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $reach}]]
+  }
+  set members {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set load [$sink getInst]
+      if {[[$sink getMTerm] getName] eq "D" && [[$load getMaster] isSequential]} {
+        lappend members $load
+      }
+    }
+  }
+  if {$members eq {}} {
+    continue
+  }
+  set name "read_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$strip
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach load [lsort -unique $members] {
+    $group addInst $load
+    incr grouped
+  }
+}
+puts "place: $grouped read registers held beside their macros"
+
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
@@ -100,6 +142,47 @@ foreach scene $scenes {
   puts "place: $line"
   puts $summary $line
 }
+
+# Count the failing endpoints of the slow corner by unit
+foreach scene {func_slow mbist_slow} {
+  set units [dict create]
+  foreach path_end [find_timing_paths -scene $scene -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [$path_end pin]]
+    set unit [expr {[regexp {^([^./]+)[./].*/} $name all top] ? $top : "top"}]
+    dict incr units $unit
+  }
+  set line "$scene failing endpoints by unit: [lrange [lsort -stride 2 -index 1 -integer -decreasing $units] 0 15]"
+  puts "place: $line"
+  puts $summary $line
+}
+
+# Measure how far each read register stands from its macro output pin
+set worst 0.0
+set far 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[[$sink getMTerm] getName] eq "D" && [[[$sink getInst] getMaster] isSequential]} {
+        set box [[$sink getInst] getBBox]
+        set distance [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double($dbu)}]
+        set worst [expr {max($worst, $distance)}]
+        if {$distance > $read_register_reach} {
+          incr far
+        }
+      }
+    }
+  }
+}
+set line [format "read registers: farthest %.1f um from its macro pin, %d beyond %.0f um" $worst $far $read_register_reach]
+puts "place: $line"
+puts $summary $line
 close $summary
 report_design_area
 

@@ -89,3 +89,4 @@ set place_density 0.70
 set place_seed 1
 set macro_clock_early_slow 0.8
 set macro_clock_early_fast 0.35
+set read_register_reach 30.0
