@@ -1,0 +1,85 @@
+# Global and detailed routing
+
+source flow/stage.tcl
+set step global
+if {[info exists ::env(ROUTE_STEP)]} {
+  set step $::env(ROUTE_STEP)
+}
+set block_file [expr {$step eq "global" ? "6_cts" : "7_global_route"}]
+read_db $be_dir/$block_file.odb
+read_constraints
+read_constraints_again
+set block [ord::get_db_block]
+
+# Keep signals to Metal2 to Metal5, under the grid's TopMetal1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Derate the lower layers
+# The cells' pins crowd Metal2 and the macros' pins sit on it, so its capacity is cut hardest.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+if {$step eq "global"} {
+  # Route globally, and stop on overflow
+  global_route -congestion_report_file $report_dir/global_route_congestion.rpt
+  estimate_parasitics -global_routing
+  report_scenes global_route_before_repair
+
+  # Repair timing on the global routes
+  repair_design
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  check_placement
+  global_route -start_incremental
+  global_route -end_incremental
+
+  # Repair antennas on the global routes
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_placement
+  check_placement
+  global_route -start_incremental
+  global_route -end_incremental
+
+  estimate_parasitics -global_routing
+  report_scenes global_route
+  save_stage 7_global_route
+  write_guides $be_dir/7_global_route.guide
+
+  # Hold detailed routing back while setup or hold misses by more than the margin to be won there
+  # Setup reads about 0.6 ns worse on global routes than extracted, so a miss down to -0.1 ns goes on.
+  set worst_setup 1e9
+  set worst_hold 1e9
+  foreach scene $scenes {
+    set worst_setup [expr {min($worst_setup, [worst_slack -max -scene $scene])}]
+    set worst_hold [expr {min($worst_hold, [worst_slack -min -scene $scene])}]
+  }
+  set ready [expr {$worst_setup > -0.1 && $worst_hold > -0.02}]
+  set gate [open $report_dir/route_gate.txt w]
+  puts $gate [format "worst setup %.3f ns, worst hold %.3f ns, detailed routing %s" $worst_setup $worst_hold \
+    [expr {$ready ? "may start" : "held back"}]]
+  close $gate
+  if {!$ready} {
+    error [format "route: timing is not near met on the global routes (setup %.3f, hold %.3f)" $worst_setup $worst_hold]
+  }
+  exit
+}
+
+# Route in detail, and stop a route that does not converge
+set route_seconds 7200
+if {[info exists ::env(ROUTE_SECONDS)]} {
+  set route_seconds $::env(ROUTE_SECONDS)
+}
+detailed_route -output_drc $report_dir/detailed_route_drc.rpt -or_seed 1 -droute_time_limit $route_seconds -verbose 1
+set report [open $report_dir/detailed_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "route: $violations violations left"
+
+# Write the routed stage before extraction, which drops the router's patches
+save_stage 8_route
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_scenes route
