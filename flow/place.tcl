@@ -136,9 +136,10 @@ foreach scene $scenes {
   report_checks -scene $scene -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} > $report_dir/${scene}_hold.rpt
   report_checks -scene $scene -path_delay min -to $macro_inputs -group_path_count 20 > $report_dir/${scene}_macro_hold.rpt
-  set line [format "%-16s setup WNS %7.3f TNS %9.2f  hold WNS %7.3f TNS %9.2f" $scene \
+  set macro_hold [find_timing_paths -scene $scene -path_delay min -to $macro_inputs -group_path_count 1]
+  set line [format "%-16s setup WNS %7.3f TNS %9.2f  hold WNS %7.3f TNS %9.2f  macro input hold %7s" $scene \
     [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene] [sta::format_time [[lindex $macro_hold 0] slack] 3]]
   puts "place: $line"
   puts $summary $line
 }
