@@ -221,7 +221,8 @@ def main():
     check.item("pin layers", not wrong_layer, f"pins above Metal5: {wrong_layer[:4]}" if wrong_layer else "all signal pins on Metal1 to Metal5")
     supply = [p for p in design["pins"] if p[3] in ("POWER", "GROUND")]
     bad_supply = [p for p in supply if p[1] != "TopMetal1"]
-    check.item("supply pins", supply and not bad_supply, f"{len(supply)} supply pins, not on TopMetal1: {bad_supply[:3]}")
+    check.item("supply pins", supply and not bad_supply, f"not on TopMetal1: {bad_supply[:3]}" if bad_supply else
+               f"{len(supply)} supply pins on TopMetal1")
 
     # Routing layers in the settings and the layout
     def layer_range(text):
