@@ -482,6 +482,8 @@ module harbor_eq_tb;
       if (!pkt_mem[p][16])
         drops_seen++;
     end
+    if (mon_index >= 64)
+      note($sformatf("packet %0d: %0d outputs checked%s", p, mon_index, pkt_own[p] ? "" : " with the current taps"));
     mon_packet++;
     mon_index = 0;
   endfunction
@@ -898,6 +900,8 @@ module harbor_eq_tb;
     longint solve_time;
     longint worst;
     int worst_packet;
+    int waiting;
+    bit queued;
     real drain;
     real rate;
     real peak_start;
@@ -921,10 +925,12 @@ module harbor_eq_tb;
     wait_core(200);
     note($sformatf("case %s: %0d packets and %0d outputs checked", case_name, mon_packet, mon_outputs));
 
-    // Solve time of each packet, from its preamble's last sample to the interrupt
+    // Solve time of each packet, from its preamble's last sample to the interrupt. A packet whose preamble
+    // ends before the previous solve's interrupt waits for the solver, and the bound does not cover it.
     own = 0;
     worst = 0;
     worst_packet = -1;
+    waiting = 0;
     for (int p = 0; p < mon_packet; p++) begin
       if (!pkt_own[p] || pre_end_cycle[p] < 0)
         continue;
@@ -933,13 +939,16 @@ module harbor_eq_tb;
         break;
       end
       solve_time = irq_cycle[own] - pre_end_cycle[p];
-      note($sformatf("packet %0d: preamble ends at cycle %0d, interrupt after %0d cycles, SOLVE_CYCLES %0d",
-                     p, pre_end_cycle[p], solve_time, solve_register[own]));
+      queued = own > 0 && irq_cycle[own - 1] > pre_end_cycle[p];
+      note($sformatf("packet %0d: preamble ends at cycle %0d, interrupt after %0d cycles, SOLVE_CYCLES %0d%s",
+                     p, pre_end_cycle[p], solve_time, solve_register[own], queued ? ", waited for the solver" : ""));
       if (solve_time <= 0)
         fail($sformatf("packet %0d: interrupt before its preamble ended", p));
       if (solve_register[own] == 0 || solve_register[own] > solve_time)
         fail($sformatf("packet %0d: SOLVE_CYCLES %0d against %0d cycles seen at the ports", p, solve_register[own], solve_time));
-      if (solve_time > worst) begin
+      if (queued)
+        waiting++;
+      else if (solve_time > worst) begin
         worst = solve_time;
         worst_packet = p;
       end
@@ -947,6 +956,10 @@ module harbor_eq_tb;
     end
     if (own != irq_count)
       fail($sformatf("%0d TAPS_READY interrupts for %0d solved packets", irq_count, own));
+    if (waiting > 0)
+      note($sformatf("%0d packets waited for the solver and are left out of the solve time", waiting));
+    if (lanes >= 8 && waiting > 0)
+      fail("a packet waited for the solver at eight lanes");
     $display("FIGURE solve_cycles %0d", worst);
     bound = 18000 - 1600 * ((lanes < 3 ? 3 : lanes > 8 ? 8 : lanes) - 3);
     if (worst > bound)

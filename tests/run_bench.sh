@@ -26,9 +26,14 @@ else
   exit 2
 fi
 
+defines=()
+if [[ -f design.json ]]; then
+  mapfile -t defines < <(python3 -c 'import json; print("\n".join("+define+" + d for d in json.load(open("design.json")).get("defines", [])))')
+fi
+
 echo "building the testbench in $build"
 mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 "${defines[@]}" \
   --top-module harbor_eq_tb -Mdir "$build" -o harbor_eq_tb \
   "${rtl[@]}" tb/harbor_eq_tb.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
