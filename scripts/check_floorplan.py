@@ -28,7 +28,8 @@ class Check:
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "rows": [], "blockages": [], "special": [], "vias": {}, "routed": set()}
+    design = {"components": [], "pins": [], "rows": [], "blockages": [], "partial": [], "special": [], "vias": {},
+              "routed": set()}
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     scale = lambda values: [int(v) / units for v in values]
@@ -64,9 +65,12 @@ def read_def(path):
         for entry in blockages.group(1).split(";"):
             if "PLACEMENT" in entry:
                 box = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-                soft = "SOFT" in entry or "PARTIAL" in entry
+                partial = re.search(r"PARTIAL\s+([\d.]+)", entry)
+                soft = "SOFT" in entry or partial is not None
                 if box:
                     design["blockages"].append((scale(box.groups()), soft))
+                if box and partial:
+                    design["partial"].append((scale(box.groups()), float(partial.group(1))))
     vias = section("VIAS")
     if vias:
         for entry in vias.group(1).split(";"):
@@ -197,6 +201,17 @@ def main():
     blocked = [name for name, master, box in cells if any(overlaps(box, b) for b in hard)]
     check.item("placement blockages", not blocked, f"{len(blocked)} cells in a hard blockage" if blocked else
                f"no cell in {len(hard)} hard blockages")
+    crowded = []
+    for box, limit in design["partial"]:
+        inside = 0.0
+        for name, master, cell in cells:
+            if overlaps(cell, box):
+                inside += (min(cell[2], box[2]) - max(cell[0], box[0])) * (min(cell[3], box[3]) - max(cell[1], box[1]))
+        density = 100 * inside / ((box[2] - box[0]) * (box[3] - box[1]))
+        if density > limit + 10:
+            crowded.append((box, round(density)))
+    check.item("channel mouths", not crowded, f"filled beyond their limit: {crowded[:3]}" if crowded else
+               f"{len(design['partial'])} mouths within 10 points of their density limit")
     unplaced = [c[0] for c in design["components"] if c[2] == "UNPLACED"]
     check.item("placed", not unplaced, f"{len(unplaced)} unplaced, first {unplaced[:3]}" if unplaced else "every instance placed")
 
