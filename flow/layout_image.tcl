@@ -11,7 +11,7 @@ foreach lef $macro_lefs {
 read_def $::env(DEF)
 
 # Draw the cells and macros without the grid
-save_image -width 1200 \
+save_image -width 720 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/TopMetal1 false} -display_option {Layers/Metal5 false} \
   $::env(PNG)
