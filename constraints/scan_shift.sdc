@@ -29,14 +29,15 @@ set_input_delay {*}$reg_outside -min 0.0 $register_inputs
 set_output_delay {*}$reg_outside -max 10.0 $register_outputs
 set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 
-# With the synchronizers bypassed each reset reaches every flop of its domain, and it still asserts asynchronously.
-# Bound it to one core_clk period beyond its 10 ns budget, and drop the hold and removal checks.
-set_max_delay 16.45 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# With the synchronizers bypassed each reset reaches every flop of its domain and any output that it gates, and it still
+# asserts asynchronously. The tester holds it steady while it shifts, so bound it to one shift period, the budgets at
+# both ends included, and drop the hold and removal checks.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # test_mbist_en enters its two-flop synchronizer on core_clk at any time and has no effect while test_mode is 1.
 # Bound it like the resets and drop the hold check.
-set_max_delay 16.45 -ignore_clock_latency -from [get_ports test_mbist_en]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports test_mbist_en]
 set_false_path -hold -from [get_ports test_mbist_en]
 
 source [file join [file dirname [info script]] crossings.sdc]
