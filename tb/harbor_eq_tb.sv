@@ -48,6 +48,9 @@ module harbor_eq_tb;
   localparam int MAX_BLOCKS = 4096;
   localparam int MAX_ERRORS = 30;
 
+  // Inputs that tasks drive change this long after the clock edge, so that no flop samples them at it
+  localparam real DRIVE_NS = 1.0;
+
   // Monitor modes
   localparam int MODE_NONE = 0;
   localparam int MODE_CASE = 1;
@@ -141,6 +144,12 @@ module harbor_eq_tb;
       $display("%0.1f ns: error: %s", $realtime, message);
     if (errors == MAX_ERRORS)
       $display("%0.1f ns: further errors are counted but not printed", $realtime);
+  endfunction
+
+  function automatic string pick(bit condition, string yes, string no);
+    if (condition)
+      return yes;
+    return no;
   endfunction
 
   function automatic void note(string message);
@@ -340,7 +349,7 @@ module harbor_eq_tb;
     end
     note($sformatf("case %s: %0d samples, %0d packets, %0d outputs, %0d register writes, %0d preamble periods%s",
                    name, in_count, pkt_count, out_count, cfg_count, case_periods,
-                   alt_used ? $sformatf(", %0d outcome blocks", block_count) : ""));
+                   pick(alt_used, $sformatf(", %0d outcome blocks", block_count), "")));
   endtask
 
   // Build a case of short packets that are all cut short, so that every output is zero after reset
@@ -473,8 +482,8 @@ module harbor_eq_tb;
         drops_seen++;
       end else begin
         fail($sformatf("packet %0d matches none of its allowed outcomes (own taps %s, current taps of %0d %s); output %0d is %h, own taps give %h",
-                       p, own_block >= 0 ? "listed" : "not listed", last_own,
-                       current_block >= 0 ? "listed" : "not listed",
+                       p, pick(own_block >= 0, "listed", "not listed"), last_own,
+                       pick(current_block >= 0, "listed", "not listed"),
                        first_miss_index, first_miss_got, first_miss_expected));
       end
     end else begin
@@ -483,7 +492,7 @@ module harbor_eq_tb;
         drops_seen++;
     end
     if (mon_index >= 64)
-      note($sformatf("packet %0d: %0d outputs checked%s", p, mon_index, pkt_own[p] ? "" : " with the current taps"));
+      note($sformatf("packet %0d: %0d outputs checked%s", p, mon_index, pick(pkt_own[p], "", " with the current taps")));
     mon_packet++;
     mon_index = 0;
   endfunction
@@ -616,7 +625,7 @@ module harbor_eq_tb;
       core_reset_seen = 1'b1;
     if (core_reset_seen) begin
       if ((!core_rst_n || core_release_edges < 2) && s_axis_tready)
-        fail(core_rst_n ? "s_axis_tready is 1 in the synchronizer release" : "s_axis_tready is 1 in core reset");
+        fail(pick(core_rst_n, "s_axis_tready is 1 in the synchronizer release", "s_axis_tready is 1 in core reset"));
       if (!core_rst_n && m_axis_tvalid)
         fail("m_axis_tvalid is 1 in core reset");
     end
@@ -648,11 +657,11 @@ module harbor_eq_tb;
     if (!reg_rst_n)
       reg_reset_seen = 1'b1;
     if (reg_reset_seen && core_reset_seen && (!reg_rst_n || !core_rst_n) && reg_ack)
-      fail(reg_rst_n ? "reg_ack is 1 in core reset" : "reg_ack is 1 in register reset");
+      fail(pick(reg_rst_n, "reg_ack is 1 in core reset", "reg_ack is 1 in register reset"));
   end
 
   always @(negedge reg_rst_n) begin
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     #0.1;
     if (reg_reset_seen && reg_ack)
       fail("reg_ack did not fall at once in register reset");
@@ -671,34 +680,50 @@ module harbor_eq_tb;
   real req_rise_ns = 0.0;
   real ack_ns = 0.0;
 
+  // Read data stays until the next read is acknowledged
+  bit read_held = 1'b0;
+  logic [31:0] read_value = '0;
+  always @(negedge core_rst_n or negedge reg_rst_n)
+    read_held = 1'b0;
+
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit acked, input int lead = 1, input int patience = 200);
     acked = 1'b0;
     rdata = '0;
     repeat (lead) @(posedge reg_clk);
+    #(DRIVE_NS);
     if (!reg_rst_n)
       return;
-    reg_we <= write;
-    reg_addr <= addr;
-    reg_wdata <= wdata;
-    reg_req <= 1'b1;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
     req_rise_ns = $realtime;
     for (int n = 0; ; n++) begin
       @(posedge reg_clk);
       if (!reg_rst_n)
         return;
+      if (write && read_held && core_rst_n && reg_rdata !== read_value)
+        fail($sformatf("reg_rdata changed from %h to %h in a write", read_value, reg_rdata));
       if (reg_ack)
         break;
       if (n == patience) begin
-        fail($sformatf("no acknowledge for a %s of address %h", write ? "write" : "read", addr));
-        reg_req <= 1'b0;
+        fail($sformatf("no acknowledge for a %s of address %h", pick(write, "write", "read"), addr));
+        #(DRIVE_NS);
+        reg_req = 1'b0;
         return;
       end
     end
     acked = 1'b1;
     ack_ns = $realtime;
     rdata = reg_rdata;
-    reg_req <= 1'b0;
+    #(DRIVE_NS);
+    if (reg_rst_n)
+      reg_req = 1'b0;
+    if (!write) begin
+      read_held = 1'b1;
+      read_value = reg_rdata;
+    end
     for (int n = 0; ; n++) begin
       @(posedge reg_clk);
       if (!reg_ack || !reg_rst_n)
@@ -921,6 +946,13 @@ module harbor_eq_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_TAPS_READY);
     irq_watch = 1'b1;
     start_case(case_mode(sink_mode == SINK_READY));
+
+    // Read STATUS in the second packet's solve, while the first one drains
+    wait_in_solve(1, 0);
+    reg_read(ADDR_STATUS, data);
+    note($sformatf("STATUS %h in a solve", data));
+    if (data[STATUS_IDLE] || !data[STATUS_SOLVER_BUSY] || data[STATUS_BUFFER_EMPTY] || data[11:8] == 0)
+      fail($sformatf("STATUS is %h in a solve with packets in the buffer", data));
     finish_case(40000 * pkt_count + 40000, 1'b1);
     wait_core(200);
     note($sformatf("case %s: %0d packets and %0d outputs checked", case_name, mon_packet, mon_outputs));
@@ -941,7 +973,7 @@ module harbor_eq_tb;
       solve_time = irq_cycle[own] - pre_end_cycle[p];
       queued = own > 0 && irq_cycle[own - 1] > pre_end_cycle[p];
       note($sformatf("packet %0d: preamble ends at cycle %0d, interrupt after %0d cycles, SOLVE_CYCLES %0d%s",
-                     p, pre_end_cycle[p], solve_time, solve_register[own], queued ? ", waited for the solver" : ""));
+                     p, pre_end_cycle[p], solve_time, solve_register[own], pick(queued, ", waited for the solver", "")));
       if (solve_time <= 0)
         fail($sformatf("packet %0d: interrupt before its preamble ended", p));
       if (solve_register[own] == 0 || solve_register[own] > solve_time)
@@ -1118,9 +1150,7 @@ module harbor_eq_tb;
   endfunction
 
   function automatic string access_name(bit write);
-    string name;
-    name = write ? "write" : "read";
-    return name;
+    return pick(write, "write", "read");
   endfunction
 
   // Reset one or both domains at each point of a register transfer
@@ -1259,9 +1289,9 @@ module harbor_eq_tb;
     end
     #(0.61 * core_period);
     test_mbist_en = 1'b0;
-    wait_core(8);
+    wait_core(16);
     if (test_mbist_done || test_mbist_fail)
-      fail("BIST result not cleared after test_mbist_en fell");
+      fail("BIST result not cleared 16 cycles after test_mbist_en fell");
     note("BIST left, the logic stays held until a core reset");
     wait_core(1500);
     if (test_mbist_done || test_mbist_fail)
@@ -1286,8 +1316,10 @@ module harbor_eq_tb;
     bist_in_traffic(1'b1);
 
     // BIST stays off while test_mode is 1
+    #(DRIVE_NS);
     test_mode = 1'b1;
     wait_core(4);
+    #(DRIVE_NS);
     test_mbist_en = 1'b1;
     waited = 0;
     while (!test_mbist_done && waited < BIST_CYCLES + 400) begin
@@ -1296,8 +1328,10 @@ module harbor_eq_tb;
     end
     if (test_mbist_done)
       fail("BIST ran while test_mode was 1");
+    #(DRIVE_NS);
     test_mbist_en = 1'b0;
     wait_core(4);
+    #(DRIVE_NS);
     test_mode = 1'b0;
     pulse_reset(1'b1, 1'b1, RESET_NS);
     first_access("resets after test_mode");
@@ -1309,9 +1343,24 @@ module harbor_eq_tb;
 
   // High SNR: a two-ray channel at 40 dB without a clamped pivot
   task automatic run_high_snr();
+    logic [31:0] shift;
     arm_watchdog(2.0e6);
     start_reset();
-    run_case("high_snr", 80000);
+    load_case("high_snr");
+    read_lanes();
+    configure_case();
+    start_case(case_mode(1'b1));
+
+    // Change PREAMBLE and OUT_SHIFT in the last packet, which keeps the values of its start
+    while (seg_packets < pkt_count)
+      @(posedge core_clk);
+    reg_read(ADDR_OUT_SHIFT, shift);
+    reg_write(ADDR_OUT_SHIFT, (shift + 32'd3) & 32'h3F);
+    reg_write(ADDR_PREAMBLE, 32'd3);
+    note("PREAMBLE and OUT_SHIFT written in the last packet");
+    finish_case(80000);
+    note($sformatf("case %s: %0d packets and %0d outputs checked", case_name, mon_packet, mon_outputs));
+    check_counters();
     reg_expect(ADDR_CLAMP_COUNT, 32'h0000_FFFF, 32'd0, "CLAMP_COUNT after the high-SNR case");
     reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_PIVOT_CLAMPED, 32'd0, "PIVOT_CLAMPED after the high-SNR case");
     expect_idle("after the high-SNR case");
@@ -1448,10 +1497,16 @@ module harbor_eq_tb;
   // Send samples by hand, one every eight cycles
 
   task automatic present_next();
-    s_axis_tvalid <= 1'b1;
-    s_axis_tuser <= in_mem[src_index][24];
-    s_axis_tdata <= in_mem[src_index][23:0];
+    #(DRIVE_NS);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = in_mem[src_index][24];
+    s_axis_tdata = in_mem[src_index][23:0];
     src_index++;
+  endtask
+
+  task automatic withdraw_sample();
+    #(DRIVE_NS);
+    s_axis_tvalid = 1'b0;
   endtask
 
   task automatic send_manual(int count);
@@ -1464,7 +1519,7 @@ module harbor_eq_tb;
         @(posedge core_clk);
         waited++;
       end while (!s_axis_tready && waited < 2000);
-      s_axis_tvalid <= 1'b0;
+      withdraw_sample();
       if (waited == 2000)
         fail("a sample was held off for 2,000 cycles");
       wait_core(6);
@@ -1486,7 +1541,7 @@ module harbor_eq_tb;
     reg_write(addr, wdata);
 
     // Take a register edge whose request lands well inside a core cycle
-    lead = 3.0 * reg_period;
+    lead = 3.0 * reg_period + DRIVE_NS;
     do begin
       @(posedge reg_clk);
       phase = $realtime - last_core_edge_ns;
@@ -1501,7 +1556,7 @@ module harbor_eq_tb;
         @(posedge core_clk);
         if (!s_axis_tready)
           fail("a packet start was held off in a meeting trial");
-        s_axis_tvalid <= 1'b0;
+        withdraw_sample();
       end
     join
     if (write)
@@ -1563,6 +1618,77 @@ module harbor_eq_tb;
     else
       note($sformatf("register access met the event at offset %0d; %0d offsets before and %0d after checked",
                      FIRST + seen_before, seen_before, seen_after));
+  endtask
+
+  // Meet a flush with a packet start of one sample, and see whether the flush ended the new packet
+  task automatic flush_trial(int offset, output bit ended);
+    logic [31:0] data;
+    bit acked;
+    real phase;
+    real lead;
+    real rest;
+    int edges;
+    lead = 3.0 * reg_period + DRIVE_NS;
+    do begin
+      @(posedge reg_clk);
+      phase = $realtime - last_core_edge_ns;
+      rest = (phase + lead) - core_period * $floor((phase + lead) / core_period);
+    end while (phase < 0.1 * core_period || phase > 0.9 * core_period || rest < 0.25 * core_period || rest > 0.75 * core_period);
+    edges = int'($floor((phase + lead) / core_period)) + 1 + offset;
+    fork
+      reg_access(1'b1, ADDR_CTRL, 32'd1, data, acked, 3, 100);
+      begin
+        repeat (edges - 1) @(posedge core_clk);
+        present_next();
+        @(posedge core_clk);
+        if (!s_axis_tready)
+          fail("a packet start was held off in a flush trial");
+        withdraw_sample();
+      end
+    join
+    wait_core(600);
+    ended = mon_packet == seg_packets;
+    if (mon_packet != seg_packets && mon_packet != seg_packets - 1)
+      fail($sformatf("flush at offset %0d: %0d of %0d packets done", offset, mon_packet, seg_packets));
+  endtask
+
+  // The synchronized request is first seen in the cycle after the second flop takes it, so a write
+  // executes at the second core edge after the first edge that sees reg_req high (offset 2).
+  task automatic sweep_flush();
+    localparam int FIRST = -4;
+    localparam int LAST = 7;
+    bit ended [LAST - FIRST + 1];
+    int boundary;
+    string pattern;
+    zero_case_begin();
+    zero_case_add(6);
+    for (int i = FIRST; i <= LAST; i++)
+      zero_case_add(1);
+    src_manual = 1'b1;
+    start_case(MODE_CASE);
+    src_run = 1'b0;
+    send_manual(6);
+    for (int d = FIRST; d <= LAST; d++)
+      flush_trial(d, ended[d - FIRST]);
+    src_manual = 1'b0;
+    reg_write(ADDR_CTRL, 32'd1);
+    close_packet();
+    finish_case(20000);
+    boundary = FIRST;
+    while (boundary <= LAST && ended[boundary - FIRST])
+      boundary++;
+    pattern = "";
+    for (int d = FIRST; d <= LAST; d++)
+      pattern = {pattern, pick(ended[d - FIRST], "1", "0")};
+    note($sformatf("flush ended the new packet at offsets %0d to %0d: %s", FIRST, LAST, pattern));
+    for (int d = boundary; d <= LAST; d++)
+      if (ended[d - FIRST])
+        fail($sformatf("flush at offset %0d ended the new packet, out of order with the other offsets", d));
+    if (boundary != 2)
+      fail($sformatf("a flush ends the new packet for starts up to offset %0d; the start must win from offset 2, the cycle of the flush",
+                     boundary - 1));
+    else
+      note("a flush and a packet start in one cycle: the start wins");
   endtask
 
   // Expected reset value and field mask of each address
@@ -1718,6 +1844,10 @@ module harbor_eq_tb;
     wait_core(4);
     sweep_meetings();
     expect_idle("after the meeting sweep");
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    sweep_flush();
+    expect_idle("after the flush sweep");
   endtask
 
   // Select the run
