@@ -77,6 +77,18 @@ set report [open $report_dir/detailed_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "route: $violations violations left"
+report_scenes route_before_repair
+
+# Repair timing on extracted parasitics, routing each round's changes
+# Hold into the macros moves by up to 0.2 ns from the global-route estimate once the wires are extracted.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.05 -extract_args $extraction \
+  -route_args [list -or_seed 1 -droute_time_limit $route_seconds]
+detailed_route -check_only -output_drc $report_dir/detailed_route_drc.rpt
+set report [open $report_dir/detailed_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "route: $violations violations after timing repair"
 
 # Write the routed stage before extraction, which drops the router's patches
 save_stage 8_route

@@ -83,37 +83,75 @@ set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
 set clusters 0
 set spare_cells {}
+
+proc add_cluster {px py} {
+  global block clusters spare_cells spare_gates spare_flop clock_net
+  set prefix spare_$clusters
+  set low [odb::dbNet_create $block ${prefix}_low]
+  set high [odb::dbNet_create $block ${prefix}_high]
+  set tie_low [add_cell sg13g2_tielo ${prefix}_tie_low $px $py]
+  [$tie_low findITerm L_LO] connect $low
+  set tie_high [add_cell sg13g2_tiehi ${prefix}_tie_high $px $py]
+  [$tie_high findITerm L_HI] connect $high
+  lappend spare_cells $tie_low $tie_high
+  foreach master $spare_gates {
+    set gate [add_cell $master ${prefix}_[string range $master 7 end] $px $py]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    lappend spare_cells $gate
+  }
+  set flop [add_cell $spare_flop ${prefix}_flop $px $py]
+  [$flop findITerm D] connect $low
+  [$flop findITerm RESET_B] connect $high
+  [$flop findITerm CLK] connect $clock_net
+  lappend spare_cells $flop
+  incr clusters
+}
+
+set centres {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
     set place [nearest_free $x $y [expr {$pitch / 2}]]
-    if {![llength $place]} {
-      continue
+    if {[llength $place]} {
+      lappend centres $place
     }
-    lassign $place px py
-    set prefix spare_$clusters
-    set low [odb::dbNet_create $block ${prefix}_low]
-    set high [odb::dbNet_create $block ${prefix}_high]
-    set tie_low [add_cell sg13g2_tielo ${prefix}_tie_low $px $py]
-    [$tie_low findITerm L_LO] connect $low
-    set tie_high [add_cell sg13g2_tiehi ${prefix}_tie_high $px $py]
-    [$tie_high findITerm L_HI] connect $high
-    lappend spare_cells $tie_low $tie_high
-    foreach master $spare_gates {
-      set gate [add_cell $master ${prefix}_[string range $master 7 end] $px $py]
-      foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $low
-        }
-      }
-      lappend spare_cells $gate
-    }
-    set flop [add_cell $spare_flop ${prefix}_flop $px $py]
-    [$flop findITerm D] connect $low
-    [$flop findITerm RESET_B] connect $high
-    [$flop findITerm CLK] connect $clock_net
-    lappend spare_cells $flop
-    incr clusters
   }
+}
+
+# Add clusters where rows lie farther from every cluster than a grid of the pitch would leave them
+# Grid points that fall on macros are moved or dropped, which leaves gaps beside the macros.
+set reach [expr {$pitch / sqrt(2.0)}]
+set sample [expr {round(10.0 * $dbu)}]
+set points {}
+for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sample} {
+  for {set x [expr {[$core xMin] + $sample / 2}]} {$x < [$core xMax]} {incr x $sample} {
+    if {[free $x $y]} {
+      set nearest 1e18
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+      }
+      lappend points [list $x $y $nearest]
+    }
+  }
+}
+while {[llength $points]} {
+  set farthest [lindex [lsort -real -index 2 $points] end]
+  if {[lindex $farthest 2] <= $reach} {
+    break
+  }
+  lassign $farthest fx fy
+  lappend centres [list $fx $fy]
+  set points [lmap point $points {
+    lassign $point x y nearest
+    list $x $y [expr {min($nearest, hypot($x - $fx, $y - $fy))}]
+  }]
+}
+foreach centre $centres {
+  add_cluster {*}$centre
 }
 puts "spares: $clusters clusters of [expr {[llength $spare_gates] + 3}] cells at $spare_pitch um"
 
