@@ -1,0 +1,63 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN harbor_eq ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 300000 100000 ) ;
+ROW ROW_0 CoreSite 10080 10080 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 10080 13860 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 10080 17640 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_3 CoreSite 10080 21420 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_4 CoreSite 10080 25200 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_5 CoreSite 10080 28980 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_6 CoreSite 10080 32760 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_7 CoreSite 10080 36540 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_8 CoreSite 10080 40320 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_9 CoreSite 10080 44100 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_10 CoreSite 10080 47880 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_11 CoreSite 10080 51660 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_12 CoreSite 10080 55440 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_13 CoreSite 10080 59220 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_14 CoreSite 10080 63000 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_15 CoreSite 10080 66780 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_16 CoreSite 10080 70560 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_17 CoreSite 10080 74340 N DO 583 BY 1 STEP 480 0 ;
+ROW ROW_18 CoreSite 10080 78120 FS DO 583 BY 1 STEP 480 0 ;
+ROW ROW_19 CoreSite 10080 81900 N DO 583 BY 1 STEP 480 0 ;
+COMPONENTS 8 ;
+    - u_core.data_q sg13g2_sdfrbpq_1 + PLACED ( 20160 10080 ) FS ;
+    - u_reg_port.u_request_sync.stage sg13g2_sdfrbpq_1 + PLACED ( 60000 10080 ) FS ;
+    - scan_in_buf_0 sg13g2_buf_2 + PLACED ( 12000 13860 ) N ;
+    - scan_out_buf_0 sg13g2_buf_2 + PLACED ( 80160 13860 ) N ;
+    - clock_buf sg13g2_buf_8 + PLACED ( 40320 13860 ) N ;
+    - spare_0_tie_low sg13g2_tielo + PLACED ( 240000 70560 ) FS ;
+    - spare_0_nand2_2 sg13g2_nand2_2 + PLACED ( 243360 70560 ) FS ;
+    - spare_0_flop sg13g2_dfrbpq_1 + PLACED ( 248160 70560 ) FS ;
+END COMPONENTS
+PINS 4 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 520 )
+      + PLACED ( 20000 0 ) N ;
+    - test_scan_en + NET test_scan_en + DIRECTION INPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 520 )
+      + PLACED ( 30000 0 ) N ;
+    - test_scan_in[0] + NET test_scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 520 )
+      + PLACED ( 10000 0 ) N ;
+    - test_scan_out[0] + NET test_scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 520 )
+      + PLACED ( 90000 0 ) N ;
+END PINS
+NETS 9 ;
+    - core_clk ( PIN core_clk ) ( clock_buf A ) + USE CLOCK ;
+    - clock_leaf ( clock_buf X ) ( u_core.data_q CLK ) ( u_reg_port.u_request_sync.stage CLK ) ( spare_0_flop CLK ) + USE CLOCK ;
+    - test_scan_en ( PIN test_scan_en ) ( u_core.data_q SCE ) ( u_reg_port.u_request_sync.stage SCE ) + USE SIGNAL ;
+    - test_scan_in[0] ( PIN test_scan_in[0] ) ( scan_in_buf_0 A ) + USE SIGNAL ;
+    - scan_in_0 ( scan_in_buf_0 X ) ( u_core.data_q SCD ) + USE SIGNAL
+      + ROUTED TopMetal1 ( 12000 20000 ) ( 20000 20000 ) ;
+    - data_q ( u_core.data_q Q ) ( u_reg_port.u_request_sync.stage SCD ) ( u_reg_port.u_request_sync.stage D ) + USE SIGNAL ;
+    - stage_q ( u_reg_port.u_request_sync.stage Q ) ( scan_out_buf_0 A ) + USE SIGNAL ;
+    - test_scan_out[0] ( PIN test_scan_out[0] ) ( scan_out_buf_0 X ) + USE SIGNAL ;
+    - spare_0_low ( spare_0_tie_low L_LO ) ( spare_0_nand2_2 A ) ( spare_0_nand2_2 B ) ( spare_0_flop D ) + USE SIGNAL ;
+END NETS
+END DESIGN
