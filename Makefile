@@ -73,5 +73,64 @@ check-floorplan: $(PNR_DIR)/placed.def
 layout-image: $(PNR_DIR)/placed.def
 	DEF=$< PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
 
+# Scan, clock tree, routing, finishing and hand-off views
+BE_DIR ?= $(BUILD)/be
+BE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BE_ENV := $(PNR_ENV) BE_BUILD_DIR=$(BE_DIR) PYTHON_EXE=$(BE_PYTHON)
+BE_STAGE := flow/stage.tcl flow/settings.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: scan cts global_route route finish views checklist
+scan: $(BE_DIR)/4_scan.odb
+cts: $(BE_DIR)/6_cts.odb
+global_route: $(BE_DIR)/7_global_route.odb
+route: $(BE_DIR)/8_route.odb
+finish: $(BE_DIR)/harbor_eq.gds
+views: $(BE_DIR)/views/harbor_eq_slow.lib $(BE_DIR)/views/harbor_eq_typ.lib $(BE_DIR)/views/harbor_eq_fast.lib
+
+$(BE_DIR)/4_scan.odb: $(PNR_DIR)/placed.def flow/scan_stitch.tcl $(BE_STAGE)
+	mkdir -p $(BE_DIR)
+	set -o pipefail; $(BE_ENV) $(PNR) flow/scan_stitch.tcl 2>&1 | tee $(BE_DIR)/4_scan.log
+
+$(BE_DIR)/5_spares_decap.odb: $(BE_DIR)/4_scan.odb flow/spares_decap.tcl $(BE_STAGE)
+	set -o pipefail; $(BE_ENV) $(PNR) flow/spares_decap.tcl 2>&1 | tee $(BE_DIR)/5_spares_decap.log
+
+$(BE_DIR)/6_cts.odb: $(BE_DIR)/5_spares_decap.odb flow/cts.tcl scripts/clock_report.tcl $(BE_STAGE) $(wildcard constraints/*.sdc)
+	set -o pipefail; $(BE_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(BE_DIR)/6_cts.log
+
+$(BE_DIR)/7_global_route.odb: $(BE_DIR)/6_cts.odb flow/route.tcl $(BE_STAGE)
+	set -o pipefail; $(BE_ENV) ROUTE_STEP=global $(PNR) flow/route.tcl 2>&1 | tee $(BE_DIR)/7_global_route.log
+
+$(BE_DIR)/8_route.odb: $(BE_DIR)/7_global_route.odb flow/route.tcl $(BE_STAGE)
+	set -o pipefail; $(BE_ENV) ROUTE_STEP=detailed $(PNR) flow/route.tcl 2>&1 | tee $(BE_DIR)/8_route.log
+
+$(BE_DIR)/harbor_eq.gds: $(BE_DIR)/8_route.odb flow/finish.tcl scripts/gds_merge.py scripts/gds_fill.py scripts/clock_report.tcl $(BE_STAGE)
+	set -o pipefail; $(BE_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(BE_DIR)/9_finish.log
+
+$(BE_DIR)/views/harbor_eq_%.lib: $(BE_DIR)/harbor_eq.gds flow/views.tcl
+	mkdir -p $(BE_DIR)/views
+	set -o pipefail; $(BE_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(BE_DIR)/views/$*.log
+
+# The checklist must reject the faulty layout before it judges the real one
+checklist: $(BE_DIR)/harbor_eq.gds
+	@echo "checklist: the faulty layout must be rejected"
+	mkdir -p $(BE_DIR)/checklist_faults
+	$(BE_PYTHON) scripts/gds_merge.py --def tests/cases/checklist/faults.def --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $(BE_DIR)/checklist_faults/faults.gds
+	! $(BE_PYTHON) scripts/checklist.py --def tests/cases/checklist/faults.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --database-gds $(BE_DIR)/checklist_faults/faults.gds --gds $(BE_DIR)/checklist_faults/faults.gds \
+	  --clocks tests/cases/checklist/faults_clocks.txt --report $(BE_DIR)/checklist_faults/checklist.txt
+	for fault in "decap share" "largest square of rows without decap" "spare pitch" "scan chain 0" "signal layers" \
+	  "macro clock lead" "density Metal1"; do \
+	  grep -q "^FAIL	$$fault" $(BE_DIR)/checklist_faults/checklist.txt || { echo "checklist: $$fault not caught"; exit 1; }; \
+	done
+	$(BE_PYTHON) scripts/checklist.py --def $(BE_DIR)/9_final.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --database-gds $(BE_DIR)/9_final_unfilled.gds --gds $(BE_DIR)/harbor_eq.gds \
+	  --clocks $(BE_DIR)/reports/final_clocks.txt --report $(BE_DIR)/reports/checklist.txt
+
 # Continuous integration: the checks that every landing runs
 ci: model-test function
