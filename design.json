@@ -10,10 +10,15 @@
     "rtl/eq_ingress.sv",
     "rtl/eq_buffer.sv",
     "rtl/eq_estimator.sv",
+    "rtl/eq_solver_pkg.sv",
     "rtl/eq_rsqrt.sv",
     "rtl/eq_solver_lane.sv",
     "rtl/eq_solver_crossbar.sv",
+    "rtl/eq_solver_control.sv",
+    "rtl/eq_solver_load.sv",
+    "rtl/eq_solver_scale.sv",
     "rtl/eq_solver.sv",
+    "rtl/eq_fir_multiply.sv",
     "rtl/eq_fir_lane.sv",
     "rtl/eq_fir_output.sv",
     "rtl/eq_fir.sv",

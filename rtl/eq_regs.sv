@@ -145,14 +145,8 @@ module eq_regs #(
     end
   end
 
-  // Pulse the flush for one cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= write_access && access_addr == ADDR_CTRL && access_wdata[0];
-    end
-  end
+  // Flush in the cycle of the write, the cycle in which a packet start meets it
+  assign flush = write_access && access_addr == ADDR_CTRL && access_wdata[0];
 
   // Count events, an increment beside a clearing write leaving 1
   always_ff @(posedge clk or negedge rst_n) begin
