@@ -48,8 +48,10 @@ module eq_fir_lane (
     step_q       <= mac_step;
     step_first_q <= mac_step == 4'd0;
     step_last_q  <= mac_step == 4'(STEPS - 1);
-    write_step_q <= tap_step;
-    write_data_q <= tap_data;
+    if (tap_write) begin
+      write_step_q <= tap_step;
+      write_data_q <= tap_data;
+    end
   end
 
   // Tap sets, one clock gate for each tap word

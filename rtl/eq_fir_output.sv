@@ -94,7 +94,7 @@ module eq_fir_output (
   assign result_re = saturate(rounded_re_q);
   assign result_im = saturate(rounded_im_q);
 
-  // Skid queue, head entry on the port
+  // Skid queue, head entry on the port, known from reset on
   logic [32:0] entry_q [DEPTH];
   logic [1:0]  count_q;
   logic        first_q;
@@ -112,23 +112,23 @@ module eq_fir_output (
       count_q       <= 2'd0;
       m_axis_tvalid <= 1'b0;
       first_q       <= 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        entry_q[e] <= '0;
+      end
     end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (push && (slot == 2'(e))) begin
+          entry_q[e] <= {first_q, result_im, result_re};
+        end else if (pop && (e < DEPTH - 1)) begin
+          entry_q[e] <= entry_q[e+1];
+        end
+      end
       count_q       <= count_q + {1'b0, push} - {1'b0, pop};
       m_axis_tvalid <= (count_q + {1'b0, push} - {1'b0, pop}) != 2'd0;
       if (packet_start) begin
         first_q <= 1'b1;
       end else if (push) begin
         first_q <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (push && (slot == 2'(e))) begin
-        entry_q[e] <= {first_q, result_im, result_re};
-      end else if (pop && (e < DEPTH - 1)) begin
-        entry_q[e] <= entry_q[e+1];
       end
     end
   end
