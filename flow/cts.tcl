@@ -30,8 +30,8 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_gates] macro clock gates"
 
 # Park the macro clock gates off core_clk while the register trees are built
-# The macros are to be clocked about 0.8 ns ahead of the registers at the slow corner, which no balanced tree gives,
-# so their gates get a branch of their own from the clock port.
+# The macros are to be clocked about 0.8 ns ahead of the registers at the slow corner, which no balanced tree
+# gives, so their gates get a tree of their own from the clock port, and the register tree is delayed at its root.
 set parked [odb::dbNet_create $block macro_clock_parked]
 foreach gate $macro_gates {
   set clock_pin [$gate findITerm CLK]
@@ -43,50 +43,52 @@ foreach gate $macro_gates {
 # The kit's fanout limit of 8 holds on clock nets too.
 set_cts_config -sink_clustering_size 8
 clock_tree_synthesis -max_skew 0.15
-report_cts -out_file $report_dir/cts.txt
 
-# Hang the macro clock gates on their own branch from the clock port
+# Build the macro tree from a root buffer beside the clock port
 set clock_port_net [[$block findBTerm core_clk] getNet]
-set loads {}
+set port_box [[[lindex [$clock_port_net getBTerms] 0] getBPins] getBBox]
+set macro_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] macro_clock_root]
+$macro_root setLocation [$port_box xMin] [$port_box yMin]
+$macro_root setPlacementStatus PLACED
+[$macro_root findITerm A] connect $clock_port_net
+set macro_clock [odb::dbNet_create $block macro_clock]
+[$macro_root findITerm X] connect $macro_clock
 foreach gate $macro_gates {
-  lassign [centre $gate] x y
-  lappend loads [list $x $y [$gate findITerm CLK]]
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $macro_clock
 }
-grow_tree $clock_port_net $loads macro_clock sg13g2_buf_8
 odb::dbNet_destroy $parked
-repair_clock_nets
+clock_tree_synthesis -clk_nets macro_clock -max_skew 0.1
+report_cts -out_file $report_dir/cts.txt
 detailed_placement
 
 # Time the trees
 read_constraints_again
 estimate_parasitics -placement
-
-# Return the mean lead of the macro clock pins over the core_clk registers at the slow corner
-proc macro_lead {} {
-  global report_dir
-  set results [clock_report $report_dir/clock_trial.txt]
-  expr {[lindex [dict get $results func_slow core_clk registers] 1] - [lindex [dict get $results func_slow core_clk macros] 1]}
-}
-
-# Set the macro lead with delay cells at the root of the register tree or of the macro branch
-# Each step tries the largest cell first and takes it back if it overshoots.
 set macro_lead_target 0.8
 set macro_lead_tolerance 0.05
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set lead [macro_lead]
-puts [format "cts: macro lead %.3f ns before delay" $lead]
-set step 0
-set candidates $delay_cells
-while {abs($lead - $macro_lead_target) > $macro_lead_tolerance && [llength $candidates]} {
-  set candidates [lassign $candidates master]
-  set side [expr {$lead < $macro_lead_target ? "registers" : "macros"}]
+
+proc mean_arrival {macros} {
+  global report_dir
+  set results [clock_report $report_dir/clock_trial.txt]
+  lindex [dict get $results func_slow core_clk [expr {$macros ? "macros" : "registers"}]] 1
+}
+
+proc macro_lead {} {
+  expr {[mean_arrival 0] - [mean_arrival 1]}
+}
+
+# Set the lead with delay cells behind the root of the register tree, or of the macro tree if the lead is too large
+# Each step tries every delay cell and keeps the one that comes nearest the target.
+proc try_delay {master side step} {
+  global block db clock_port_net macro_root port_box
   set moved {}
   foreach iterm [$clock_port_net getITerms] {
-    if {[$iterm isInputSignal] && ([string match macro_clock_* [[$iterm getInst] getName]] == ($side eq "macros"))} {
+    if {[$iterm isInputSignal] && (([$iterm getInst] eq $macro_root) == ($side eq "macros"))} {
       lappend moved $iterm
     }
   }
-  begin_trial
   set delay [odb::dbInst_create $block [$db findMaster $master] clock_delay_$step]
   set anchor [[[lindex $moved 0] getInst] getBBox]
   $delay setLocation [$anchor xMin] [$anchor yMin]
@@ -99,15 +101,36 @@ while {abs($lead - $macro_lead_target) > $macro_lead_tolerance && [llength $cand
   [$delay findITerm A] connect $clock_port_net
   [$delay findITerm X] connect $delayed
   estimate_parasitics -placement
-  set tried [macro_lead]
-  if {abs($tried - $macro_lead_target) < abs($lead - $macro_lead_target)} {
-    end_trial -keep
-    puts [format "cts: %s before the %s, macro lead %.3f ns" $master $side $tried]
-    set lead $tried
-    set candidates $delay_cells
-    incr step
-  } else {
+  macro_lead
+}
+
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
+set lead [macro_lead]
+puts [format "cts: macro lead %.3f ns before delay" $lead]
+for {set step 0} {$step < 8 && abs($lead - $macro_lead_target) > $macro_lead_tolerance} {incr step} {
+  set side [expr {$lead < $macro_lead_target ? "registers" : "macros"}]
+  set best ""
+  set best_lead $lead
+  foreach master $delay_cells {
+    begin_trial
+    set tried [try_delay $master $side $step]
     end_trial -undo
+    if {abs($tried - $macro_lead_target) < abs($best_lead - $macro_lead_target) - 0.01} {
+      set best $master
+      set best_lead $tried
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  set lead [try_delay $best $side $step]
+  puts [format "cts: %s before the %s, macro lead %.3f ns" $best $side $lead]
+}
+
+# Keep repair off the delay cells and the macro tree's root, which set the lead
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_* [$inst getName]] || $inst eq $macro_root} {
+    $inst setDoNotTouch 1
   }
 }
 detailed_placement

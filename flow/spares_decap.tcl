@@ -6,11 +6,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect the free row area, clear of macros and blockages
-set rows {}
+# Collect the free row area by row line, clear of macros and blockages
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set core [$block getCoreArea]
+array set row_spans {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set line [expr {([$box yMin] - [$core yMin]) / $row_height_dbu}]
+  lappend row_spans($line) [list [$box xMin] [$box xMax]]
 }
 set blocked {}
 foreach inst [$block getInsts] {
@@ -26,19 +29,30 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-proc inside {x y boxes} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      return 1
+proc free {x y} {
+  global row_spans blocked core row_height_dbu
+  set line [expr {int(floor(($y - [$core yMin]) / double($row_height_dbu)))}]
+  if {![info exists row_spans($line)]} {
+    return 0
+  }
+  set in_row 0
+  foreach span $row_spans($line) {
+    lassign $span x0 x1
+    if {$x >= $x0 && $x < $x1} {
+      set in_row 1
+      break
     }
   }
-  return 0
-}
-
-proc free {x y} {
-  global rows blocked
-  expr {[inside $x $y $rows] && ![inside $x $y $blocked]}
+  if {!$in_row} {
+    return 0
+  }
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Find the free place nearest to a point, searching rings out to a radius, in database units
@@ -79,7 +93,6 @@ set spare_pitch 140.0
 set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_a21oi_2 sg13g2_mux2_2}
 set spare_flop sg13g2_dfrbpq_1
 set clock_net [$block findNet core_clk]
-set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
 set clusters 0
 set spare_cells {}
