@@ -55,11 +55,12 @@ module eq_fir_lane (
   end
 
   // Tap sets, one clock gate for each tap word
-  logic [31:0] taps_q [2][STEPS];
+  logic [31:0] taps [2][STEPS];
 
   for (genvar s = 0; s < 2; s++) begin : g_set
     for (genvar t = 0; t < STEPS; t++) begin : g_tap
-      logic tap_clk;
+      logic        tap_clk;
+      logic [31:0] tap_q;
 
       eq_clock_gate u_tap_gate (
         .clk       (clk),
@@ -69,8 +70,10 @@ module eq_fir_lane (
       );
 
       always_ff @(posedge tap_clk) begin
-        taps_q[s][t] <= write_data_q;
+        tap_q <= write_data_q;
       end
+
+      assign taps[s][t] = tap_q;
     end
   end
 
@@ -93,7 +96,7 @@ module eq_fir_lane (
     for (int t = 0; t < STEPS; t++) begin
       if (step_q == 4'(t)) begin
         sample_pick = window_valid[t] ? window_samples[t*24 +: 24] : 24'd0;
-        tap_pick    = select_q ? taps_q[1][t] : taps_q[0][t];
+        tap_pick    = select_q ? taps[1][t] : taps[0][t];
       end
     end
   end

@@ -25,9 +25,6 @@ module eq_ingress (
   output logic        buffer_held_off
 );
 
-  logic        accept_ready_q;
-  logic        start_block_q;
-  logic        start_recent_q;
   logic        open_q;
   logic        half_q;
   logic [23:0] pending_q;
@@ -43,6 +40,7 @@ module eq_ingress (
   logic [23:0] sample_q;
   logic        held_off_q;
 
+  logic        held_off;
   logic        accept;
   logic        start;
   logic        sample_in;
@@ -56,9 +54,11 @@ module eq_ingress (
   logic        out_valid_next;
   logic        half_next;
 
-  // Hold off a packet start while the queue may be full. The two cycles after
-  // an accepted start are covered here because the queue count lags them.
-  assign s_axis_tready = accept_ready_q & ~(s_axis_tuser & start_block_q);
+  // Take samples from the first cycle out of reset. A sample that completes
+  // a word waits while a word is waiting for a full buffer, and a packet
+  // start waits while the queue is full.
+  assign held_off      = half_q & out_valid_q & ~word_ready;
+  assign s_axis_tready = rst_n & ~held_off & ~(s_axis_tuser & queue_full);
 
   assign accept    = s_axis_tvalid & s_axis_tready;
   assign start     = accept & s_axis_tuser;
@@ -94,9 +94,6 @@ module eq_ingress (
       half_q         <= 1'b0;
       words_q        <= 12'd0;
       flush_wait_q   <= 1'b0;
-      accept_ready_q <= 1'b0;
-      start_block_q  <= 1'b0;
-      start_recent_q <= 1'b0;
     end else begin
       if (start) begin
         open_q <= 1'b1;
@@ -110,9 +107,6 @@ module eq_ingress (
         words_q <= words_q + 12'd1;
       end
       flush_wait_q   <= (end_flush & ~end_done) | (open_q & flush & sample_in);
-      accept_ready_q <= ~(half_next & out_valid_next);
-      start_recent_q <= start;
-      start_block_q  <= queue_full | start | start_recent_q;
     end
   end
 
@@ -180,7 +174,7 @@ module eq_ingress (
     end else begin
       sample_valid_q <= start | sample_in;
       sample_first_q <= start;
-      held_off_q     <= s_axis_tvalid & ~accept_ready_q & out_valid_q & ~word_ready;
+      held_off_q     <= s_axis_tvalid & held_off;
     end
   end
 

@@ -102,7 +102,9 @@ module eq_sequencer (
     end
   end
 
-  assign queue_full  = count_q[3];
+  // Count the start that the ingress accepted in the previous cycle, so that
+  // the ingress can hold off the next one without a cycle of delay
+  assign queue_full  = count_q[3] | (packet_open & (count_q == 4'd7));
   assign queue_count = count_q;
 
   // Oldest packet
