@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
     error "scan stitch: [$inst getName] has no clock port"
   }
   # The first flop of a synchronizer is named stage in both synchronizer wrappers.
-  set first [regexp {(^|\.)stage(\[[0-9]+\])?(\$|$)} [$inst getName]]
+  set first [regexp {(^|\.)stage(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
   incr first_stages $first
   lassign [centre $inst] x y
   dict lappend domains $port [list $x $y $inst $first]
