@@ -72,7 +72,7 @@ module eq_buffer (
   assign count_next    = count_q + {11'd0, write_now} - {11'd0, issue};
   assign reserved_next = reserved_q + {2'd0, issue} - {2'd0, take};
 
-  // Ring pointers and fill
+  // Advance the ring pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= 11'd0;
@@ -124,7 +124,7 @@ module eq_buffer (
     end
   end
 
-  // Banks
+  // Connect the banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     eq_sram_1p u_sram (
       .clk          (clk),
@@ -166,7 +166,7 @@ module eq_buffer (
 
   assign return_word = bank_rdata[return_bank_b_q];
 
-  // Prefetch queue
+  // Queue the words read ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write_q <= 2'd0;

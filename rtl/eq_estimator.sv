@@ -27,7 +27,7 @@ module eq_estimator (
   localparam int PERIOD = 32;
   localparam int LAGS   = 16;
 
-  // Packet tracking
+  // Track the packet's preamble
   logic       open_q;
   logic       close_owed_q;
   logic       collecting_q;
@@ -93,7 +93,7 @@ module eq_estimator (
   assign result_valid = completion | cut_short;
   assign result_new   = take_new;
 
-  // Result slot
+  // Hold one result
   logic       busy_q;
   logic       ready_q;
   logic       corr_q;
@@ -169,7 +169,7 @@ module eq_estimator (
   assign estimate_ready = ready_q;
   assign estimate_held  = busy_q;
 
-  // Period sums and the previous period
+  // Sum the periods and keep the last one
   logic        sum_clk;
   logic        previous_clk;
   logic [31:0] sum_q [PERIOD];
@@ -215,7 +215,7 @@ module eq_estimator (
     previous_q[PERIOD-1] <= sample;
   end
 
-  // Noise sum
+  // Sum the noise
   logic        noise_valid_a_q;
   logic        noise_valid_b_q;
   logic        noise_init_a_q;
@@ -258,7 +258,7 @@ module eq_estimator (
 
   assign estimate_noise = noise_held_q;
 
-  // Correlation operands. Pass j forms lags j and j + 16, reading the period
+  // Feed the correlation. Pass j forms lags j and j + 16, reading the period
   // sums as they rotate and the sequence at (i - j) mod 32.
   logic        work_clk;
   logic        operand_clk;
@@ -343,7 +343,7 @@ module eq_estimator (
     end
   end
 
-  // Products with conj(q)
+  // Multiply by conj(q)
   logic signed [7:0]  q_re;
   logic signed [7:0]  q_im;
   logic signed [23:0] product_q [8];
@@ -370,7 +370,7 @@ module eq_estimator (
     term_im_b_q  <= 25'(product_q[6]) - 25'(product_q[7]);
   end
 
-  // Lag accumulators
+  // Accumulate each lag
   logic signed [28:0] lag_re_a_q;
   logic signed [28:0] lag_im_a_q;
   logic signed [28:0] lag_re_b_q;
@@ -397,7 +397,7 @@ module eq_estimator (
     end
   end
 
-  // Estimate exponent from the largest part
+  // Find the exponent from the largest part
   logic [27:0] magnitude_q;
   logic [27:0] magnitude_next;
   logic [4:0]  length;
@@ -435,7 +435,7 @@ module eq_estimator (
 
   assign estimate_exponent = exponent_q;
 
-  // Lag store, normalized in place once every lag is known
+  // Store the lags and normalize them in place
   logic        store_clk;
   logic [57:0] low_q [LAGS];
   logic [57:0] high_q [LAGS];

@@ -64,14 +64,14 @@ module eq_fir (
   logic [11:0] words_next;
   logic        past_end_next;
 
-  // Start a packet once its taps are known, and for new taps once they are
-  // in the shadow set
   logic active_q;
   logic shadow_full_q;
 
+  // Start a packet once its taps are known, and for new taps once they are
+  // in the shadow set
   assign start = (state_q == IDLE) & head_valid & head_known & (~head_new | shadow_full_q);
 
-  // Each output needs one more word in the window, the first one 24
+  // Shift one word in for each output, and 24 before the first
   assign credit_ok   = pending_q != 2'(CREDIT);
   assign final_shift = filled_q | (words_q == 12'd23);
   assign load_try    = (state_q == LOAD) & (~final_shift | credit_ok);
@@ -125,9 +125,6 @@ module eq_fir (
             state_q <= IDLE;
           end
         end
-        default: begin
-          state_q <= IDLE;
-        end
       endcase
 
       words_q    <= words_next;
@@ -154,7 +151,7 @@ module eq_fir (
     end
   end
 
-  // Tap sets and their exponents
+  // Swap and commit the tap sets
   logic [1:0] loaded_q;
   logic [7:0] exponent_q [2];
 
@@ -181,7 +178,7 @@ module eq_fir (
 
   assign shadow_full = shadow_full_q;
 
-  // Tap writes, decoded to a lane and a step
+  // Decode each tap write to a lane and a step
   logic        tap_write_q;
   logic [2:0]  tap_lane_q;
   logic [3:0]  tap_step_q;
@@ -214,7 +211,7 @@ module eq_fir (
     tap_data_q <= tap_data;
   end
 
-  // Packet set-up: output scale and the first flag
+  // Set up the output scale for the packet
   logic        setup_q;
   logic        packet_start_q;
   logic [5:0]  out_shift_q;
@@ -252,7 +249,7 @@ module eq_fir (
     end
   end
 
-  // Window of 31 words, shifted one word for each output
+  // Shift the 31-word window
   logic              window_clk;
   logic              shift_q;
   logic              clear_q;
@@ -301,7 +298,7 @@ module eq_fir (
     window_q[WORDS-1] <= in_word_q;
   end
 
-  // Lanes. Lane j, step t multiplies tap 10j + t by window sample 60 - 10j - t.
+  // Run the lanes. Lane j, step t multiplies tap 10j + t by window sample 60 - 10j - t.
   logic [LANES-1:0]   lane_valid;
   logic signed [31:0] lane_re [LANES];
   logic signed [31:0] lane_im [LANES];

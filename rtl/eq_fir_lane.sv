@@ -22,7 +22,7 @@ module eq_fir_lane (
 
   localparam int STEPS = 10;
 
-  // Lane copies of the step, the write and the set select
+  // Copy the step, the write and the set select into the lane
   logic        step_valid_q;
   logic        step_first_q;
   logic        step_last_q;
@@ -54,7 +54,7 @@ module eq_fir_lane (
     end
   end
 
-  // Tap sets, one clock gate for each tap word
+  // Store both tap sets, with a clock gate for each tap word
   logic [31:0] taps [2][STEPS];
 
   for (genvar s = 0; s < 2; s++) begin : g_set
@@ -77,7 +77,7 @@ module eq_fir_lane (
     end
   end
 
-  // Operands
+  // Pick the operands
   logic        datapath_clk;
   logic        operand_valid_q;
   logic        operand_first_q;

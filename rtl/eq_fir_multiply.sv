@@ -12,8 +12,8 @@ module eq_fir_multiply (
   localparam int DIGITS = 6;
   localparam int ROWS   = 2 * DIGITS + 3;
 
-  // Booth radix-4 row of c * x for digit k, with the sign bit inverted
-  // so that one constant row replaces every sign extension
+  // Form a Booth radix-4 row of c * x for digit k. Its sign bit is inverted
+  // so that one constant row replaces every sign extension.
   function automatic logic [31:0] booth_row(input logic [15:0] c, input logic [11:0] x, input int k,
                                             input logic invert);
     logic [2:0]  bits;
@@ -32,7 +32,7 @@ module eq_fir_multiply (
     return 32'(row) << (2 * k);
   endfunction
 
-  // Sign-extension constant for the 12 rows of two products
+  // Sum the sign-extension constants of the 12 rows
   function automatic logic [31:0] row_constant();
     logic [31:0] value;
     value = '0;

@@ -94,7 +94,7 @@ module eq_fir_output (
   assign result_re = saturate(rounded_re_q);
   assign result_im = saturate(rounded_im_q);
 
-  // Skid queue, head entry on the port, known from reset on
+  // Queue the outputs, the head entry on the port
   logic [32:0] entry_q [DEPTH];
   logic [1:0]  count_q;
   logic        first_q;

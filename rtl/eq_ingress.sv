@@ -64,7 +64,7 @@ module eq_ingress (
   assign start     = accept & s_axis_tuser;
   assign sample_in = accept & ~s_axis_tuser & open_q & ~flush_wait_q;
 
-  // End of the open packet
+  // End the open packet
   assign end_flush = open_q & ~start & (flush_wait_q | (flush & ~sample_in));
   assign end_any   = (start & open_q) | end_flush;
   assign out_drain = out_valid_q & word_ready;
@@ -72,7 +72,7 @@ module eq_ingress (
   assign pad_now   = end_any & half_q & slot_free;
   assign end_done  = end_any & (~half_q | slot_free);
 
-  // Word formation
+  // Form buffer words
   assign word_load      = (sample_in & half_q) | pad_now;
   assign out_valid_next = (out_valid_q & ~word_ready) | word_load;
 
@@ -87,7 +87,7 @@ module eq_ingress (
     end
   end
 
-  // Packet state
+  // Track the packet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_q         <= 1'b0;
@@ -116,7 +116,7 @@ module eq_ingress (
     end
   end
 
-  // Buffer word
+  // Hold the word for the buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
@@ -165,7 +165,7 @@ module eq_ingress (
   assign packet_close = (out_drain & out_last_q) | close_now_q;
   assign packet_words = close_words_q;
 
-  // Samples to the estimator
+  // Pass samples to the estimator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid_q <= 1'b0;

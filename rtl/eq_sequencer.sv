@@ -40,7 +40,7 @@ module eq_sequencer (
   logic [2:0] result_q;
   logic [3:0] count_q;
 
-  // Entry flags
+  // Set the entry flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_q <= '0;
@@ -65,7 +65,7 @@ module eq_sequencer (
     end
   end
 
-  // Entry fields
+  // Capture the entry fields
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (packet_open && (tail_q == 3'(e))) begin
@@ -77,7 +77,7 @@ module eq_sequencer (
     end
   end
 
-  // Queue pointers. Closes and results each arrive in packet order.
+  // Advance the queue pointers. Closes and results each arrive in packet order.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_q   <= 3'd0;
@@ -107,7 +107,7 @@ module eq_sequencer (
   assign queue_full  = count_q[3] | (packet_open & (count_q == 4'd7));
   assign queue_count = count_q;
 
-  // Oldest packet
+  // Show the oldest packet
   assign head_valid     = count_q != 4'd0;
   assign head_closed    = closed_q[head_q];
   assign head_words     = words_q[head_q];
