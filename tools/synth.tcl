@@ -52,8 +52,8 @@ set clock_gates [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
 puts "synth: keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
-# Build
-synthesize -stages [file join $out_dir stages]
+# Build at high effort, which met the clock estimate where the default effort missed it by 0.4 ns
+synthesize -effort high -stages [file join $out_dir stages]
 
 # Write the netlist and the reports
 write_netlist -flat -paths $netlist
