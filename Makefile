@@ -32,7 +32,7 @@ $(SYNTH_DIR)/harbor_eq.v: design.json $(RTL) $(wildcard constraints/*.sdc) tools
 	$(SYNTH) $@ constraints/func.sdc $(RTL)
 
 cells: $(SYNTH_DIR)/harbor_eq.v
-	python3 scripts/count_cells.py --expand u_solver $< | tee $(SYNTH_DIR)/cells.txt
+	set -o pipefail; python3 scripts/count_cells.py --expand u_solver --expand u_fir $< | tee $(SYNTH_DIR)/cells.txt
 
 # Floorplan and placement
 PNR_DIR ?= $(BUILD)/pnr
