@@ -64,7 +64,6 @@ module eq_fir (
   logic [11:0] words_next;
   logic        past_end_next;
 
-  logic active_q;
   logic shadow_full_q;
 
   // Start a packet once its taps are known, and for new taps once they are
@@ -151,27 +150,32 @@ module eq_fir (
     end
   end
 
-  // Swap and commit the tap sets
-  logic [1:0] loaded_q;
-  logic [7:0] exponent_q [2];
+  // Commit the shadow set and make it active. Both sets count as zero until
+  // a solution has been committed to them.
+  logic       swap_q;
+  logic       shadow_loaded_q;
+  logic       active_loaded_q;
+  logic [7:0] shadow_exponent_q;
+  logic [7:0] active_exponent_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q      <= 1'b0;
-      shadow_full_q <= 1'b0;
-      loaded_q      <= 2'b00;
-      exponent_q[0] <= 8'd0;
-      exponent_q[1] <= 8'd0;
+      swap_q            <= 1'b0;
+      shadow_full_q     <= 1'b0;
+      shadow_loaded_q   <= 1'b0;
+      active_loaded_q   <= 1'b0;
+      shadow_exponent_q <= 8'd0;
+      active_exponent_q <= 8'd0;
     end else begin
+      swap_q <= start & head_new;
       if (start && head_new) begin
-        active_q      <= ~active_q;
-        shadow_full_q <= 1'b0;
+        shadow_full_q     <= 1'b0;
+        active_loaded_q   <= shadow_loaded_q;
+        active_exponent_q <= shadow_exponent_q;
       end else if (tap_commit) begin
-        shadow_full_q <= 1'b1;
-      end
-      if (tap_commit) begin
-        loaded_q[~active_q]   <= 1'b1;
-        exponent_q[~active_q] <= tap_exponent;
+        shadow_full_q     <= 1'b1;
+        shadow_loaded_q   <= 1'b1;
+        shadow_exponent_q <= tap_exponent;
       end
     end
   end
@@ -219,7 +223,7 @@ module eq_fir (
   logic        zero_taps_q;
   logic signed [9:0] amount;
 
-  assign amount = 10'sd16 - 10'($signed(exponent_q[active_q])) - 10'($signed(out_shift_q));
+  assign amount = 10'sd16 - 10'($signed(active_exponent_q)) - 10'($signed(out_shift_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,7 +235,7 @@ module eq_fir (
       setup_q        <= start;
       packet_start_q <= start;
       if (setup_q) begin
-        zero_taps_q <= ~loaded_q[active_q];
+        zero_taps_q <= ~active_loaded_q;
         if (amount < 10'sd0) begin
           shift_amount_q <= 6'd0;
         end else if (amount > 10'sd50) begin
@@ -322,7 +326,7 @@ module eq_fir (
       .window_valid   (samples_valid),
       .mac_valid      (state_q == MAC),
       .mac_step       (step_q),
-      .active_set     (active_q),
+      .swap           (swap_q),
       .tap_write      (tap_write_q & (tap_lane_q == 3'(j))),
       .tap_step       (tap_step_q),
       .tap_data       (tap_data_q),

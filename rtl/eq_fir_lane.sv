@@ -9,7 +9,7 @@ module eq_fir_lane (
   input  logic [9:0]         window_valid,
   input  logic               mac_valid,
   input  logic [3:0]         mac_step,
-  input  logic               active_set,
+  input  logic               swap,
 
   input  logic               tap_write,
   input  logic [3:0]         tap_step,
@@ -22,12 +22,12 @@ module eq_fir_lane (
 
   localparam int STEPS = 10;
 
-  // Copy the step, the write and the set select into the lane
+  // Copy the step, the write and the swap into the lane
   logic        step_valid_q;
   logic        step_first_q;
   logic        step_last_q;
   logic [3:0]  step_q;
-  logic        select_q;
+  logic        swap_q;
   logic        write_q;
   logic [3:0]  write_step_q;
   logic [31:0] write_data_q;
@@ -35,11 +35,11 @@ module eq_fir_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid_q <= 1'b0;
-      select_q     <= 1'b0;
+      swap_q       <= 1'b0;
       write_q      <= 1'b0;
     end else begin
       step_valid_q <= mac_valid;
-      select_q     <= active_set;
+      swap_q       <= swap;
       write_q      <= tap_write;
     end
   end
@@ -54,26 +54,40 @@ module eq_fir_lane (
     end
   end
 
-  // Store both tap sets, with a clock gate for each tap word
-  logic [31:0] taps [2][STEPS];
+  // Write the shadow set, one clock gate for each tap word
+  logic [31:0] shadow [STEPS];
+  logic [31:0] active_q [STEPS];
+  logic        active_clk;
 
-  for (genvar s = 0; s < 2; s++) begin : g_set
-    for (genvar t = 0; t < STEPS; t++) begin : g_tap
-      logic        tap_clk;
-      logic [31:0] tap_q;
+  for (genvar t = 0; t < STEPS; t++) begin : g_shadow
+    logic        tap_clk;
+    logic [31:0] tap_q;
 
-      eq_clock_gate u_tap_gate (
-        .clk       (clk),
-        .enable    (write_q & (write_step_q == 4'(t)) & (select_q != 1'(s))),
-        .test_mode (test_mode),
-        .gated_clk (tap_clk)
-      );
+    eq_clock_gate u_tap_gate (
+      .clk       (clk),
+      .enable    (write_q & (write_step_q == 4'(t))),
+      .test_mode (test_mode),
+      .gated_clk (tap_clk)
+    );
 
-      always_ff @(posedge tap_clk) begin
-        tap_q <= write_data_q;
-      end
+    always_ff @(posedge tap_clk) begin
+      tap_q <= write_data_q;
+    end
 
-      assign taps[s][t] = tap_q;
+    assign shadow[t] = tap_q;
+  end
+
+  // Copy the shadow set into the active set in one cycle at a swap
+  eq_clock_gate u_active_gate (
+    .clk       (clk),
+    .enable    (swap_q),
+    .test_mode (test_mode),
+    .gated_clk (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    for (int t = 0; t < STEPS; t++) begin
+      active_q[t] <= shadow[t];
     end
   end
 
@@ -96,7 +110,7 @@ module eq_fir_lane (
     for (int t = 0; t < STEPS; t++) begin
       if (step_q == 4'(t)) begin
         sample_pick = window_valid[t] ? window_samples[t*24 +: 24] : 24'd0;
-        tap_pick    = select_q ? taps[1][t] : taps[0][t];
+        tap_pick    = active_q[t];
       end
     end
   end
