@@ -632,7 +632,11 @@ module harbor_eq_tb;
     // Check that the input is held off only for a full buffer or queue
     if (hold_check && core_reset_seen && core_rst_n && core_release_edges >= 2 && !bist_active
         && s_axis_tvalid && !s_axis_tready && !hold_reported) begin
-      if (words_bound < BUFFER_WORDS - 48 && (!s_axis_tuser || seg_packets - mon_packet < QUEUE_DEPTH - 1)) begin
+      if (core_release_edges < 8 && words_bound == 0) begin
+        fail($sformatf("s_axis_tready is 0 at core edge %0d after the core reset's release, which holds it for two cycles",
+                       core_release_edges + 1));
+        hold_reported = 1'b1;
+      end else if (words_bound < BUFFER_WORDS - 48 && (!s_axis_tuser || seg_packets - mon_packet < QUEUE_DEPTH - 1)) begin
         fail($sformatf("input held off with at most %0d buffer words and %0d packets in use", words_bound, seg_packets - mon_packet));
         hold_reported = 1'b1;
       end
@@ -947,8 +951,10 @@ module harbor_eq_tb;
     irq_watch = 1'b1;
     start_case(case_mode(sink_mode == SINK_READY));
 
-    // Read STATUS in the second packet's solve, while the first one drains
-    wait_in_solve(1, 0);
+    // Read STATUS in the second packet's factorization, while the first one drains
+    while (pre_end_cycle[1] < 0)
+      @(posedge core_clk);
+    wait_core(3000);
     reg_read(ADDR_STATUS, data);
     note($sformatf("STATUS %h in a solve", data));
     if (data[STATUS_IDLE] || !data[STATUS_SOLVER_BUSY] || data[STATUS_BUFFER_EMPTY] || data[11:8] == 0)
@@ -1526,28 +1532,40 @@ module harbor_eq_tb;
     end
   endtask
 
+  // Start each meeting trial at a register edge of one phase against core_clk. The registers run locks
+  // reg_clk to 7.75 core cycles, so this phase returns every four register cycles, and every trial then
+  // repeats one schedule of both clocks.
+  real trial_phase = -1.0;
+  task automatic align_trial(logic [7:0] addr, logic [31:0] wdata, real lead, output int edges_to_request);
+    real phase;
+    real rest;
+    do begin
+      @(posedge reg_clk);
+      phase = $realtime - last_core_edge_ns;
+    end while (trial_phase >= 0.0 && (phase < trial_phase - 0.2 || phase > trial_phase + 0.2));
+    if (trial_phase < 0.0)
+      trial_phase = phase;
+    reg_write(addr, wdata);
+    phase = $realtime - last_core_edge_ns;
+    rest = (phase + lead) - core_period * $floor((phase + lead) / core_period);
+    if (rest < 0.1 * core_period || rest > 0.9 * core_period)
+      fail($sformatf("meeting trial: the request rises %0.2f ns after a core edge", rest));
+    edges_to_request = int'($floor((phase + lead) / core_period));
+  endtask
+
   // Meet a register access with the event of a packet start in the core cycle chosen by offset
   task automatic meeting_trial(bit counter, bit write, int offset, output logic [31:0] result);
     logic [31:0] data;
     logic [31:0] wdata;
     logic [7:0] addr;
     bit acked;
-    real phase;
     real lead;
-    real rest;
     int edges;
     addr = counter ? ADDR_DROP_COUNT : ADDR_IRQ_STATUS;
     wdata = counter ? 32'd0 : 32'd1 << IRQ_ESTIMATE_DROPPED;
-    reg_write(addr, wdata);
-
-    // Take a register edge whose request lands well inside a core cycle
     lead = 3.0 * reg_period + DRIVE_NS;
-    do begin
-      @(posedge reg_clk);
-      phase = $realtime - last_core_edge_ns;
-      rest = (phase + lead) - core_period * $floor((phase + lead) / core_period);
-    end while (phase < 0.1 * core_period || phase > 0.9 * core_period || rest < 0.25 * core_period || rest > 0.75 * core_period);
-    edges = int'($floor((phase + lead) / core_period)) + 1 + offset;
+    align_trial(addr, wdata, lead, edges);
+    edges = edges + 1 + offset;
     fork
       reg_access(write, addr, wdata, data, acked, 3, 100);
       begin
@@ -1624,17 +1642,11 @@ module harbor_eq_tb;
   task automatic flush_trial(int offset, output bit ended);
     logic [31:0] data;
     bit acked;
-    real phase;
     real lead;
-    real rest;
     int edges;
     lead = 3.0 * reg_period + DRIVE_NS;
-    do begin
-      @(posedge reg_clk);
-      phase = $realtime - last_core_edge_ns;
-      rest = (phase + lead) - core_period * $floor((phase + lead) / core_period);
-    end while (phase < 0.1 * core_period || phase > 0.9 * core_period || rest < 0.25 * core_period || rest > 0.75 * core_period);
-    edges = int'($floor((phase + lead) / core_period)) + 1 + offset;
+    align_trial(ADDR_IRQ_STATUS, 32'd1 << IRQ_ESTIMATE_DROPPED, lead, edges);
+    edges = edges + 1 + offset;
     fork
       reg_access(1'b1, ADDR_CTRL, 32'd1, data, acked, 3, 100);
       begin
@@ -1655,8 +1667,8 @@ module harbor_eq_tb;
   // The synchronized request is first seen in the cycle after the second flop takes it, so a write
   // executes at the second core edge after the first edge that sees reg_req high (offset 2).
   task automatic sweep_flush();
-    localparam int FIRST = -4;
-    localparam int LAST = 7;
+    localparam int FIRST = -3;
+    localparam int LAST = 16;
     bit ended [LAST - FIRST + 1];
     int boundary;
     string pattern;
@@ -1860,9 +1872,11 @@ module harbor_eq_tb;
       seed = 1;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
-    if (test == "resets")
+    if (test == "registers")
+      reg_period = 7.75 * core_period;
+    if (test == "resets") begin
       reg_phase = 1.0 + 0.001 * $urandom_range(47000);
-    else begin
+    end else begin
       core_rst_n = 1'b0;
       reg_rst_n = 1'b0;
     end

@@ -31,11 +31,31 @@ if [[ -f design.json ]]; then
   mapfile -t defines < <(python3 -c 'import json; print("\n".join("+define+" + d for d in json.load(open("design.json")).get("defines", [])))')
 fi
 
-echo "building the testbench in $build"
+# Kit models: the SRAM macros, and the integrated clock gate from its Liberty function
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
+cat > "$build/kit_cells.sv" <<'CELL'
+module sg13g2_slgcp_1 (input logic CLK, input logic GATE, input logic SCE, output logic GCLK);
+  logic enable;
+  always_latch
+    if (!CLK)
+      enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+CELL
+models=(
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$build/kit_cells.sv"
+)
+[[ "${KIT_MODELS:-1}" == 0 ]] && models=()
+
+echo "building the testbench in $build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 "${defines[@]}" \
   --top-module harbor_eq_tb -Mdir "$build" -o harbor_eq_tb \
-  "${rtl[@]}" tb/harbor_eq_tb.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+  "${rtl[@]}" "${models[@]}" tb/harbor_eq_tb.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 # Select runs by name, or run them all
 selected=()
