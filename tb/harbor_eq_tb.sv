@@ -855,9 +855,13 @@ module harbor_eq_tb;
   longint solve_register [MAX_PACKETS];
   task automatic serve_taps_ready(int index);
     logic [31:0] data;
+    int seen;
+    seen = irq_count;
     reg_write(ADDR_IRQ_STATUS, 32'd1 << IRQ_TAPS_READY);
     reg_read(ADDR_SOLVE_CYCLES, data);
     solve_register[index] = longint'(data[15:0]);
+    if (reg_irq && irq_count == seen)
+      fail("reg_irq stays high after TAPS_READY was cleared");
   endtask
 
   // Compare the packet counters with the outcomes seen
@@ -1864,6 +1868,7 @@ module harbor_eq_tb;
 
   // Select the run
   initial begin
+    segment_start();
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     if (!$value$plusargs("test=%s", test))
