@@ -16,10 +16,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Derate the lower layers
 # The cells' pins crowd Metal2 and the macros' pins sit on it, so its capacity is cut hardest.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
+  set layer_adjustments $::env(ROUTE_ADJUSTMENTS)
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 if {$step eq "global"} {
   # Route globally, and stop on overflow
