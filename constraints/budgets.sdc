@@ -38,9 +38,23 @@ set_max_delay 9.05 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Test ports
-set test_inputs [get_ports {test_mode test_scan_en test_scan_in[*] test_mbist_en}]
-set test_outputs [get_ports {test_scan_out[*] test_mbist_done test_mbist_fail}]
+set test_inputs [get_ports {test_mode test_scan_en test_mbist_en}]
+set test_outputs [get_ports {test_mbist_done test_mbist_fail}]
 set_input_delay {*}$core_outside -max 2.6 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max 2.6 $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
+
+# Scan chains 0 to 6 on core_clk
+set core_scan_inputs [get_ports {test_scan_in[0] test_scan_in[1] test_scan_in[2] test_scan_in[3] test_scan_in[4] test_scan_in[5] test_scan_in[6]}]
+set core_scan_outputs [get_ports {test_scan_out[0] test_scan_out[1] test_scan_out[2] test_scan_out[3] test_scan_out[4] test_scan_out[5] test_scan_out[6]}]
+set_input_delay {*}$core_outside -max 2.6 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 2.6 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+
+# Scan chain 7 on reg_clk, which the stitching gives the reg_clk flops
+set_input_delay {*}$reg_outside -max 2.6 [get_ports {test_scan_in[7]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {test_scan_in[7]}]
+set_output_delay {*}$reg_outside -max 2.6 [get_ports {test_scan_out[7]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {test_scan_out[7]}]

@@ -13,17 +13,19 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
-# Ports on core_clk
-set core_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tvalid m_axis_tready core_rst_n test_mode test_scan_en test_scan_in[*] test_mbist_en}]
-set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser m_axis_tvalid test_scan_out[*] test_mbist_done test_mbist_fail}]
+# Ports on core_clk, with scan chains 0 to 6
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tvalid m_axis_tready core_rst_n test_mode test_scan_en test_mbist_en
+  test_scan_in[0] test_scan_in[1] test_scan_in[2] test_scan_in[3] test_scan_in[4] test_scan_in[5] test_scan_in[6]}]
+set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser m_axis_tvalid test_mbist_done test_mbist_fail
+  test_scan_out[0] test_scan_out[1] test_scan_out[2] test_scan_out[3] test_scan_out[4] test_scan_out[5] test_scan_out[6]}]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
-# Ports on reg_clk
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n}]
-set register_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+# Ports on reg_clk, with scan chain 7, which the stitching gives the reg_clk flops
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n test_scan_in[7]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] reg_irq test_scan_out[7]}]
 set_input_delay {*}$reg_outside -max 10.0 $register_inputs
 set_input_delay {*}$reg_outside -min 0.0 $register_inputs
 set_output_delay {*}$reg_outside -max 10.0 $register_outputs
