@@ -47,6 +47,11 @@ set_keep_hierarchy -all -across
 read_rtl -top harbor_eq {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Cut the reset ports for synthesis alone. Its timer keeps the reset synchronizers' bypass leg that case analysis removes
+# in the functional mode, and would then optimize for false paths from the reset ports through the functional reset to
+# the outputs. The layout times the resets with the constraints as written.
+set_false_path -from [get_ports {core_rst_n reg_rst_n}]
+
 # Keep every instantiated clock gate, including those that are always enabled
 set clock_gates [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
 puts "synth: keeping [llength $clock_gates] clock gates"
