@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench/sim
+build=${BUILD_DIR:-build/bench/sim}
 runs=(
   "+test=workload"
   "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"

@@ -17,26 +17,20 @@ if ! grep -q "parameter int SOLVER_LANES = $lanes\b" "$copy/rtl/harbor_eq.sv"; t
   exit 1
 fi
 
-# Build from the file list and defines of design.json
+# Build and run the workload on the copy
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t defines < <(python3 -c 'import json; print("\n".join("+define+" + d for d in json.load(open("design.json")).get("defines", [])))')
 rtl=("${rtl[@]/#rtl\//$copy/rtl/}")
-echo "building the testbench in $copy/sim"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 "${defines[@]}" \
-  --top-module harbor_eq_tb -Mdir "$copy/sim" -o harbor_eq_tb \
-  "${rtl[@]}" tb/harbor_eq_tb.sv > "$copy/build.log" 2>&1 || { tail -40 "$copy/build.log"; exit 1; }
-
-# Run the workload
 echo "running the workload at $lanes lanes"
-"$copy/sim/harbor_eq_tb" +test=workload +period_ns=6.45 > "$copy/workload.log" 2>&1 || true
-grep -E "^FIGURE|error:|waited" "$copy/workload.log" || true
-last=$(grep -v '^- ' "$copy/workload.log" | tail -1)
-if ! grep -q "^FIGURE solver_lanes $lanes$" "$copy/workload.log"; then
+BUILD_DIR=$copy/sim RTL_FILES="${rtl[*]}" tests/run_bench.sh workload || true
+log=$copy/sim/workload.log
+if ! grep -q "^FIGURE solver_lanes $lanes$" "$log"; then
   echo "STATUS.SOLVER_LANES does not show $lanes lanes"
   exit 1
 fi
-if [[ "$last" != "BENCH PASS" ]] || grep -q "BENCH FAIL" "$copy/workload.log"; then
-  echo "workload at $lanes lanes failed, see $copy/workload.log"
+last=$(grep -v '^- ' "$log" | tail -1)
+if [[ "$last" != "BENCH PASS" ]] || grep -q "BENCH FAIL" "$log"; then
+  echo "workload at $lanes lanes failed, see $log"
   exit 1
 fi
+grep "waited for the solver" "$log" || true
 echo "workload at $lanes lanes passed"
