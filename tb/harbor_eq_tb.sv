@@ -1052,6 +1052,59 @@ module harbor_eq_tb;
     expect_idle("after the workload");
   endtask
 
+  // Flush: a flush that meets a packet start, in each core cycle around its execution
+  task automatic run_flush();
+    arm_watchdog(1.0e6);
+    start_reset();
+    sweep_flush();
+    expect_idle("after the flush sweep");
+  endtask
+
+  // Backpressure: back-to-back packets with an output stall past the buffer fill, so that a solution waits
+  // for the shadow set and the next estimate waits or is dropped
+  task automatic run_backpressure();
+    logic [31:0] data;
+    bit shadow_seen;
+    bit held_seen;
+    bit full_seen;
+    longint stall_end;
+    arm_watchdog(3.0e6);
+    start_reset();
+    load_case("workload");
+    read_lanes();
+    configure_case();
+    start_case(case_mode(1'b0));
+    while (mon_packet < 1)
+      @(posedge core_clk);
+
+    // Stall while packets keep arriving, and watch the solver wait
+    note("output stall of 40,000 cycles after the first packet");
+    sink_mode = SINK_STALL;
+    shadow_seen = 1'b0;
+    held_seen = 1'b0;
+    full_seen = 1'b0;
+    stall_end = cycle + 40000;
+    while (cycle < stall_end) begin
+      reg_read(ADDR_STATUS, data);
+      shadow_seen |= data[STATUS_SHADOW_FULL];
+      held_seen |= data[STATUS_ESTIMATE_HELD] && data[STATUS_SHADOW_FULL];
+      full_seen |= data[STATUS_BUFFER_FULL];
+      wait_core(500);
+    end
+    note($sformatf("in the stall: SHADOW_FULL %0d, ESTIMATE_HELD with it %0d, BUFFER_FULL %0d", shadow_seen, held_seen, full_seen));
+    if (!shadow_seen || !held_seen || !full_seen)
+      fail("the stall did not show a waiting solution, a held estimate and a full buffer in STATUS");
+
+    // Random backpressure to the end
+    sink_mode = SINK_RANDOM;
+    sink_percent = 80;
+    finish_case(300000);
+    sink_mode = SINK_READY;
+    note($sformatf("case %s: %0d packets and %0d outputs checked, %0d with the current taps", case_name, mon_packet, mon_outputs, drops_seen));
+    check_counters();
+    expect_idle("after the backpressure");
+  endtask
+
   // Check the register values that the loaded case wrote
   task automatic expect_case_registers(string what);
     logic [31:0] mask;
@@ -1860,10 +1913,6 @@ module harbor_eq_tb;
     wait_core(4);
     sweep_meetings();
     expect_idle("after the meeting sweep");
-    pulse_reset(1'b1, 1'b0, RESET_NS);
-    wait_core(4);
-    sweep_flush();
-    expect_idle("after the flush sweep");
   endtask
 
   // Select the run
@@ -1877,7 +1926,7 @@ module harbor_eq_tb;
       seed = 1;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
-    if (test == "registers")
+    if (test == "registers" || test == "flush")
       reg_period = 7.75 * core_period;
     if (test == "resets") begin
       reg_phase = 1.0 + 0.001 * $urandom_range(47000);
@@ -1903,6 +1952,8 @@ module harbor_eq_tb;
       "high_snr": run_high_snr();
       "edge": run_edge();
       "registers": run_registers();
+      "backpressure": run_backpressure();
+      "flush": run_flush();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();

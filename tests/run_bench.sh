@@ -13,6 +13,9 @@ runs=(
   "+test=high_snr"
   "+test=edge"
   "+test=registers"
+  "+test=flush"
+  "+test=backpressure"
+  "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
 )
 period_ns=6.45
 
@@ -73,7 +76,8 @@ status=0
 total=0
 for run in "${selected[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-  log="$build/${name%%,*}.log"; log="${log/test=/}"
+  short=$(echo "$name" | sed 's/^test=//; s/,verilator.*//; s/,/_/g')
+  log="$build/$short.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   "$build/harbor_eq_tb" $run +period_ns=$period_ns > "$log" 2>&1 || true
@@ -87,7 +91,7 @@ for run in "${selected[@]}"; do
     verdict=FAIL
     status=1
   fi
-  printf '%-10s %-5s %6.2f s  %s\n' "${name%%,*}" "$verdict" "$seconds" "$log"
+  printf '%-14s %-5s %6.2f s  %s\n' "$short" "$verdict" "$seconds" "$log"
   grep '^FIGURE' "$log" | sed 's/^/           /' || true
   grep -m 5 'error:' "$log" | sed 's/^/           /' || true
 done
