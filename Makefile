@@ -134,3 +134,10 @@ checklist: $(BE_DIR)/harbor_eq.gds
 
 # Continuous integration: the checks that every landing runs
 ci: model-test function
+
+# Equivalence of a netlist or DEF with the RTL
+NETLIST ?= $(SYNTH_DIR)/harbor_eq.v
+
+.PHONY: equiv
+equiv:
+	$(EQUIV_STEPS)
