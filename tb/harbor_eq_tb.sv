@@ -1323,7 +1323,10 @@ module harbor_eq_tb;
   task automatic bist_in_traffic(bit complete);
     int waited;
     start_case(case_mode(sink_mode == SINK_READY));
-    wait_in_solve(0, 3000);
+    if (complete && pkt_count > 1)
+      wait_in_solve(1, 1000);
+    else
+      wait_in_solve(0, 3000);
     note($sformatf("BIST entry in traffic after %0d outputs", mon_outputs));
     #(0.37 * core_period);
     test_mbist_en = 1'b1;
