@@ -60,7 +60,6 @@ module harbor_eq_tb;
   localparam int SINK_READY = 0;
   localparam int SINK_STALL = 1;
   localparam int SINK_RANDOM = 2;
-  localparam int SINK_MANUAL = 3;
 
   // Run options
   string test;
@@ -614,8 +613,7 @@ module harbor_eq_tb;
     case (sink_mode)
       SINK_READY: m_axis_tready <= 1'b1;
       SINK_STALL: m_axis_tready <= 1'b0;
-      SINK_RANDOM: m_axis_tready <= $urandom_range(99) < sink_percent;
-      default: ;
+      default: m_axis_tready <= $urandom_range(99) < sink_percent;
     endcase
   end
 
