@@ -19,7 +19,7 @@ EQUIV_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json")
 EQUIV_SCAN_OUTPUTS = test_scan_out
 EQUIV_HOLDS = test_scan_en=0
 EQUIV_HINTS ?= $(BUILD)/synth/stages
-EQUIV_WALL ?= 900
+EQUIV_WALL ?= 600
 EQUIV_NAME ?= $(subst /,_,$(patsubst $(BUILD)/%,%,$(basename $(NETLIST))))
 EQUIV_RUN = $(BUILD)/equiv/$(EQUIV_NAME)
 
