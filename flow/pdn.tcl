@@ -60,7 +60,8 @@ for {set x [expr {$topmetal1_tie_pitch / 4.0}]} {$x < $core_width} {set x [expr 
       set centre [expr {$feed_net eq $net ? -1 : $feed_centre + ($x < $feed_centre ? -$clearance : $clearance)}]
     }
   }
-  if {$centre - $topmetal1_tie_width / 2.0 > 0 && $centre + $topmetal1_tie_width / 2.0 < $core_width} {
+  # The generator takes a strap whose centre lies within one width of the core's east edge for one that leaves the core.
+  if {$centre - $topmetal1_tie_width / 2.0 > 0 && $centre + $topmetal1_tie_width < $core_width} {
     lappend straps $net $centre $topmetal1_tie_width
   }
 }
@@ -86,7 +87,8 @@ foreach stretch $stretches {
       continue
     }
     set found 0
-    for {set centre [expr {$left + $topmetal1_tie_width / 2.0}]} {$centre <= $right - $topmetal1_tie_width / 2.0} {set centre [expr {$centre + $site_width}]} {
+    set last [expr {min($right - $topmetal1_tie_width / 2.0, $core_width - $topmetal1_tie_width)}]
+    for {set centre [expr {$left + $topmetal1_tie_width / 2.0}]} {$centre <= $last} {set centre [expr {$centre + $site_width}]} {
       set clear 1
       foreach {strap_net strap_centre width} $straps {
         if {abs($centre - $strap_centre) < ($width + $topmetal1_tie_width) / 2.0 + $topmetal1_tie_gap} {

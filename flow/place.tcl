@@ -54,54 +54,101 @@ foreach {mode sdc} $mode_sdcs {
 }
 set_mode func_slow
 
-# Keep each macro's read registers in the strip of channel along its pins
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round($read_register_reach * $dbu)}]
 set halo [expr {round($halo_pin_side * $dbu)}]
-set grouped 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
-    set strip [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [expr {[$box yMin] - $halo}]]
-  } else {
-    set strip [list [$box xMin] [expr {[$box yMax] + $halo}] [$box xMax] [expr {[$box yMax] + $reach}]]
-  }
-  set members {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach sink [[$iterm getNet] getITerms] {
-      set load [$sink getInst]
-      if {[[$sink getMTerm] getName] eq "D" && [[$load getMaster] isSequential]} {
-        lappend members $load
-      }
-    }
-  }
-  if {$members eq {}} {
-    continue
-  }
-  set name "read_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}$strip
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  foreach load [lsort -unique $members] {
-    $group addInst $load
-    incr grouped
-  }
-}
-puts "place: $grouped read registers held beside their macros"
 
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# Give each channel its own branch of a net that reaches macros in several channels
+# A macro row is a wall to Metal2 and Metal4, so a net shared by banks in different channels must run
+# between them outside the walls. Each branch starts at a buffer just outside its channel, at the
+# entry nearest the net's driver, which keeps the trunk in the street or the column gap.
+source $build_dir/floorplan_data.tcl
+set channel_of [dict create]
+foreach pair $macro_channels {
+  dict set channel_of [lindex $pair 0] [lindex $pair 1]
+}
+set shared {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set groups [dict create]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver [$inst getLocation]
+    } elseif {[[$inst getMaster] isBlock] && ![string match *CLK [[$iterm getMTerm] getName]]} {
+      set name [string map {\\ ""} [$inst getName]]
+      dict lappend groups [dict get $channel_of $name] [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[dict size $groups] > 1 && $driver ne {}} {
+    lappend shared [list $net $driver $groups]
+  }
+}
+set branches 0
+foreach entry $shared {
+  lassign $entry net driver groups
+  lassign $driver driver_x driver_y
+  dict for {channel pins} $groups {
+    set best {}
+    foreach mouth $channel_mouths {
+      lassign $mouth name x y
+      set distance [expr {abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y)}]
+      if {$name eq $channel && ($best eq {} || $distance < [lindex $best 0])} {
+        set best [list $distance $x $y]
+      }
+    }
+    set branch [insert_buffer -buffer_cell $channel_buffer -load_pins $pins -location [lrange $best 1 2] \
+      -buffer_name channel_branch -net_name channel_branch]
+    set_dont_touch $branch
+    incr branches
+  }
+}
+puts "place: [llength $shared] nets reach macros in several channels, $branches branch buffers added"
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
+
+# Repair setup on the estimated wires
+estimate_parasitics -placement
+repair_timing -setup
+
+# Put each tie cell of a macro input beside that pin
+# The repair places a tie at the macro's origin, which can lie across the macro from the pin and leave its
+# net to cross the macro, where Metal2 and Metal4 are blocked.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $tie_cells [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set macro [$load getInst]
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      set pin [$load getBBox]
+      if {[$macro getOrient] eq "R0"} {
+        set y [expr {[$pin yMin] - $halo - round($row_height * $dbu)}]
+      } else {
+        set y [expr {[$pin yMax] + $halo}]
+      }
+      $inst setLocation [$pin xMin] $y
+      $inst setPlacementStatus PLACED
+      incr moved
+      break
+    }
+  }
+}
+puts "place: $moved tie cells moved beside their macro pins"
 
 # Legalize
 detailed_placement
@@ -187,5 +234,6 @@ puts $summary $line
 close $summary
 report_design_area
 
-# Route a copy globally for the congestion map
-check_routability -report_file $report_dir/congestion.rpt
+# Route globally for the congestion map, after the database is saved
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt

@@ -90,3 +90,5 @@ set place_seed 1
 set macro_clock_early_slow 0.8
 set macro_clock_early_fast 0.35
 set read_register_reach 30.0
+set channel_buffer sg13g2_buf_8
+set tie_cells {sg13g2_tiehi sg13g2_tielo}

@@ -128,12 +128,14 @@ def main():
             matrices.append(name)
         elif master in sizes:
             width, height = sizes[master]
-            cell_area += width * height
-            unit_area[unit_of(name)] = unit_area.get(unit_of(name), 0.0) + width * height
+            area = width * height
+            cell_area += area
             if master in twins:
                 flops += 1
                 scan_width, scan_height = sizes[twins[master]]
-                scan_delta += scan_width * scan_height - width * height
+                scan_delta += scan_width * scan_height - area
+                area = scan_width * scan_height
+            unit_area[unit_of(name)] = unit_area.get(unit_of(name), 0.0) + area
         else:
             sys.exit(f"floorplan: no LEF for {master} ({name})")
     if len(buffers) != 8 or len(matrices) != 8:
@@ -156,28 +158,38 @@ def main():
     # Place the buffer column along the west edge
     channel = number("buffer_channel")
     south = number("south_strip")
-    pair_h = 2 * buffer_h + channel
-    column_h = 4 * pair_h
-    spare = height - column_h - south
-    # The estimator sits below the column and the ingress above it, sized by their areas (plan sizes for a stand-in).
-    estimator = unit_area.get("u_estimator", 9.0)
-    ingress = unit_area.get("u_ingress", 2.0)
-    below = snap_down(south + spare * estimator / (estimator + ingress), row)
-    log(f"estimator {estimator:.0f} and ingress {ingress:.0f}, buffer column from y {below:.2f}")
-    macros = []
-    channels = []
-    y = below
-    for pair, (lower, upper) in enumerate(zip(*[iter(bank_order(buffers))] * 2)):
-        macros.append((lower, 0.0, y, "MX", buffer_w, buffer_h))
-        upper_y = snap_up(y + buffer_h + channel, row)
-        channels.append(("buffer", pair, 0.0, y + buffer_h, buffer_w, upper_y))
-        macros.append((upper, 0.0, upper_y, "R0", buffer_w, buffer_h))
-        y = round(upper_y + buffer_h, 3)
-    column_top = y
+
+    def stack(bottom):
+        placed, gaps, y = [], [], bottom
+        for pair, (lower, upper) in enumerate(zip(*[iter(bank_order(buffers))] * 2)):
+            upper_y = snap_up(y + buffer_h + channel, row)
+            placed += [(lower, 0.0, y, "MX", buffer_w, buffer_h), (upper, 0.0, upper_y, "R0", buffer_w, buffer_h)]
+            gaps.append(("buffer", pair, 0.0, y + buffer_h, buffer_w, upper_y))
+            y = round(upper_y + buffer_h, 3)
+        return placed, gaps, y
+
+    # The ingress feeds the estimator sample by sample, so both sit below the column, which stands at the top edge.
+    macros, channels, column_top = stack(0.0)
+    below = snap_down(height - column_top, row)
+    macros, channels, column_top = stack(below)
+    log(f"buffer column from y {below:.2f} to {column_top:.2f}")
+    channel_of = {}
+    for index, macro in enumerate(macros):
+        channel_of[macro[0]] = f"buffer_{index // 2}"
 
     # Place the matrix banks in two columns of four rows
+    # Widen the street west of the bank columns until the west and centre zones are as full as the east one.
+    # A stand-in without the units' names keeps the least street.
+    east_units = unit_area.get("u_fir", 0.0)
+    scale = placed_area / (cell_area + scan_delta)
     street = number("west_street")
+    if east_units:
+        free = width * height - macro_area
+        east_share = east_units * scale / placed_area
+        east_w = east_share * free / height
+        street = max(street, width - east_w - number("zone_spacing") - buffer_w - 2 * matrix_w - number("matrix_column_gap"))
     left_x = snap_up(buffer_w + street, site)
+    log(f"street west of the bank columns {left_x - buffer_w:.2f} um wide")
     gap = number("matrix_column_gap")
     right_x = snap_up(left_x + matrix_w + gap, site)
     east_x = snap_up(right_x + matrix_w + number("zone_spacing"), site)
@@ -193,6 +205,7 @@ def main():
         row_y, orient = rows[(bank // 4) * 2 + (bank % 4) // 2]
         x = left_x if bank % 2 == 0 else right_x
         macros.append((name, x, row_y, orient, matrix_w, matrix_h))
+        channel_of[name] = "lane_north" if bank < 4 else "lane_south"
     channels.append(("lane", "north", left_x, row2 + matrix_h, right_x + matrix_w, row1))
     channels.append(("lane", "south", left_x, row4 + matrix_h, right_x + matrix_w, row3))
     log(f"lane channels {row1 - row2 - matrix_h:.1f} and {row3 - row4 - matrix_h:.1f} um tall, east zone from x {east_x:.2f}")
@@ -231,7 +244,7 @@ def main():
     if other:
         sys.exit(f"floorplan: no edge for ports {other}")
     pins = []
-    west_centre = (column_top + height) / 2
+    west_centre = (south + below) / 2
     for i, name in enumerate(west):
         pins.append((name, "west", west_centre + (i - (len(west) - 1) / 2) * pitch))
     for i, name in enumerate(east):
@@ -261,6 +274,24 @@ def main():
     lines.append("")
     lines.append("set mouth_boxes {")
     lines += [f"  {{{box(b)}}}" for b in mouths]
+    lines.append("}")
+    lines.append("")
+    # List where a net may enter each channel from outside it: the street for the buffer channels, and
+    # the street, the column gap and the east zone for the lane channels.
+    lines.append("set macro_channels {")
+    for name, channel in channel_of.items():
+        lines.append(f"  {{{{{name}}} {channel}}}")
+    lines.append("}")
+    lines.append("")
+    lines.append("set channel_mouths {")
+    step = number("zone_spacing")
+    for kind, label, x1, y1, x2, y2 in channels:
+        middle = die_y((y1 + y2) / 2)
+        if kind == "buffer":
+            lines.append(f"  {{buffer_{label} {die_x(x2 + step)} {middle}}}")
+        else:
+            for x in (x1 - step, x1 + matrix_w + gap / 2, x2 + step):
+                lines.append(f"  {{lane_{label} {die_x(x)} {middle}}}")
     lines.append("}")
     lines.append("")
     lines.append("set pin_places {")
