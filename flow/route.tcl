@@ -70,6 +70,65 @@ if {$step eq "global"} {
   exit
 }
 
+# Fill part of every gap in the rows with decap
+# Decap brings the kit's GatPoly density (15% at least) within reach, where filler cells alone leave it short.
+# It goes in before detailed routing, which keeps Metal1 clean, and needs no wires since it has only supply
+# pins. Every gap keeps the rest of its room for the repairs to come.
+set decap_gap_share 0.4
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+array set row_cells {}
+proc take_rows {box} {
+  global row_cells core row_height_dbu
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height_dbu} {
+    lappend row_cells([expr {($y - [$core yMin]) / $row_height_dbu}]) [list [$box xMin] [$box xMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  take_rows [$inst getBBox]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    take_rows [$blockage getBBox]
+  }
+}
+set decap_masters [lmap name {sg13g2_decap_8 sg13g2_decap_4} {$db findMaster $name}]
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set line [expr {([$box yMin] - [$core yMin]) / $row_height_dbu}]
+  set taken [expr {[info exists row_cells($line)] ? [lsort -integer -index 0 $row_cells($line)] : {}}]
+  lappend taken [list [$box xMax] [$box xMax]]
+  set x [$box xMin]
+  foreach span $taken {
+    lassign $span start end
+    set start [expr {min($start, [$box xMax])}]
+    set room [expr {round(($start - $x) * $decap_gap_share)}]
+    foreach master $decap_masters {
+      while {$room >= [$master getWidth] && $x + [$master getWidth] <= $start} {
+        set decap [odb::dbInst_create $block $master decap_gap_$added]
+        $decap setOrient [$row getOrient]
+        $decap setLocation $x [$box yMin]
+        $decap setPlacementStatus FIRM
+        incr x [$master getWidth]
+        incr room -[$master getWidth]
+        incr added
+      }
+    }
+    set x [expr {max($x, $end)}]
+    set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+    if {$x >= [$box xMax]} {
+      break
+    }
+  }
+}
+global_connect
+check_placement
+puts "route: $added decap cells in the gaps of the rows"
+
 # Route in detail, and stop a route that does not converge
 set route_seconds 7200
 if {[info exists ::env(ROUTE_SECONDS)]} {
