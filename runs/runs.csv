@@ -2,3 +2,6 @@ run,netlist,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_u
 pnr_standin_grid,synthesis stand-in,place,-0.41,-13.09,0.08,global route fits (tightest 142%),not routed,602531,19.6,runs/pnr_grid_feeds.rst
 be_standin_macro_clock,synthesis stand-in,cts,,,,global route overflows in the buffer column,not routed,634075,,runs/be_macro_clock.rst
 be_three_lanes,three lanes,cts,0.064,0.00,0.100,global route overflows in the buffer column (1386 nets for 860 tracks),not routed,3180106,75,runs/be_three_lanes.rst
+pnr_place_1,synthesized (8 lanes),place,-0.967,-85.03,0.063,405% tightest; 6161 edges short,not routed,,,runs/pnr_first_placement.rst
+pnr_place_2,synthesized (8 lanes),place,-0.832,-12.58,0.060,224% tightest; 2933 edges short,not routed,,,runs/pnr_first_placement.rst
+pnr_place_3,synthesized (8 lanes),place,0.214,0.00,0.057,208% tightest; 976 edges short,not routed,4046061,68.3,runs/pnr_first_placement.rst
