@@ -56,8 +56,10 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan_data.tcl flow/floorplan.tcl flo
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl
 	set -o pipefail; $(PNR_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/2_pdn.log
 
-$(PNR_DIR)/placed.def: $(PNR_DIR)/2_pdn.odb flow/place.tcl $(wildcard constraints/*.sdc)
+$(PNR_DIR)/placed.def: $(PNR_DIR)/2_pdn.odb flow/place.tcl scripts/congestion_map.py $(wildcard constraints/*.sdc)
 	set -o pipefail; $(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/3_place.log
+	python3 scripts/congestion_map.py $(PNR_DIR)/reports/congestion.rpt --floorplan $(PNR_DIR)/floorplan.json \
+	  --png $(PNR_DIR)/reports/congestion.png
 
 early: $(PNR_DIR)/placed.def
 	signoff run $(CONFIG) --early $< --out $(PNR_DIR)/early

@@ -54,9 +54,6 @@ foreach {mode sdc} $mode_sdcs {
 }
 set_mode func_slow
 
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($halo_pin_side * $dbu)}]
-
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
@@ -65,6 +62,7 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # between them outside the walls. Each branch starts at a buffer just outside its channel, at the
 # entry nearest the net's driver, which keeps the trunk in the street or the column gap.
 source $build_dir/floorplan_data.tcl
+set dbu [$block getDbUnitsPerMicron]
 set channel_of [dict create]
 foreach pair $macro_channels {
   dict set channel_of [lindex $pair 0] [lindex $pair 1]
@@ -121,6 +119,7 @@ repair_timing -setup
 # Put each tie cell of a macro input beside that pin
 # The repair places a tie at the macro's origin, which can lie across the macro from the pin and leave its
 # net to cross the macro, where Metal2 and Metal4 are blocked.
+set halo [expr {round($halo_pin_side * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $tie_cells [[$inst getMaster] getName]] < 0} {
