@@ -39,6 +39,25 @@ foreach gate $macro_gates {
   $clock_pin connect $parked
 }
 
+# Move each macro clock gate beside its macro's clock pins
+# The gate drives the macro's clock pins alone, and a gate left far away broke their 0.6 ns slew limit.
+foreach gate $macro_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set body [$macro getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set gap [expr {round(8.0 * $dbu)}]
+    set y [expr {[$pin yMin] < ([$body yMin] + [$body yMax]) / 2 ? [$body yMin] - $gap : [$body yMax] + $gap}]
+    $gate setLocation $x $y
+    break
+  }
+}
+detailed_placement
+
 # Build the register trees
 # The kit's fanout limit of 8 holds on clock nets too.
 set_cts_config -sink_clustering_size 8
@@ -62,6 +81,7 @@ odb::dbNet_destroy $parked
 clock_tree_synthesis -clk_nets macro_clock -max_skew 0.1
 report_cts -out_file $report_dir/cts.txt
 detailed_placement
+repair_macro_clock_slew
 
 # Time the trees
 read_constraints_again
