@@ -1,7 +1,7 @@
 Back end on the three-lane placement
 ====================================
 
-The back-end stages were run on the placement of the real netlist built with three solver lanes (26,368 scan flops, 16 macros, 75% utilization at placement), with the scan ports of the reg_clk chain constrained on reg_clk (see below). Scan stitching, spares and decap, and the clock tree with timing repair ran through. Global routing did not.
+The back-end stages were run on the placement of the real netlist built with three solver lanes (26,368 scan flops, 16 macros, 75% utilization at placement), with the scan ports of the reg_clk chain constrained on reg_clk in a copy of the constraints (see below). Scan stitching, spares and decap, and the clock tree with timing repair ran through. Global routing did not.
 
 .. code-block:: text
 
@@ -42,6 +42,6 @@ Global routing overflowed in the buffer column with the stage's layer derating a
 
 The derating does not decide it: the buffer column carries more wires out of its channels than its edge has tracks, so the fix belongs in the floorplan. The run is a rehearsal of the scripts at full size, so nothing after global routing was measured.
 
-The three scan ports that cross clocks were constrained in a copy of the constraints for this run. test_scan_in[7] and test_scan_out[7] carry the reg_clk chain, and the committed constraints time them on core_clk: in scan shift the core_clk to reg_clk bound of 6.45 ns then catches the 10 ns input budget of test_scan_in[7] (slack -5.6 ns), and in the functional and BIST modes test_scan_out[7] is timed as a reg_clk to core_clk path.
+The constraints of that time timed test_scan_in[7] and test_scan_out[7], which carry the reg_clk chain, on core_clk. In scan shift the core_clk to reg_clk bound of 6.45 ns caught the 10 ns input budget of test_scan_in[7] (slack -5.6 ns), and in the functional and BIST modes test_scan_out[7] was timed as a reg_clk to core_clk path, so this run used a copy with both ports on reg_clk. The committed constraints now time chain 7 on reg_clk in every mode.
 
 Run times on four threads: scan stitching 13 s, spares and decap 3 s, clock tree with repair 575 s, global routing to the overflow 115 s.
