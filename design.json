@@ -12,6 +12,7 @@
     "rtl/eq_estimator.sv",
     "rtl/eq_solver_pkg.sv",
     "rtl/eq_rsqrt.sv",
+    "rtl/eq_solver_tree.sv",
     "rtl/eq_solver_lane.sv",
     "rtl/eq_solver_crossbar.sv",
     "rtl/eq_solver_control.sv",

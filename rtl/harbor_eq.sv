@@ -1,7 +1,7 @@
 // Harbor-EQ equalizer
 
 module harbor_eq #(
-  parameter int SOLVER_LANES = 8
+  parameter int SOLVER_LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
