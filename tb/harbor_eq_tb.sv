@@ -1590,8 +1590,8 @@ module harbor_eq_tb;
     end
   endtask
 
-  // Start each meeting trial at a register edge of one phase against core_clk. The registers run locks
-  // reg_clk to 7.75 core cycles, so this phase returns every four register cycles, and every trial then
+  // Start each meeting trial at a register edge of one phase against core_clk. The registers and flush
+  // runs lock reg_clk to eight core cycles, so every register edge has that phase, and every trial
   // repeats one schedule of both clocks.
   real trial_phase = -1.0;
   task automatic align_trial(logic [7:0] addr, logic [31:0] wdata, real lead, output int edges_to_request);
@@ -1928,7 +1928,7 @@ module harbor_eq_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     if (test == "registers" || test == "flush")
-      reg_period = 7.75 * core_period;
+      reg_period = 8.0 * core_period;
     if (test == "resets") begin
       reg_phase = 1.0 + 0.001 * $urandom_range(47000);
     end else begin
