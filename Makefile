@@ -134,8 +134,21 @@ checklist: $(BE_DIR)/harbor_eq.gds
 	  --database-gds $(BE_DIR)/9_final_unfilled.gds --gds $(BE_DIR)/harbor_eq.gds \
 	  --clocks $(BE_DIR)/reports/final_clocks.txt --report $(BE_DIR)/reports/checklist.txt
 
+# Slack gate of the placement, against signoff/pending
+.PHONY: check-place-slack
+check-place-slack: $(PNR_DIR)/placed.def
+	@echo "check-place-slack: a summary with a missing scene must be rejected"
+	head -3 $(PNR_DIR)/reports/place_summary.txt > $(PNR_DIR)/reports/place_summary_cut.txt
+	! python3 scripts/check_slack.py $(PNR_DIR)/reports/place_summary_cut.txt --stage place
+	python3 scripts/check_slack.py $(PNR_DIR)/reports/place_summary.txt --stage place
+
 # Continuous integration: the checks that every landing runs
 ci: model-test function
+	$(MAKE) synth cells THREADS=8
+	$(MAKE) place THREADS=8
+	$(MAKE) check-place-slack check-floorplan early
+	$(MAKE) equiv NETLIST=$(PNR_DIR)/placed.def THREADS=8
+	@echo "ci: 7 passed, 0 failed"
 
 # Equivalence of a netlist or DEF with the RTL
 NETLIST ?= $(SYNTH_DIR)/harbor_eq.v

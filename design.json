@@ -75,7 +75,10 @@
       "+test=bist",
       "+test=high_snr",
       "+test=edge",
-      "+test=registers"
+      "+test=registers",
+      "+test=flush",
+      "+test=backpressure",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/plan.rst",
