@@ -83,10 +83,10 @@ A later pass worked five cases through the specification as it now stands. The t
      - fixed in the specification
      - ``short`` against its alternatives, with ``DROP_COUNT`` checked, and a flush during a preamble. Packets of exactly one preamble back to back at ``PERIODS`` = 3, because the next period sum starts 248 cycles after a preamble ends and the correlation takes 512.
    * - A reset of one domain corrupts register data that the other side samples.
-     - The core takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` from the ports in the ``core_clk`` cycle in which it first sees the synchronized request. Read data is held in ``core_clk`` flops without reset, loaded once per transfer, and captured in ``reg_clk`` flops without reset. A synchronized copy of each reset clears the other side's synchronizer. The read side is safe under either reset. Two points on the write side are not settled. The four request inputs share one 22 ns window, while the core can take the data ports about two ``core_clk`` cycles (12.9 ns) after ``reg_req`` reaches its synchronizer, so the data must be set up a ``reg_clk`` cycle ahead of the request, which the interface does not say. A register reset can also change the data ports, or clear the synchronizer at a ``core_clk`` edge, while a request is being executed, and the specification does not say how the copy of ``reg_rst_n`` asserts.
-     - still open
-     - A register reset in each ``core_clk`` cycle of a write, with the ports changing at the reset, and every register compared with the model afterwards (each holds its old value or exactly the written one). A write whose data change in the cycle that raises ``reg_req``.
+     - The block registers ``reg_req`` on ``reg_clk`` and, on the same edge, loads ``reg_we``, ``reg_addr`` and ``reg_wdata`` into ``reg_clk`` flops without reset, which hold them to the end of the transfer. The core executes from those flops in the cycle in which it first sees the synchronized request, so the data has a whole ``reg_clk`` cycle of set-up and no reset can change it. Read data is held in ``core_clk`` flops without reset, loaded once per transfer, and captured in ``reg_clk`` flops without reset. Each reset reaches the other side through a two-flop synchronizer and clears its handshake flops synchronously, so a transfer executes whole or not at all.
+     - fixed in the specification and the RTL
+     - The ``resets`` runs, with a core reset and a register reset of 150 ns started in each ``reg_clk`` cycle of a transfer, from random start states, and an access in the first cycle after each reset. The ``registers`` run, with every register compared afterwards.
    * - Clamping a bad pivot to the smallest value ruins the solution, because one LSB gives a huge reciprocal square root and saturates the whole column.
-     - A pivot below the loading in mantissa units, a_m = max(1, rs(a, e)), is set to a_m and counted in ``PIVOT_CLAMPED`` and ``CLAMP_COUNT``. Every pivot is then at least the loading that was added. One edge remains. When the loading is nearly the whole diagonal, rs(a, e) can round to 2^15 while the diagonal saturates at 32,767, so every pivot is clamped and p_n leaves its stated range, although u_j still fits.
+     - A pivot below the loading in mantissa units, a_m = min(32767, max(1, rs(a, e))), is set to a_m and counted in ``PIVOT_CLAMPED`` and ``CLAMP_COUNT``. Every pivot is then at least the loading that was added. The upper limit keeps a_m within the saturated diagonal when the loading is nearly the whole diagonal.
      - fixed in the specification
      - ``high_snr`` with no clamp, ``edge`` with 60 clamps on the all-zero packet, and ``high_snr`` again with ``LOAD_FLOOR`` 15 and ``NOISE_GAIN`` 0, whose clamped taps must match the model bit-exactly.

@@ -65,6 +65,6 @@ It runs the model's self-test, the sign-off command's lock, design and bench che
 ## Open items
 
 - The solver is 2.6 times its planned size (about 17,000 cells a lane and 13,000 for the reciprocal square root), so even three lanes give 148,000 cells against the planned 110,000. The lane count is set to 3, the accepted value nearest the plan. Reducing the lane and reciprocal square root logic is the next area work.
-- Two bench runs fail and are listed: the flush takes effect about eight core cycles later than the interface allows, and the backpressure run's status check assumes the eight-lane solve time.
+- Two bench runs fail and are listed: the flush run still expects the write to execute one `reg_clk` period earlier than the registered request allows, and the backpressure run's status check assumes the eight-lane solve time. Every output of both runs matches the model.
 - Placement leaves 3% of the die congested in the buffer column, and one input-to-register path from `m_axis_tready` misses by 0.055 ns.
 - Mutants and coverage wait for the bench to pass in full. Routing, fill, the GDS and the whole sign-off run are not yet run on the three-lane netlist.
