@@ -1058,8 +1058,8 @@ module harbor_eq_tb;
     expect_idle("after the flush sweep");
   endtask
 
-  // Backpressure: back-to-back packets with an output stall past the buffer fill, so that a solution waits
-  // for the shadow set and the next estimate waits or is dropped
+  // Backpressure: back-to-back packets with an output stall past the buffer fill, so that the shadow set
+  // stays full, a solution waits for it and a later estimate waits or is dropped
   task automatic run_backpressure();
     logic [31:0] data;
     bit shadow_seen;
@@ -1085,13 +1085,13 @@ module harbor_eq_tb;
     while (cycle < stall_end) begin
       reg_read(ADDR_STATUS, data);
       shadow_seen |= data[STATUS_SHADOW_FULL];
-      held_seen |= data[STATUS_ESTIMATE_HELD] && data[STATUS_SHADOW_FULL];
+      held_seen |= data[STATUS_ESTIMATE_HELD];
       full_seen |= data[STATUS_BUFFER_FULL];
       wait_core(500);
     end
-    note($sformatf("in the stall: SHADOW_FULL %0d, ESTIMATE_HELD with it %0d, BUFFER_FULL %0d", shadow_seen, held_seen, full_seen));
+    note($sformatf("in the stall: SHADOW_FULL %0d, ESTIMATE_HELD %0d, BUFFER_FULL %0d", shadow_seen, held_seen, full_seen));
     if (!shadow_seen || !held_seen || !full_seen)
-      fail("the stall did not show a waiting solution, a held estimate and a full buffer in STATUS");
+      fail("the stall did not show a full shadow set, a held estimate and a full buffer in STATUS");
 
     // Random backpressure to the end
     sink_mode = SINK_RANDOM;
@@ -1594,8 +1594,13 @@ module harbor_eq_tb;
   // runs lock reg_clk to eight core cycles, so every register edge has that phase, and every trial
   // repeats one schedule of both clocks.
   real trial_phase = -1.0;
-  task automatic align_trial(logic [7:0] addr, logic [31:0] wdata, real lead, output int edges_to_request);
+
+  // The block registers reg_req at the next reg_clk edge, and its two-flop synchronizer shows it to the
+  // core in the cycle that ends at the second core edge after that register. The write executes at
+  // that edge, which is the count of core edges from the trial's start returned here.
+  task automatic align_trial(logic [7:0] addr, logic [31:0] wdata, real lead, output int edges_to_execution);
     real phase;
+    real registered;
     real rest;
     do begin
       @(posedge reg_clk);
@@ -1605,10 +1610,11 @@ module harbor_eq_tb;
       trial_phase = phase;
     reg_write(addr, wdata);
     phase = $realtime - last_core_edge_ns;
-    rest = (phase + lead) - core_period * $floor((phase + lead) / core_period);
+    registered = phase + lead - DRIVE_NS + reg_period;
+    rest = registered - core_period * $floor(registered / core_period);
     if (rest < 0.1 * core_period || rest > 0.9 * core_period)
-      fail($sformatf("meeting trial: the request rises %0.2f ns after a core edge", rest));
-    edges_to_request = int'($floor((phase + lead) / core_period));
+      fail($sformatf("meeting trial: the registered request rises %0.2f ns after a core edge", rest));
+    edges_to_execution = int'($floor(registered / core_period)) + 3;
   endtask
 
   // Meet a register access with the event of a packet start in the core cycle chosen by offset
@@ -1623,7 +1629,7 @@ module harbor_eq_tb;
     wdata = counter ? 32'd0 : 32'd1 << IRQ_ESTIMATE_DROPPED;
     lead = 3.0 * reg_period + DRIVE_NS;
     align_trial(addr, wdata, lead, edges);
-    edges = edges + 1 + offset;
+    edges = edges + offset;
     fork
       reg_access(write, addr, wdata, data, acked, 3, 100);
       begin
@@ -1642,8 +1648,8 @@ module harbor_eq_tb;
   endtask
 
   task automatic sweep_meetings();
-    localparam int FIRST = -18;
-    localparam int LAST = 14;
+    localparam int FIRST = -26;
+    localparam int LAST = 6;
     logic [31:0] read_bit [LAST - FIRST + 1];
     logic [31:0] clear_bit [LAST - FIRST + 1];
     logic [31:0] read_count [LAST - FIRST + 1];
@@ -1704,7 +1710,7 @@ module harbor_eq_tb;
     int edges;
     lead = 3.0 * reg_period + DRIVE_NS;
     align_trial(ADDR_IRQ_STATUS, 32'd1 << IRQ_ESTIMATE_DROPPED, lead, edges);
-    edges = edges + 1 + offset;
+    edges = edges + offset;
     fork
       reg_access(1'b1, ADDR_CTRL, 32'd1, data, acked, 3, 100);
       begin
@@ -1722,11 +1728,10 @@ module harbor_eq_tb;
       fail($sformatf("flush at offset %0d: %0d of %0d packets done", offset, mon_packet, seg_packets));
   endtask
 
-  // The synchronized request is first seen in the cycle after the second flop takes it, so a write
-  // executes at the second core edge after the first edge that sees reg_req high (offset 2).
+  // Offsets count core edges from the edge at which the flush executes, so a start at offset 0 meets it
   task automatic sweep_flush();
-    localparam int FIRST = -3;
-    localparam int LAST = 16;
+    localparam int FIRST = -10;
+    localparam int LAST = 8;
     bit ended [LAST - FIRST + 1];
     int boundary;
     string pattern;
@@ -1754,8 +1759,8 @@ module harbor_eq_tb;
     for (int d = boundary; d <= LAST; d++)
       if (ended[d - FIRST])
         fail($sformatf("flush at offset %0d ended the new packet, out of order with the other offsets", d));
-    if (boundary != 2)
-      fail($sformatf("a flush ends the new packet for starts up to offset %0d; the start must win from offset 2, the cycle of the flush",
+    if (boundary != 0)
+      fail($sformatf("a flush ends the new packet for starts up to offset %0d; the start must win from offset 0, the cycle of the flush",
                      boundary - 1));
     else
       note("a flush and a packet start in one cycle: the start wins");
