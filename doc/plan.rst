@@ -145,7 +145,7 @@ The reference model also solves the same normal equations in double precision, f
 Lane count and schedule
 -----------------------
 
-``SOLVER_LANES`` sets the solver's lane count, from 3 to 8, and is reported in ``STATUS.SOLVER_LANES``. It is set from the cell count of the first synthesis. Lanes beyond eight are never used, because the factorization is limited by the eight banks' ports.
+``SOLVER_LANES`` sets the solver's lane count, from 3 to 8, and is reported in ``STATUS.SOLVER_LANES``. It is set from the cell count of the first synthesis. Lanes beyond eight are never used, because the factorization is limited by the eight banks' ports. The first synthesis gave 231,000 cells at eight lanes, 175,000 at five and 148,000 at three, so ``SOLVER_LANES`` is 3. At three lanes the workload solves in 17,280 cycles, against the 18,000 allowed. The planned 110,000 cells are not reached at any accepted lane count, because each lane synthesizes to about 11,000 to 17,000 cells and the reciprocal square root to about 13,000, against the planned 6,500 and 2,000. The synthesis notes give the count by unit.
 
 .. list-table::
    :header-rows: 1

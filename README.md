@@ -37,7 +37,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design and bench checks, synthesis at full size, the floorplan, grid and placement, the slack and floorplan checks, the early sign-off check on the placed DEF, and the equivalence proof of the placed netlist against the RTL. It takes about 15 minutes on this machine. `make route`, `make finish`, `make views` and `make checklist` take the placed design on through the clock tree to the GDS and the hand-off views.
+It runs the model's self-test, the sign-off command's lock, design and bench checks, synthesis at full size, the floorplan, grid and placement, the slack and floorplan checks, the early sign-off check on the placed DEF, and the equivalence proof of the placed netlist against the RTL. It takes about 7 minutes on this machine with the cores free. `make route`, `make finish`, `make views` and `make checklist` take the placed design on through the clock tree to the GDS and the hand-off views.
 
 `build/` holds every product and is never committed. Make it a link to a folder with room if you like.
 
