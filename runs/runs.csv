@@ -6,3 +6,5 @@ pnr_place_1,synthesized (8 lanes),place,-0.967,-85.03,0.063,405% tightest; 6161 
 pnr_place_2,synthesized (8 lanes),place,-0.832,-12.58,0.060,224% tightest; 2933 edges short,not routed,,,runs/pnr_first_placement.rst
 pnr_place_3,synthesized (8 lanes),place,0.214,0.00,0.057,208% tightest; 976 edges short,not routed,4046061,68.3,runs/pnr_first_placement.rst
 pnr_place_l3,synthesized (3 lanes; c1e4504),place,-0.055,-0.05,0.072,213% tightest; 927 edges short,not routed,2894469,68.3,runs/place_three_lanes.rst
+be_eight_lanes,eight lanes,cts,-0.033,-0.03,0.100,global route overflows at the south strip (1129 nets for 627 tracks),not routed,4126474,74,runs/be_placed_design.rst
+be_three_lanes_placed,three lanes,cts,0.052,0.00,0.077,global route overflows between buffer banks 4 and 5 (481 nets for 165 tracks),not routed,2957904,76,runs/be_placed_design.rst
