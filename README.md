@@ -4,7 +4,7 @@ Harbor-EQ is the preamble-assisted MMSE equalizer of an SOQPSK-TG flight-test te
 
 ![Placed layout, cell density](doc/layout.png)
 
-The design is **not signed off**. The RTL, testbench, model, constraints and flow run at full size up to a placed, timed netlist that is proved equal to the RTL. Scan stitching, clock trees, routing, fill, the GDS and the whole sign-off run are scripted but not yet run on this netlist.
+The design is **not signed off**. The RTL, testbench, model, constraints and flow run at full size up to a placed, timed netlist that is proved equal to the RTL, and every bench run passes. Scan stitching, clock trees, routing, fill, the GDS and the whole sign-off run are scripted but not yet run on this netlist.
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ Every figure below comes from commit `c1e4504` (RTL with `SOLVER_LANES = 3`), ru
 | Lane count | 3 to 10 | 3 | met | bench workload |
 | Drain rate | 10.33 cycles a bit | 10.000 | met | bench workload |
 | Peak window | at least 2,000 cycles | 41,860 ns (6,490 cycles) | met | bench workload |
-| Bench runs | all pass | 9 of 11 pass, 2 listed in `signoff/pending` | open | `signoff run --only lock,design,bench` |
+| Bench runs | all pass | 11 of 11 pass, 22 s together | met | `signoff run --only lock,design,bench` at `6114fc6` |
 | Cells | about 110,000 planned, 220,000 ceiling | 148,197 after synthesis | over plan | `make synth` |
 | Standard-cell area | about 2.0 mm2 planned | 2.43 mm2 after synthesis, 2.89 mm2 placed with scan flops | over plan | `make synth`, `make place` |
 | Utilization | 66% | 68.3% of a trial 2,891.5 x 1,927.8 um core | trial outline | `make check-floorplan` |
@@ -65,6 +65,5 @@ It runs the model's self-test, the sign-off command's lock, design and bench che
 ## Open items
 
 - The solver is 2.6 times its planned size (about 17,000 cells a lane and 13,000 for the reciprocal square root), so even three lanes give 148,000 cells against the planned 110,000. The lane count is set to 3, the accepted value nearest the plan. Reducing the lane and reciprocal square root logic is the next area work.
-- Two bench runs fail and are listed: the flush run still expects the write to execute one `reg_clk` period earlier than the registered request allows, and the backpressure run's status check assumes the eight-lane solve time. Every output of both runs matches the model.
 - Placement leaves 3% of the die congested in the buffer column, and one input-to-register path from `m_axis_tready` misses by 0.055 ns.
-- Mutants and coverage wait for the bench to pass in full. Routing, fill, the GDS and the whole sign-off run are not yet run on the three-lane netlist.
+- Mutants and coverage are not yet part of CI. Routing, fill, the GDS and the whole sign-off run are not yet run on the three-lane netlist.
