@@ -26,7 +26,8 @@ Every figure below comes from commit `c1e4504` (RTL with `SOLVER_LANES = 3`), ru
 | Equivalence, placed netlist against RTL | proved | proved in 90 s | met | `make equiv NETLIST=build/pnr/placed.def` |
 | Early sign-off (constraints) | pass | lock, sdc, constrained, exceptions pass | met | `make early` |
 | Numerical accuracy | at most 0.5 dB above a double-precision solve | at most +0.13 dB, no clamped pivot at 40 dB | met | `python3 model/test_model.py` |
-| Mutants, coverage, gate simulation | sign-off bars | not run | open | |
+| Mutants | 85% of 30, 70% of 20 in control | 23 of 30 (76.7%), control bar met | open, survivors in `signoff/pending` | `signoff run --only mutants` at `6114fc6` |
+| Coverage, gate simulation | sign-off bars | not run | open | |
 | Routing, antennas, fill, DRC, LVS, IR drop, power | sign-off bars | not run | open | |
 
 The level is flat, so its own timing is the flat timing.
@@ -37,7 +38,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design and bench checks, synthesis at full size, the floorplan, grid and placement, the slack and floorplan checks, the early sign-off check on the placed DEF, and the equivalence proof of the placed netlist against the RTL. It takes about 7 minutes on this machine with the cores free. `make route`, `make finish`, `make views` and `make checklist` take the placed design on through the clock tree to the GDS and the hand-off views.
+It runs the model's self-test, the sign-off command's lock, design, bench and mutant checks, synthesis at full size, the floorplan, grid and placement, the slack and floorplan checks, the early sign-off check on the placed DEF, and the equivalence proof of the placed netlist against the RTL. It takes about 16 minutes on this machine with the cores free. `make route`, `make finish`, `make views` and `make checklist` take the placed design on through the clock tree to the GDS and the hand-off views.
 
 `build/` holds every product and is never committed. Make it a link to a folder with room if you like.
 
@@ -66,4 +67,4 @@ It runs the model's self-test, the sign-off command's lock, design and bench che
 
 - The solver is 2.6 times its planned size (about 17,000 cells a lane and 13,000 for the reciprocal square root), so even three lanes give 148,000 cells against the planned 110,000. The lane count is set to 3, the accepted value nearest the plan. Reducing the lane and reciprocal square root logic is the next area work.
 - Placement leaves 3% of the die congested in the buffer column, and one input-to-register path from `m_axis_tready` misses by 0.055 ns.
-- Mutants and coverage are not yet part of CI. Routing, fill, the GDS and the whole sign-off run are not yet run on the three-lane netlist.
+- Nine mutants survive the bench (listed in `signoff/pending`), and coverage is not yet part of CI. Routing, fill, the GDS and the whole sign-off run are not yet run on the three-lane netlist.
