@@ -89,14 +89,11 @@ estimate_parasitics -placement
 set macro_lead_target 0.8
 set macro_lead_tolerance 0.05
 
-proc mean_arrival {macros} {
-  global report_dir
-  set results [clock_report $report_dir/clock_trial.txt]
-  lindex [dict get $results func_slow core_clk [expr {$macros ? "macros" : "registers"}]] 1
-}
-
+# Return the mean lead of the macro clock pins over the core_clk registers at the slow corner
 proc macro_lead {} {
-  expr {[mean_arrival 0] - [mean_arrival 1]}
+  global report_dir
+  set results [dict get [clock_report $report_dir/clock_trial.txt] func_slow core_clk]
+  expr {[lindex [dict get $results registers] 1] - [lindex [dict get $results macros] 1]}
 }
 
 # Set the lead with delay cells behind the root of the register tree, or of the macro tree if the lead is too large
