@@ -356,15 +356,25 @@ module eq_solver
   assign rhs_row    = rhs_first ? row_d[9] : row_d[10];
   assign rhs_index  = 5'(6'd46 - rhs_row);
 
+  // Read one element of the estimate, for the right-hand side or for the operand of the copy and the lags
+  // The two never meet: the right-hand side is read in the forward pass only.
+  logic [4:0]         g_index;
+  logic signed [15:0] g_re;
+  logic signed [15:0] g_im;
+
+  assign g_index = (rhs_first || rhs_second) ? rhs_index : index_d[OPERAND_DELAY-1];
+
   always_comb begin
-    rhs_re = '0;
-    rhs_im = '0;
+    g_re = '0;
+    g_im = '0;
     for (int n = 0; n < 32; n++) begin
-      if (rhs_index == 5'(n)) begin
-        rhs_re = $signed(g_q[n*32 +: 16]);
-        rhs_im = -$signed(g_q[n*32+16 +: 16]);
+      if (g_index == 5'(n)) begin
+        g_re = $signed(g_q[n*32 +: 16]);
+        g_im = $signed(g_q[n*32+16 +: 16]);
       end
     end
+    rhs_re   = g_re;
+    rhs_im   = -g_im;
     rhs_term = '0;
     if (rhs_row >= 6'd15 && rhs_row <= 6'd46) begin
       if (rhs_first) begin
@@ -406,7 +416,7 @@ module eq_solver
     .loading        (loading)
   );
 
-  // Row scaling, shared by the substitution results and the loaded diagonal
+  // Row scaling, shared by the substitution results, the loaded diagonal and the reciprocal square root
   // A result takes the real part in one cycle and the imaginary part in the next. The diagonal d and the loading a are rounded with the matrix exponent, multiplied by one, right after the exponent is known.
   logic               exponent_ready_q;
   logic [2:0]         diagonal_step_q;
@@ -419,6 +429,11 @@ module eq_solver
   logic signed [23:0] scale_result;
   logic signed [15:0] diagonal_word_q;
   logic [16:0]        loading_word_q;
+
+  logic               rsqrt_busy;
+  logic [29:0]        factor_a;
+  logic [15:0]        factor_b;
+  logic [44:0]        scale_product;
 
   always_comb begin
     scale_value      = $signed(gather_q[47:0]);
@@ -440,6 +455,11 @@ module eq_solver
     end else if (diagonal_step_q == 3'd3) begin
       scale_shift = exponent;
     end
+    if (rsqrt_busy) begin
+      scale_value      = 48'(factor_a);
+      scale_multiplier = factor_b;
+      scale_shift      = 5'd0;
+    end
   end
 
   eq_solver_scale u_scale (
@@ -447,6 +467,7 @@ module eq_solver
     .value      (scale_value),
     .multiplier (scale_multiplier),
     .shift      (scale_shift),
+    .product    (scale_product),
     .result     (scale_result)
   );
 
@@ -523,6 +544,10 @@ module eq_solver
     .rst_n     (rst_n),
     .in_valid  (pivot_valid_q),
     .pivot     (pivot_q),
+    .busy      (rsqrt_busy),
+    .factor_a  (factor_a),
+    .factor_b  (factor_b),
+    .product   (scale_product),
     .root      (root),
     .shift     (root_shift)
   );
@@ -530,22 +555,12 @@ module eq_solver
   // Operand register toward the lanes, also carrying results to their owners' slots
   logic [47:0]        group_q;
   logic [47:0]        group_next;
-  logic signed [15:0] g_re;
-  logic signed [15:0] g_im;
   logic [7:0]         result_owner;
   logic [23:0]        magnitude_re;
   logic [23:0]        magnitude_im;
   logic [23:0]        magnitude_q;
 
   always_comb begin
-    g_re = '0;
-    g_im = '0;
-    for (int n = 0; n < 32; n++) begin
-      if (index_d[OPERAND_DELAY-1] == 5'(n)) begin
-        g_re = $signed(g_q[n*32 +: 16]);
-        g_im = $signed(g_q[n*32+16 +: 16]);
-      end
-    end
     group_next = group_q;
     if (group_d[OPERAND_DELAY-1]) begin
       case (group_src_d[OPERAND_DELAY-1])

@@ -54,9 +54,9 @@ module eq_solver_control
   localparam int                ROUND_TOTAL = round_count(LANES);
 
   // Cycles from an operation to the use of its result
-  // A pivot reaches the reciprocal square root 12 cycles after its update issues, and the root is held 17 cycles later, so the first scaling can issue 25 cycles after the pivot, since its operand is taken 4 cycles after issue. A substitution result reaches the operand register 15 cycles after its hand-off, which is the operand of an operation issued 11 cycles after it, and the owner's slot holds it one cycle later.
-  localparam int PIVOT_WAIT    = 24;
-  localparam int DIAGONAL_WAIT = 13;
+  // A pivot reaches the reciprocal square root 12 cycles after its update issues, and the root is held 19 cycles later, so the first scaling can issue 27 cycles after the pivot, since its operand is taken 4 cycles after issue. A substitution result reaches the operand register 15 cycles after its hand-off, which is the operand of an operation issued 11 cycles after it, and the owner's slot holds it one cycle later.
+  localparam int PIVOT_WAIT    = 26;
+  localparam int DIAGONAL_WAIT = 15;
   localparam int FRESH_AGE    = 11;
   localparam int SLOT_AGE     = 16;
   localparam int BACK_AGE     = 12;

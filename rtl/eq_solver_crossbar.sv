@@ -30,6 +30,40 @@ module eq_solver_crossbar
   // A north lane reaches at most banks 0 to 3, a south lane banks 4 to 7, and only the lane on both channels reaches all eight.
   localparam logic [63:0] REACH = reach_table(LANES);
 
+  // A lane that reaches a single bank needs no bank compare
+  function automatic logic [7:0] single_table();
+    logic [7:0] result;
+    int         count;
+    result = '0;
+    for (int l = 0; l < LANES; l++) begin
+      count = 0;
+      for (int b = 0; b < 8; b++) begin
+        count = count + int'(REACH[l*8 + b]);
+      end
+      result[l] = count == 1;
+    end
+    return result;
+  endfunction
+
+  localparam logic [7:0] SINGLE = single_table();
+
+  // A bank that a single lane reaches takes its address and data without a multiplexer
+  function automatic logic [7:0] sole_table();
+    logic [7:0] result;
+    int         count;
+    result = '0;
+    for (int b = 0; b < 8; b++) begin
+      count = 0;
+      for (int l = 0; l < LANES; l++) begin
+        count = count + int'(REACH[l*8 + b]);
+      end
+      result[b] = count == 1;
+    end
+    return result;
+  endfunction
+
+  localparam logic [7:0] SOLE = sole_table();
+
   logic [7:0]   read_next;
   logic [63:0]  read_addr_next;
   logic [7:0]   write_next;
@@ -46,14 +80,24 @@ module eq_solver_crossbar
     for (int b = 0; b < 8; b++) begin
       for (int l = 0; l < LANES; l++) begin
         if (REACH[l*8 + b]) begin
-          if (lane_read[l] && lane_read_bank[l*3 +: 3] == 3'(b)) begin
-            read_next[b]            = 1'b1;
-            read_addr_next[b*8 +: 8] = read_addr_next[b*8 +: 8] | lane_read_addr[l*8 +: 8];
+          if (lane_read[l] && (SINGLE[l] || lane_read_bank[l*3 +: 3] == 3'(b))) begin
+            read_next[b] = 1'b1;
           end
-          if (lane_write[l] && lane_write_bank[l*3 +: 3] == 3'(b)) begin
-            write_next[b]              = 1'b1;
-            write_addr_next[b*8 +: 8]  = write_addr_next[b*8 +: 8] | lane_write_addr[l*8 +: 8];
-            write_data_next[b*32 +: 32] = write_data_next[b*32 +: 32] | lane_write_data[l*32 +: 32];
+          if (lane_write[l] && (SINGLE[l] || lane_write_bank[l*3 +: 3] == 3'(b))) begin
+            write_next[b] = 1'b1;
+          end
+          if (SOLE[b]) begin
+            read_addr_next[b*8 +: 8]    = lane_read_addr[l*8 +: 8];
+            write_addr_next[b*8 +: 8]   = lane_write_addr[l*8 +: 8];
+            write_data_next[b*32 +: 32] = lane_write_data[l*32 +: 32];
+          end else begin
+            if (lane_read[l] && lane_read_bank[l*3 +: 3] == 3'(b)) begin
+              read_addr_next[b*8 +: 8] = read_addr_next[b*8 +: 8] | lane_read_addr[l*8 +: 8];
+            end
+            if (lane_write[l] && lane_write_bank[l*3 +: 3] == 3'(b)) begin
+              write_addr_next[b*8 +: 8]   = write_addr_next[b*8 +: 8] | lane_write_addr[l*8 +: 8];
+              write_data_next[b*32 +: 32] = write_data_next[b*32 +: 32] | lane_write_data[l*32 +: 32];
+            end
           end
         end
       end
@@ -66,14 +110,16 @@ module eq_solver_crossbar
       bank_read_addr  <= '0;
       bank_write      <= '0;
       bank_write_addr <= '0;
-      bank_write_data <= '0;
     end else begin
       bank_read       <= read_next;
       bank_read_addr  <= read_addr_next;
       bank_write      <= write_next;
       bank_write_addr <= write_addr_next;
-      bank_write_data <= write_data_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_write_data <= write_data_next;
   end
 
   // Return the read register of the lane's bank
@@ -83,7 +129,7 @@ module eq_solver_crossbar
     read_data_next = '0;
     for (int l = 0; l < LANES; l++) begin
       for (int b = 0; b < 8; b++) begin
-        if (REACH[l*8 + b] && lane_data_bank[l*3 +: 3] == 3'(b)) begin
+        if (REACH[l*8 + b] && (SINGLE[l] || lane_data_bank[l*3 +: 3] == 3'(b))) begin
           read_data_next[l*32 +: 32] = read_data_next[l*32 +: 32] | bank_read_data[b*32 +: 32];
         end
       end

@@ -55,7 +55,6 @@ module eq_solver_lane
   localparam logic [2:0] X_SHIFT = 3'd4;
 
   // Rounding row of the product tree
-  localparam logic [1:0] ROUND_NONE   = 2'd0;
   localparam logic [1:0] ROUND_UPDATE = 2'd1;
   localparam logic [1:0] ROUND_SCALE  = 2'd2;
   localparam logic [1:0] ROUND_SHIFT  = 2'd3;
@@ -398,24 +397,23 @@ module eq_solver_lane
     end
   end
 
-  // Register the operands beside the read data
-  // The conjugate of a saturated value needs a 25th bit, because -2^23 has no negation in 24 bits.
-  logic signed [24:0] y_re_q;
-  logic signed [24:0] y_im_q;
+  // Register the operands beside the read data, with three times Y for the Booth digits
+  logic signed [23:0] y_re_q;
+  logic signed [23:0] y_im_q;
+  logic signed [25:0] y3_re_q;
+  logic signed [25:0] y3_im_q;
   logic [31:0]        x_slot_q;
+  logic signed [23:0] y_re_next;
+  logic signed [23:0] y_im_next;
+
+  assign y_re_next = w_q[WAIT-1].y_slot ? slot_read[23:0] : operand[23:0];
+  assign y_im_next = w_q[WAIT-1].y_slot ? slot_read[47:24] : operand[47:24];
 
   always_ff @(posedge lane_clk) begin
-    if (w_q[WAIT-1].y_slot) begin
-      y_re_q <= 25'($signed(slot_read[23:0]));
-      if (w_q[WAIT-1].y_conj) begin
-        y_im_q <= -25'($signed(slot_read[47:24]));
-      end else begin
-        y_im_q <= 25'($signed(slot_read[47:24]));
-      end
-    end else begin
-      y_re_q <= 25'($signed(operand[23:0]));
-      y_im_q <= 25'($signed(operand[47:24]));
-    end
+    y_re_q   <= y_re_next;
+    y_im_q   <= y_im_next;
+    y3_re_q  <= 26'(y_re_next) + (26'(y_re_next) <<< 1);
+    y3_im_q  <= 26'(y_im_next) + (26'(y_im_next) <<< 1);
     x_slot_q <= {slot_read[39:24], slot_read[15:0]};
   end
 
@@ -430,17 +428,20 @@ module eq_solver_lane
   end
 
   // Product tree stage
-  // X is recoded in radix-4 Booth digits, and each part of the product sums 16 rows of multiples of Y, a row for the bank value or the rounding, and a row of sign corrections. Negating a product flips the sign of every digit, which is exact.
+  // X is recoded in radix-8 Booth digits, and each part of the product sums 12 rows of multiples of Y, a row for the bank value or the rounding, and a row of sign corrections. Negating a product flips the sign of every digit, which is exact, and so does the conjugate of Y, on the products of its imaginary part.
   localparam int WIDTH = 48;
-  localparam int TREE  = 18;
+  localparam int TREE  = 14;
+  localparam int ROWS_EACH = 6;
 
-  // Each row is stored as {~sign, magnitude bits} and owes -2^25 at its place, 16 rows in all
-  localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-(64'd21845 << 26));
+  // Each row is stored as {~sign, magnitude bits} and owes -2^25 at its place, 12 rows in all
+  localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(-(64'd37449 << 26));
 
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
-  logic signed [24:0] y_re;
-  logic signed [24:0] y_im;
+  logic signed [23:0] y_re;
+  logic signed [23:0] y_im;
+  logic signed [25:0] y3_re;
+  logic signed [25:0] y3_im;
   logic [4:0]         shift;
   logic [WIDTH-1:0]   extra_re;
   logic [WIDTH-1:0]   extra_im;
@@ -454,14 +455,16 @@ module eq_solver_lane
       default: {x_im, x_re} = '0;
     endcase
     y_re  = y_re_q;
-    y_im  = e_q.scale ? 25'sd0 : y_im_q;
+    y3_re = y3_re_q;
+    y_im  = e_q.scale ? 24'sd0 : y_im_q;
+    y3_im = e_q.scale ? 26'sd0 : y3_im_q;
     shift = e_q.scale ? 5'd15 - {2'b00, y_im_q[2:0]} : e_q.shift;
     extra_re = '0;
     extra_im = '0;
     case (e_q.rounding)
       ROUND_UPDATE: begin
-        extra_re = {WIDTH'($signed(read_data[15:0])), 14'd0} | WIDTH'(14'h1FFF);
-        extra_im = {WIDTH'($signed(read_data[31:16])), 14'd0} | WIDTH'(14'h1FFF);
+        extra_re = (WIDTH'($signed(read_data[15:0])) << 14) | WIDTH'(14'h1FFF);
+        extra_im = (WIDTH'($signed(read_data[31:16])) << 14) | WIDTH'(14'h1FFF);
       end
       ROUND_SCALE, ROUND_SHIFT: begin
         if (shift != 5'd0) begin
@@ -474,65 +477,70 @@ module eq_solver_lane
     endcase
   end
 
-  // Radix-4 Booth rows of x times y, with the last digit's sign kept apart
-  function automatic logic [8*WIDTH+1-1:0] booth_rows(
+  // Radix-8 Booth rows of x times y, with the last digit's sign kept apart
+  function automatic logic [ROWS_EACH*WIDTH:0] booth_rows(
     input logic signed [15:0] x,
-    input logic signed [24:0] y,
+    input logic signed [23:0] y,
+    input logic signed [25:0] y3,
     input logic               negate
   );
-    logic [8*WIDTH-1:0] result;
-    logic [2:0]         bits;
-    logic               one;
-    logic               two;
-    logic               neg;
-    logic               neg_last;
-    logic [25:0]        multiple;
-    logic [25:0]        row;
-    logic [WIDTH-1:0]   placed;
+    logic [ROWS_EACH*WIDTH-1:0] result;
+    logic [17:0]                extended;
+    logic [3:0]                 bits;
+    logic [2:0]                 size;
+    logic                       neg;
+    logic                       neg_last;
+    logic [25:0]                multiple;
+    logic [25:0]                row;
     result   = '0;
     neg_last = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      bits     = {x[2*k+1], x[2*k], (k == 0) ? 1'b0 : x[2*k-1]};
-      one      = bits[0] ^ bits[1];
-      two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      neg      = bits[2] ^ negate;
-      multiple = one ? {y[24], y} : (two ? {y, 1'b0} : 26'd0);
-      row      = multiple ^ {26{neg}};
-      placed   = WIDTH'({~row[25], row[24:0]}) << (2 * k);
-      if (k < 7) begin
-        result[(k+1)*WIDTH + 2*k] = neg;
+    extended = 18'(x);
+    for (int k = 0; k < ROWS_EACH; k++) begin
+      bits     = {extended[3*k+2], extended[3*k+1], extended[3*k], (k == 0) ? 1'b0 : extended[3*k-1]};
+      size     = bits[3] ? ~bits[2:0] : bits[2:0];
+      neg      = bits[3] ^ negate;
+      case (size)
+        3'd1, 3'd2: multiple = 26'(y);
+        3'd3, 3'd4: multiple = 26'(y) <<< 1;
+        3'd5, 3'd6: multiple = y3;
+        3'd7:       multiple = 26'(y) <<< 2;
+        default:    multiple = 26'd0;
+      endcase
+      row = multiple ^ {26{neg}};
+      result[k*WIDTH +: WIDTH] = result[k*WIDTH +: WIDTH] | (WIDTH'({~row[25], row[24:0]}) << (3 * k));
+      if (k < ROWS_EACH - 1) begin
+        result[(k+1)*WIDTH + 3*k] = neg;
       end else begin
         neg_last = neg;
       end
-      result[k*WIDTH +: WIDTH] = result[k*WIDTH +: WIDTH] | placed;
     end
     return {neg_last, result};
   endfunction
 
-  logic [8*WIDTH:0]      rows_re_a;
-  logic [8*WIDTH:0]      rows_re_b;
-  logic [8*WIDTH:0]      rows_im_a;
-  logic [8*WIDTH:0]      rows_im_b;
-  logic [TREE*WIDTH-1:0] tree_re;
-  logic [TREE*WIDTH-1:0] tree_im;
-  logic [WIDTH-1:0]      fix_re;
-  logic [WIDTH-1:0]      fix_im;
+  logic [ROWS_EACH*WIDTH:0] rows_re_a;
+  logic [ROWS_EACH*WIDTH:0] rows_re_b;
+  logic [ROWS_EACH*WIDTH:0] rows_im_a;
+  logic [ROWS_EACH*WIDTH:0] rows_im_b;
+  logic [TREE*WIDTH-1:0]    tree_re;
+  logic [TREE*WIDTH-1:0]    tree_im;
+  logic [WIDTH-1:0]         fix_re;
+  logic [WIDTH-1:0]         fix_im;
 
-  // re = x_re y_re - x_im y_im, im = x_re y_im + x_im y_re
-  assign rows_re_a = booth_rows(x_re, y_re, e_q.flip_re);
-  assign rows_re_b = booth_rows(x_im, y_im, !e_q.flip_re);
-  assign rows_im_a = booth_rows(x_re, y_im, e_q.flip_im);
-  assign rows_im_b = booth_rows(x_im, y_re, e_q.flip_im);
+  // re = x_re y_re - x_im y_im, im = x_re y_im + x_im y_re, with y_im negated for a conjugate
+  assign rows_re_a = booth_rows(x_re, y_re, y3_re, e_q.flip_re);
+  assign rows_re_b = booth_rows(x_im, y_im, y3_im, !e_q.flip_re ^ e_q.y_conj);
+  assign rows_im_a = booth_rows(x_re, y_im, y3_im, e_q.flip_im ^ e_q.y_conj);
+  assign rows_im_b = booth_rows(x_im, y_re, y3_re, e_q.flip_im);
 
   always_comb begin
     fix_re = CORRECTION;
     fix_im = CORRECTION;
-    fix_re[15:14] = 2'(rows_re_a[8*WIDTH]) + 2'(rows_re_b[8*WIDTH]);
-    fix_im[15:14] = 2'(rows_im_a[8*WIDTH]) + 2'(rows_im_b[8*WIDTH]);
+    fix_re[16:15] = 2'(rows_re_a[ROWS_EACH*WIDTH]) + 2'(rows_re_b[ROWS_EACH*WIDTH]);
+    fix_im[16:15] = 2'(rows_im_a[ROWS_EACH*WIDTH]) + 2'(rows_im_b[ROWS_EACH*WIDTH]);
   end
 
-  assign tree_re = {fix_re, extra_re, rows_re_b[8*WIDTH-1:0], rows_re_a[8*WIDTH-1:0]};
-  assign tree_im = {fix_im, extra_im, rows_im_b[8*WIDTH-1:0], rows_im_a[8*WIDTH-1:0]};
+  assign tree_re = {fix_re, extra_re, rows_re_b[ROWS_EACH*WIDTH-1:0], rows_re_a[ROWS_EACH*WIDTH-1:0]};
+  assign tree_im = {fix_im, extra_im, rows_im_b[ROWS_EACH*WIDTH-1:0], rows_im_a[ROWS_EACH*WIDTH-1:0]};
 
   logic [WIDTH-1:0] tree_sum_re;
   logic [WIDTH-1:0] tree_carry_re;
@@ -641,23 +649,26 @@ module eq_solver_lane
   end
 
   // Result stage: round and saturate, or the raw word of a pivot
-  function automatic logic signed [15:0] sat16(input logic signed [WIDTH-1:0] value);
-    if (value > WIDTH'(32767)) begin
+  // Every value that is rounded here fits 37 bits: an update or a scaled element stays within 2^32, and a lag within 2^35.
+  localparam int NARROW = 37;
+
+  function automatic logic signed [15:0] sat16(input logic signed [NARROW-1:0] value);
+    if (value > NARROW'(32767)) begin
       return 16'sd32767;
-    end else if (value < -WIDTH'(32768)) begin
+    end else if (value < -NARROW'(32768)) begin
       return -16'sd32768;
     end
     return value[15:0];
   endfunction
 
-  logic signed [WIDTH-1:0] shifted_re;
-  logic signed [WIDTH-1:0] shifted_im;
-  logic signed [15:0]      result_re;
-  logic signed [15:0]      result_im;
+  logic signed [NARROW-1:0] shifted_re;
+  logic signed [NARROW-1:0] shifted_im;
+  logic signed [15:0]       result_re;
+  logic signed [15:0]       result_im;
 
   always_comb begin
-    shifted_re = $signed(acc_re) >>> g_q.shift;
-    shifted_im = $signed(acc_im) >>> g_q.shift;
+    shifted_re = $signed(acc_re[NARROW-1:0]) >>> g_q.shift;
+    shifted_im = $signed(acc_im[NARROW-1:0]) >>> g_q.shift;
     if (g_q.raw) begin
       result_re = acc_re[15:0];
       result_im = acc_im[15:0];
@@ -682,14 +693,29 @@ module eq_solver_lane
   end
 
   // Store scaled columns and rounded lags, and the results sent to this lane
-  always_ff @(posedge lane_clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (g_q.slot_write && g_q.slot == 5'(s)) begin
-        slot[s] <= {24'(result_im), 24'(result_re)};
-      end else if (store_valid && store_lane == 3'(LANE) && store_slot == 5'(s)) begin
-        slot[s] <= operand;
-      end
+  // Each slot has its own clock gate, so a slot that is not written needs no hold multiplexer.
+  logic        store_here;
+  logic [47:0] slot_data;
+
+  assign store_here = store_valid && store_lane == 3'(LANE);
+  assign slot_data  = g_q.slot_write ? {24'(result_im), 24'(result_re)} : operand;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        slot_clk;
+    logic [47:0] value;
+
+    eq_clock_gate u_clock_gate (
+      .clk       (lane_clk),
+      .enable    ((g_q.slot_write && g_q.slot == 5'(s)) || (store_here && store_slot == 5'(s))),
+      .test_mode (test_mode),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= slot_data;
     end
+
+    assign slot[s] = value;
   end
 
   // Lane bus toward the center, zero when idle

@@ -35,6 +35,16 @@ package eq_solver_pkg;
     return lanes / 2;
   endfunction
 
+  // Lane that a bank's rows go to first, so that with eight lanes each lane keeps one bank; -1 for none
+  function automatic int preferred_lane(input int lanes, input int bank);
+    if (bank < 4 && bank < half_of(lanes)) begin
+      return bank;
+    end else if (bank >= 4 && bank - 4 < half_of(lanes)) begin
+      return half_of(lanes) + bank - 4;
+    end
+    return -1;
+  endfunction
+
   function automatic int odd_of(input int lanes);
     return lanes % 2;
   endfunction
@@ -69,6 +79,10 @@ package eq_solver_pkg;
           lane    = 3'd0;
           found   = 1'b0;
           if (!bank_used[bank]) begin
+            if (preferred_lane(lanes, bank) >= 0 && !lane_used[preferred_lane(lanes, bank)]) begin
+              lane  = 3'(preferred_lane(lanes, bank));
+              found = 1'b1;
+            end
             for (int l = 0; l < 2 * half; l++) begin
               if (!found && !lane_used[l] && ((bank < 4) == (l < half))) begin
                 lane  = 3'(l);
@@ -102,9 +116,10 @@ package eq_solver_pkg;
     int                size;
     int                north;
     int                south;
-    int                used_north;
-    int                used_south;
+    logic [7:0]        lane_used;
     logic [2:0]        lane;
+    logic              found;
+    int                bank;
     int                index;
     int                half;
     int                odd;
@@ -132,24 +147,25 @@ package eq_solver_pkg;
           end
         end
       end
-      used_north = 0;
-      used_south = 0;
+      lane_used = '0;
       for (int r = first; r < first + size; r++) begin
-        if (r % 8 < 4) begin
-          if (used_north < half) begin
-            lane       = 3'(used_north);
-            used_north = used_north + 1;
-          end else begin
-            lane = 3'(lanes - 1);
-          end
-        end else begin
-          if (used_south < half) begin
-            lane       = 3'(half + used_south);
-            used_south = used_south + 1;
-          end else begin
-            lane = 3'(lanes - 1);
+        bank  = r % 8;
+        found = 1'b0;
+        lane  = 3'd0;
+        if (preferred_lane(lanes, bank) >= 0 && !lane_used[preferred_lane(lanes, bank)]) begin
+          lane  = 3'(preferred_lane(lanes, bank));
+          found = 1'b1;
+        end
+        for (int l = 0; l < 2 * half; l++) begin
+          if (!found && !lane_used[l] && ((bank < 4) == (l < half))) begin
+            lane  = 3'(l);
+            found = 1'b1;
           end
         end
+        if (!found) begin
+          lane = 3'(lanes - 1);
+        end
+        lane_used[lane]  = 1'b1;
         result[r*8 +: 8] = {lane, 5'(index)};
       end
       first = first + size;

@@ -30,37 +30,36 @@ module eq_solver_tree #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] stage [LEVELS+1][ROWS];
-
-  for (genvar i = 0; i < ROWS; i++) begin : g_input
-    assign stage[0][i] = rows[i*WIDTH +: WIDTH];
-  end
-
-  // Reduce three rows to two, passing the rest through
+  // Reduce three rows to two at each level, passing the rest through
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int N = count_at(l);
+    localparam int N      = count_at(l);
     localparam int GROUPS = N / 3;
+    localparam int M      = count_at(l + 1);
+
+    logic [WIDTH-1:0] in_rows  [N];
+    logic [WIDTH-1:0] out_rows [M];
+
+    for (genvar i = 0; i < N; i++) begin : g_take
+      if (l == 0) begin : g_first
+        assign in_rows[i] = rows[i*WIDTH +: WIDTH];
+      end else begin : g_next
+        assign in_rows[i] = g_level[l-1].out_rows[i];
+      end
+    end
+
     for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
       logic [WIDTH-1:0] majority;
-      assign a        = stage[l][3*g];
-      assign b        = stage[l][3*g+1];
-      assign c        = stage[l][3*g+2];
-      assign majority = (a & b) | (a & c) | (b & c);
-      assign stage[l+1][2*g]   = a ^ b ^ c;
-      assign stage[l+1][2*g+1] = {majority[WIDTH-2:0], 1'b0};
+      assign majority        = (in_rows[3*g] & in_rows[3*g+1]) | (in_rows[3*g] & in_rows[3*g+2]) | (in_rows[3*g+1] & in_rows[3*g+2]);
+      assign out_rows[2*g]   = in_rows[3*g] ^ in_rows[3*g+1] ^ in_rows[3*g+2];
+      assign out_rows[2*g+1] = {majority[WIDTH-2:0], 1'b0};
     end
+
     for (genvar i = 3 * GROUPS; i < N; i++) begin : g_pass
-      assign stage[l+1][2*GROUPS + i - 3*GROUPS] = stage[l][i];
-    end
-    for (genvar i = 2 * GROUPS + N - 3 * GROUPS; i < ROWS; i++) begin : g_unused
-      assign stage[l+1][i] = '0;
+      assign out_rows[2*GROUPS + i - 3*GROUPS] = in_rows[i];
     end
   end
 
-  assign sum   = stage[LEVELS][0];
-  assign carry = stage[LEVELS][1];
+  assign sum   = g_level[LEVELS-1].out_rows[0];
+  assign carry = g_level[LEVELS-1].out_rows[1];
 
 endmodule
