@@ -35,6 +35,9 @@ module eq_solver_load (
   logic [34:0] lag_q;
   logic [40:0] noise_load_q;
   logic [40:0] floor_load_q;
+  logic [31:0] gain;
+
+  assign gain = {8'd0, noise_gain};
 
   // Bit length of the diagonal
   logic [5:0] length;
@@ -64,7 +67,7 @@ module eq_solver_load (
     end else begin
       case (state_q)
         LOAD_MULTIPLY: begin
-          if (noise_gain[count_q]) begin
+          if (gain[count_q]) begin
             product_q <= product_q + (60'(noise) << count_q);
           end
           if (count_q == 5'd23) begin
