@@ -57,11 +57,11 @@ module eq_solver_control
   // A pivot reaches the reciprocal square root 12 cycles after its update issues, and the root is held 19 cycles later, so the first scaling can issue 27 cycles after the pivot, since its operand is taken 4 cycles after issue. A substitution result reaches the operand register 15 cycles after its hand-off, which is the operand of an operation issued 11 cycles after it, and the owner's slot holds it one cycle later.
   localparam int PIVOT_WAIT    = 26;
   localparam int DIAGONAL_WAIT = 15;
-  localparam int FRESH_AGE    = 11;
-  localparam int SLOT_AGE     = 16;
-  localparam int BACK_AGE     = 12;
-  localparam int ROUND_GAP    = 2;
-  localparam int DRAIN        = 20;
+  localparam int FRESH_AGE     = 11;
+  localparam int SLOT_AGE      = 16;
+  localparam int BACK_AGE      = 12;
+  localparam int ROUND_GAP     = 2;
+  localparam int DRAIN         = 20;
 
   typedef enum logic [3:0] {
     PHASE_IDLE,
@@ -230,6 +230,8 @@ module eq_solver_control
     end
   end
 
+  // Stall a read whose element is still in the read-modify-write loop
+  // An element written by an operation issued within the last 7 cycles is not yet in its bank, and reading it in the cycle of the write would collide in the macro. Column and position name the element of every lane at once, because a position holds the same row in every group.
   always_comb begin
     bank_clash_scale = 1'b0;
     bank_clash_group = 1'b0;
@@ -769,7 +771,6 @@ module eq_solver_control
         end
 
         PHASE_BACK: begin
-          // Wait until the last forward result is in its slot
           if (go) begin
             if (last) begin
               back_age_q      <= 6'd1;
