@@ -60,7 +60,6 @@ module eq_solver_control
   localparam int FRESH_AGE     = 11;
   localparam int SLOT_AGE      = 16;
   localparam int BACK_AGE      = 12;
-  localparam int ROUND_GAP     = 2;
   localparam int DRAIN         = 20;
 
   typedef enum logic [3:0] {
@@ -70,7 +69,6 @@ module eq_solver_control
     PHASE_ROUND,
     PHASE_FILL,
     PHASE_FACTOR,
-    PHASE_NEXT,
     PHASE_FORWARD,
     PHASE_BACK,
     PHASE_DRAIN,
@@ -324,7 +322,7 @@ module eq_solver_control
 
       // Round the lags of the round with the matrix exponent
       PHASE_ROUND: begin
-        if (gap_q >= 6'(ROUND_GAP) && exponent_ready) begin
+        if (exponent_ready) begin
           go    = 1'b1;
           op    = OP_ROUND;
           index = round_q;
@@ -709,30 +707,26 @@ module eq_solver_control
               group_position_q <= group_position_q - 5'd1;
             end
           end
-          if (!scale_left_q && !group_left_q) begin
-            phase_q <= PHASE_NEXT;
-          end
-        end
-
-        // Start the pass of the column just scaled and the scaling of the next
-        PHASE_NEXT: begin
-          if (scale_column_q == 6'd59) begin
-            block_q       <= '0;
-            block_diag_q  <= 1'b1;
-            hand_valid_q  <= 1'b0;
-            hand_valid2_q <= 1'b0;
-            gap_q         <= '0;
-            phase_q       <= PHASE_FORWARD;
-          end else begin
-            pass_q           <= scale_column_q;
-            group_q          <= scale_column_q + 6'd1;
-            group_position_q <= count_of(scale_column_q + 6'd1) - 5'd1;
-            group_left_q     <= 1'b1;
-            scale_column_q   <= scale_column_q + 6'd1;
-            scale_next_q     <= count_of(scale_column_q + 6'd1) - 5'd1;
-            scale_left_q     <= 1'b1;
-            pivot_armed_q    <= 1'b0;
-            phase_q          <= PHASE_FACTOR;
+          // Start the pass of the column just scaled and the scaling of the next with the last operation of both
+          if ((scale_go && scale_next_q == 5'd0 && !group_left_q)
+              || (group_go && group_q == 6'd59 && group_position_q == 5'd0 && !scale_left_q)) begin
+            if (scale_column_q == 6'd59) begin
+              block_q       <= '0;
+              block_diag_q  <= 1'b1;
+              hand_valid_q  <= 1'b0;
+              hand_valid2_q <= 1'b0;
+              gap_q         <= '0;
+              phase_q       <= PHASE_FORWARD;
+            end else begin
+              pass_q           <= scale_column_q;
+              group_q          <= scale_column_q + 6'd1;
+              group_position_q <= count_of(scale_column_q + 6'd1) - 5'd1;
+              group_left_q     <= 1'b1;
+              scale_column_q   <= scale_column_q + 6'd1;
+              scale_next_q     <= count_of(scale_column_q + 6'd1) - 5'd1;
+              scale_left_q     <= 1'b1;
+              pivot_armed_q    <= 1'b0;
+            end
           end
         end
 
