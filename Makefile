@@ -6,6 +6,7 @@ CONFIG := signoff/harbor_eq.toml
 THREADS ?= 4
 
 include tools/tools.mk
+-include tools/sim.mk
 
 .PHONY: all ci test model-test bench function
 
