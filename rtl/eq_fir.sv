@@ -61,6 +61,7 @@ module eq_fir (
   logic        shift_now;
   logic        issue;
   logic        transfer;
+  logic        output_busy;
   logic [11:0] words_next;
   logic        past_end_next;
 
@@ -79,7 +80,7 @@ module eq_fir (
   assign read_ready  = want & ~zero_q;
   assign shift_now   = want & (zero_q | read_valid);
   assign issue       = shift_now & ((state_q == MAC) | final_shift);
-  assign head_done   = (state_q == DRAIN) & (pending_q == 2'd0);
+  assign head_done   = (state_q == DRAIN) & (pending_q == 2'd0) & ~output_busy;
 
   assign words_next    = start ? 12'd0 : words_q + {11'd0, shift_now};
   assign past_end_next = ~start & (past_end_q | (shift_now & zero_q));
@@ -382,6 +383,7 @@ module eq_fir (
     .sum_re        (total_re_q),
     .sum_im        (total_im_q),
     .transfer      (transfer),
+    .busy          (output_busy),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (m_axis_tvalid),

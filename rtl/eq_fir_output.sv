@@ -13,6 +13,7 @@ module eq_fir_output (
   input  logic signed [33:0] sum_im,
 
   output logic               transfer,
+  output logic               busy,
   output logic [31:0]        m_axis_tdata,
   output logic               m_axis_tuser,
   output logic               m_axis_tvalid,
@@ -94,37 +95,52 @@ module eq_fir_output (
   assign result_re = saturate(rounded_re_q);
   assign result_im = saturate(rounded_im_q);
 
-  // Queue the outputs, the head entry on the port
+  // Queue the outputs behind the port registers. An output passes the
+  // queue when the queue is empty and the skid register is free.
   logic [32:0] entry_q [DEPTH];
+  logic [32:0] head_q;
+  logic [32:0] skid_q;
+  logic        skid_valid_q;
+  logic        hold;
   logic [1:0]  count_q;
   logic        first_q;
   logic        push;
+  logic        queued;
+  logic        accept;
   logic        pop;
+  logic        bypass;
+  logic        enqueue;
   logic [1:0]  slot;
+  logic        offer;
+  logic [32:0] offer_entry;
 
-  assign push     = rounded_valid_q;
-  assign pop      = m_axis_tvalid & m_axis_tready;
-  assign slot     = count_q - {1'b0, pop};
-  assign transfer = pop;
+  assign push        = rounded_valid_q;
+  assign queued      = count_q != 2'd0;
+  assign accept      = ~skid_valid_q;
+  assign pop         = queued & accept;
+  assign bypass      = push & ~queued & accept;
+  assign enqueue     = push & ~bypass;
+  assign slot        = count_q - {1'b0, pop};
+  assign offer       = queued | push;
+  assign offer_entry = queued ? entry_q[0] : {first_q, result_im, result_re};
+  assign transfer    = offer & accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q       <= 2'd0;
-      m_axis_tvalid <= 1'b0;
-      first_q       <= 1'b0;
+      count_q <= 2'd0;
+      first_q <= 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
         entry_q[e] <= '0;
       end
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (push && (slot == 2'(e))) begin
+        if (enqueue && (slot == 2'(e))) begin
           entry_q[e] <= {first_q, result_im, result_re};
         end else if (pop && (e < DEPTH - 1)) begin
           entry_q[e] <= entry_q[e+1];
         end
       end
-      count_q       <= count_q + {1'b0, push} - {1'b0, pop};
-      m_axis_tvalid <= (count_q + {1'b0, push} - {1'b0, pop}) != 2'd0;
+      count_q <= count_q + {1'b0, enqueue} - {1'b0, pop};
       if (packet_start) begin
         first_q <= 1'b1;
       end else if (push) begin
@@ -133,7 +149,31 @@ module eq_fir_output (
     end
   end
 
-  assign m_axis_tdata = entry_q[0][31:0];
-  assign m_axis_tuser = entry_q[0][32];
+  // Hold the port in the output register and catch a stalled output in the
+  // skid register. Only the output register's load and the two valid flags
+  // see m_axis_tready, because it arrives late in the cycle.
+  assign hold = m_axis_tvalid & ~m_axis_tready;
+  assign busy = m_axis_tvalid | skid_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      skid_valid_q  <= 1'b0;
+      head_q        <= '0;
+      skid_q        <= '0;
+    end else begin
+      m_axis_tvalid <= hold | skid_valid_q | offer;
+      skid_valid_q  <= hold & (skid_valid_q | offer);
+      if (accept) begin
+        skid_q <= offer_entry;
+      end
+      if (!hold) begin
+        head_q <= skid_valid_q ? skid_q : offer_entry;
+      end
+    end
+  end
+
+  assign m_axis_tdata = head_q[31:0];
+  assign m_axis_tuser = head_q[32];
 
 endmodule
