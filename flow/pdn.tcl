@@ -66,6 +66,7 @@ for {set x [expr {$topmetal1_tie_pitch / 4.0}]} {$x < $core_width} {set x [expr 
   }
 }
 # Add a tie wherever a stretch of rows between macros would have no strap of a net
+# A strap that overlaps the stretch by a tie's width already reaches its rails.
 set stretches {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -79,7 +80,8 @@ foreach stretch $stretches {
   foreach net {VDD VSS} {
     set covered 0
     foreach {strap_net centre width} $straps {
-      if {$strap_net eq $net && $centre - $width / 2.0 >= $left && $centre + $width / 2.0 <= $right} {
+      set overlap [expr {min($centre + $width / 2.0, $right) - max($centre - $width / 2.0, $left)}]
+      if {$strap_net eq $net && $overlap >= $topmetal1_tie_width} {
         set covered 1
       }
     }
