@@ -54,6 +54,33 @@ foreach {mode sdc} $mode_sdcs {
 }
 set_mode func_slow
 
+# Fence the buffer channels
+# Only the read registers, collars and clock gates of the two banks that face a channel may stand in it,
+# so that the buffer's own queue and read multiplexer don't fill the channel and add to the wires at its mouth.
+source $build_dir/floorplan_data.tcl
+set dbu [$block getDbUnitsPerMicron]
+set fences {}
+foreach fence $buffer_fences {
+  lassign $fence box prefixes
+  set region [odb::dbRegion_create $block "buffer_fence_[llength $fences]"]
+  $region setRegionType EXCLUSIVE
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region "buffer_fence_[llength $fences]"]
+  lappend fences [list $group $x1 $y1 $x2 $y2]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0 && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "place: [$group getName] holds $members cells"
+}
+
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
@@ -61,8 +88,6 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # A macro row is a wall to Metal2 and Metal4, so a net shared by banks in different channels must run
 # between them outside the walls. Each branch starts at a buffer just outside its channel, at the
 # entry nearest the net's driver, which keeps the trunk in the street or the column gap.
-source $build_dir/floorplan_data.tcl
-set dbu [$block getDbUnitsPerMicron]
 set channel_of [dict create]
 foreach pair $macro_channels {
   dict set channel_of [lindex $pair 0] [lindex $pair 1]
@@ -148,6 +173,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: $moved tie cells moved beside their macro pins"
+
+# Add the cells that the repairs left in a fence to its group, so that legalization keeps them there
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach fence $fences {
+    lassign $fence group x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
+}
+puts "place: $joined repair and tie cells joined the fence they stand in"
 
 # Legalize
 detailed_placement

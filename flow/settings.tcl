@@ -45,7 +45,7 @@ set core_aspect 1.5
 set core_margin 10.0
 set site_width 0.48
 set row_height 3.78
-set buffer_channel 50.0
+set buffer_channel 80.0
 set south_strip 100.0
 set matrix_column_gap 60.0
 set zone_spacing 4.0

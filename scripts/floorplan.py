@@ -283,6 +283,16 @@ def main():
         lines.append(f"  {{{{{name}}} {channel}}}")
     lines.append("}")
     lines.append("")
+    # Fence each buffer channel for the read registers, collars and clock gates of the two banks that face it
+    pair_banks = [[m[0] for m in macros[2 * pair:2 * pair + 2]] for pair in range(4)]
+    lines.append("set buffer_fences {")
+    for kind, label, x1, y1, x2, y2 in channels:
+        if kind == "buffer":
+            fence = (x1, y1 + pin_halo, x2, y2 - pin_halo)
+            units = " ".join("{" + name.rsplit(".", 1)[0] + ".}" for name in pair_banks[label])
+            lines.append(f"  {{{{{box(fence)}}} {{{units}}}}}")
+    lines.append("}")
+    lines.append("")
     lines.append("set channel_mouths {")
     step = number("zone_spacing")
     for kind, label, x1, y1, x2, y2 in channels:
