@@ -4,7 +4,7 @@
 SYNTH = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # Place and route, simulation and equivalence
-PNR = laypnr -no_init -exit
+PNR = PNR_HOOKS=tools/pnr_hooks.tcl laypnr -no_init -exit
 SIM = poppy sim
 EQUIV = eqcheck --config
 
