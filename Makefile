@@ -57,7 +57,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan_data.tcl flow/floorplan.tcl flo
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl
 	set -o pipefail; $(PNR_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/2_pdn.log
 
-$(PNR_DIR)/placed.def: $(PNR_DIR)/2_pdn.odb flow/place.tcl scripts/congestion_map.py $(wildcard constraints/*.sdc)
+$(PNR_DIR)/placed.def: $(PNR_DIR)/2_pdn.odb flow/place.tcl flow/steps.tcl tools/pnr_hooks.tcl scripts/congestion_map.py $(wildcard constraints/*.sdc)
 	set -o pipefail; $(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/3_place.log
 	python3 scripts/congestion_map.py $(PNR_DIR)/reports/congestion.rpt --floorplan $(PNR_DIR)/floorplan.json \
 	  --png $(PNR_DIR)/reports/congestion.png
@@ -80,7 +80,7 @@ layout-image: $(PNR_DIR)/placed.def
 BE_DIR ?= $(BUILD)/be
 BE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BE_ENV := $(PNR_ENV) BE_BUILD_DIR=$(BE_DIR) PYTHON_EXE=$(BE_PYTHON)
-BE_STAGE := flow/stage.tcl flow/settings.tcl
+BE_STAGE := flow/stage.tcl flow/settings.tcl flow/steps.tcl tools/pnr_hooks.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \

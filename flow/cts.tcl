@@ -61,7 +61,7 @@ detailed_placement
 # Build the register trees
 # The kit's fanout limit of 8 holds on clock nets too.
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis -max_skew 0.15
+build_clock_tree 0.15
 
 # Build the macro tree from a root buffer beside the clock port
 set clock_port_net [[$block findBTerm core_clk] getNet]
@@ -78,10 +78,10 @@ foreach gate $macro_gates {
   $clock_pin connect $macro_clock
 }
 odb::dbNet_destroy $parked
-clock_tree_synthesis -clk_nets macro_clock -max_skew 0.1
+build_clock_tree 0.1 -clk_nets macro_clock
 report_cts -out_file $report_dir/cts.txt
 detailed_placement
-repair_macro_clock_slew
+repair_macro_clock_pins
 
 # Time the trees
 read_constraints_again
@@ -129,9 +129,9 @@ for {set step 0} {$step < 8 && abs($lead - $macro_lead_target) > $macro_lead_tol
   set best ""
   set best_lead $lead
   foreach master $delay_cells {
-    begin_trial
+    trial_begin
     set tried [try_delay $master $side $step]
-    end_trial -undo
+    trial_undo
     if {abs($tried - $macro_lead_target) < abs($best_lead - $macro_lead_target) - 0.01} {
       set best $master
       set best_lead $tried

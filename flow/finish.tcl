@@ -27,7 +27,7 @@ global_connect
 check_placement
 
 # Check the wiring once more
-detailed_route -check_only -output_drc $report_dir/final_drc.rpt
+check_routes $report_dir/final_drc.rpt
 set report [open $report_dir/final_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
@@ -38,7 +38,7 @@ write_verilog $be_dir/harbor_eq.v
 
 # Time the final database on extracted parasitics
 source scripts/clock_report.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_scenes final
 clock_report $report_dir/final_clocks.txt
 

@@ -1,6 +1,7 @@
 # Harbor-EQ placement
 
 source flow/settings.tcl
+source flow/steps.tcl
 set_thread_count $threads
 
 # Read the grid and both corners' libraries
@@ -82,7 +83,7 @@ foreach fence $buffer_fences {
 }
 
 # Place globally
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+place_global $place_density $place_seed
 
 # Give each channel its own branch of a net that reaches macros in several channels
 # A macro row is a wall to Metal2 and Metal4, so a net shared by banks in different channels must run

@@ -134,7 +134,7 @@ set route_seconds 7200
 if {[info exists ::env(ROUTE_SECONDS)]} {
   set route_seconds $::env(ROUTE_SECONDS)
 }
-detailed_route -output_drc $report_dir/detailed_route_drc.rpt -or_seed 1 -droute_time_limit $route_seconds -verbose 1
+route_in_detail $report_dir/detailed_route_drc.rpt $route_seconds
 set report [open $report_dir/detailed_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
@@ -143,10 +143,8 @@ report_scenes route_before_repair
 
 # Repair timing on extracted parasitics, routing each round's changes
 # Hold into the macros moves by up to 0.2 ns from the global-route estimate once the wires are extracted.
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.05 -extract_args $extraction \
-  -route_args [list -or_seed 1 -droute_time_limit $route_seconds]
-detailed_route -check_only -output_drc $report_dir/detailed_route_drc.rpt
+repair_routed 3 0.02 0.05 $platform_dir/rcx_patterns.rules $route_seconds
+check_routes $report_dir/detailed_route_drc.rpt
 set report [open $report_dir/detailed_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
@@ -155,5 +153,5 @@ puts "route: $violations violations after timing repair"
 # Write the routed stage before extraction, which drops the router's patches
 save_stage 8_route
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_scenes route

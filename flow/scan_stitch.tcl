@@ -7,6 +7,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Lift the buffer channel fences
+# They served global placement. Left in place, they would push the clock and hold buffers that later stages
+# add beside the read registers and macro pins out of the channels.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 set chain_count 8
 set band_height [expr {4 * $row_height}]
 set scan_buffer sg13g2_buf_2

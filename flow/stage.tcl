@@ -1,6 +1,7 @@
 # Back-end stage set-up
 
 source flow/settings.tcl
+source flow/steps.tcl
 set be_dir build/be
 if {[info exists ::env(BE_BUILD_DIR)]} {
   set be_dir $::env(BE_BUILD_DIR)

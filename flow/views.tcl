@@ -1,6 +1,7 @@
 # Hand-off views
 
 source flow/settings.tcl
+source flow/steps.tcl
 set be_dir build/be
 if {[info exists ::env(BE_BUILD_DIR)]} {
   set be_dir $::env(BE_BUILD_DIR)
@@ -49,7 +50,7 @@ read_sdc $sdc_dir/[file tail [lindex $mode_sdcs 1]]
 set_propagated_clock [all_clocks]
 
 # Extract and write the timing view and the parasitics of this corner
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 write_spef $view_dir/harbor_eq_$corner.spef
 write_timing_model -library_name harbor_eq_$corner $view_dir/harbor_eq_$corner.lib
 puts "views: wrote the $corner timing view"
