@@ -9,6 +9,8 @@ import shutil
 import sys
 import tempfile
 
+import numpy as np
+
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -33,6 +35,10 @@ def channel(rng, kind):
         return signal.two_ray(spacing=spacing, ratio=ratio, phase=phase)
     if name == "multipath":
         return signal.multipath(rng, spread=values[0])
+    if name == "taps":
+        h = np.zeros(model.CHANNEL_TAPS, dtype=complex)
+        h[signal.MAIN_DELAY:signal.MAIN_DELAY + len(values[0])] = values[0]
+        return h
     raise ValueError(name)
 
 
@@ -51,6 +57,23 @@ def crafted_packet(rng, period, periods, length, kind):
                     for _ in range(length - preamble_length)]
     elif kind == "impulse":
         samples = [(2047, -2048) if n % PERIOD_LENGTH == 0 else (0, 0) for n in range(preamble_length)]
+        samples += [(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
+                    for _ in range(length - preamble_length)]
+    elif kind == "binomial":
+        # A noise-free channel with a fourth-order zero, which the smallest loading floor cannot keep
+        # positive definite in 16 bits
+        packet = signal.make_packet(rng, period, periods, length, channel(rng, ("taps", [1, 4, 6, 4, 1])), 90)
+        return signal.Packet(symbols=None, samples=packet.samples, clipped=packet.clipped)
+    elif kind == "alternating":
+        # Full-scale periods of alternating sign: with an even number of summed periods the
+        # period sum is only the small step added to period 1, while the noise sum is near its largest.
+        chips = [(rng.choice((2047, -2047)), rng.choice((2047, -2047))) for _ in range(PERIOD_LENGTH)]
+        samples = []
+        for n in range(preamble_length):
+            sign = 1 if (n // PERIOD_LENGTH) % 2 == 0 else -1
+            re, im = chips[n % PERIOD_LENGTH]
+            step = 1 if n // PERIOD_LENGTH == 1 and n % 4 == 0 else 0
+            samples.append((sign * re - step, sign * im))
         samples += [(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
                     for _ in range(length - preamble_length)]
     else:
@@ -129,6 +152,36 @@ CASES = [
         ],
     },
     {
+        "name": "smooth",
+        "seed": 808,
+        "periods": 8,
+        "packets": [
+            (1300, ("taps", [1, 2, 1]), 40),
+            (1300, ("taps", [1, 3, 3, 1]), 35),
+        ],
+    },
+    {
+        "name": "breakdown",
+        "seed": 909,
+        "periods": 8,
+        "load_floor": 15,
+        "noise_gain": 0,
+        "out_shift_offset": -14,
+        "packets": [
+            (800, ("crafted", "binomial"), None),
+        ],
+    },
+    {
+        "name": "loading",
+        "seed": 1010,
+        "periods": 9,
+        "noise_gain": 0xFFFFFF,
+        "out_shift_offset": 2,
+        "packets": [
+            (700, ("crafted", "alternating"), None),
+        ],
+    },
+    {
         "name": "odd",
         "seed": 606,
         "periods": 5,
@@ -153,9 +206,9 @@ def build_case(case):
     config = model.Config(
         sequence=q,
         periods=periods,
-        noise_gain=signal.default_noise_gain(period, q, periods),
-        load_floor=10,
-        out_shift=signal.default_out_shift(period, q, periods),
+        noise_gain=case.get("noise_gain", signal.default_noise_gain(period, q, periods)),
+        load_floor=case.get("load_floor", 10),
+        out_shift=signal.default_out_shift(period, q, periods) + case.get("out_shift_offset", 0),
     )
 
     stream = []
