@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=flush",
       "+test=backpressure",
-      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

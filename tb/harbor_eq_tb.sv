@@ -1440,6 +1440,33 @@ module harbor_eq_tb;
     expect_idle("after the edge case");
   endtask
 
+  // Limits: pivots that need a shift, a factor that breaks down, and the largest noise loading
+  task automatic run_limits();
+    arm_watchdog(2.0e6);
+    start_reset();
+
+    // Smooth channels, whose pivots fall below 2^13 and need an odd shift
+    run_case("smooth", 80000);
+    expect_idle("after the smooth channels");
+
+    // A fourth-order zero at the smallest loading floor: 48 clamped pivots and saturated steps
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    run_case("breakdown", 60000);
+    reg_expect(ADDR_CLAMP_COUNT, 32'h0000_FFFF, 32'd48, "CLAMP_COUNT after the breakdown case");
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_PIVOT_CLAMPED, 32'd1 << IRQ_PIVOT_CLAMPED, "PIVOT_CLAMPED after the breakdown case");
+    reg_expect(ADDR_TAP_EXPONENT, 32'h0000_00FF, 32'h0000_00F2, "TAP_EXPONENT after the breakdown case");
+    expect_idle("after the breakdown case");
+
+    // Noise loading at its limit of 2^40 - 1
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    run_case("loading", 60000);
+    reg_expect(ADDR_CLAMP_COUNT, 32'h0000_FFFF, 32'd0, "CLAMP_COUNT after the loading case");
+    reg_expect(ADDR_TAP_EXPONENT, 32'h0000_00FF, 32'h0000_00E6, "TAP_EXPONENT after the loading case");
+    expect_idle("after the loading case");
+  endtask
+
   // Short packets: cut-short and back-to-back, with the output ready high and then random
   task automatic run_short();
     arm_watchdog(3.0e6);
@@ -1960,6 +1987,7 @@ module harbor_eq_tb;
       "registers": run_registers();
       "backpressure": run_backpressure();
       "flush": run_flush();
+      "limits": run_limits();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();

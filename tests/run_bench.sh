@@ -16,6 +16,7 @@ runs=(
   "+test=flush"
   "+test=backpressure"
   "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+  "+test=limits"
 )
 period_ns=6.45
 
