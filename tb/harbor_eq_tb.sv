@@ -1318,6 +1318,7 @@ module harbor_eq_tb;
   end
 
   // Enter BIST in traffic, and leave it after done or before
+  int bist_run_cycles = 0;
   task automatic bist_in_traffic(bit complete);
     int waited;
     start_case(case_mode(sink_mode == SINK_READY));
@@ -1343,6 +1344,7 @@ module harbor_eq_tb;
         fail($sformatf("test_mbist_done is not set %0d cycles after entry", waited));
       else
         note($sformatf("BIST done %0d cycles after entry, fail %0d", waited, test_mbist_fail));
+      bist_run_cycles = waited;
       if (test_mbist_fail)
         fail("BIST reports a miscompare");
       wait_core(64);
@@ -1367,6 +1369,54 @@ module harbor_eq_tb;
     first_access("core reset after BIST");
     expect_reset_registers("after BIST");
     configure_case();
+  endtask
+
+  // Raise test_mode over the first March element of one group. BIST_EN then stays low, so the
+  // element's writes are lost and the next element reads the data of the last traffic.
+  task automatic bist_blocked(bit buffer_group);
+    int waited;
+    int window_start;
+    string group;
+    group = pick(buffer_group, "buffer", "matrix");
+    window_start = buffer_group ? bist_run_cycles / 2 + 40 : 40;
+    #(0.37 * core_period);
+    test_mbist_en = 1'b1;
+    bist_active = 1'b1;
+    waited = 0;
+    while (waited < window_start) begin
+      @(posedge core_clk);
+      if (test_mbist_done || test_mbist_fail)
+        fail($sformatf("BIST result before the %s window", group));
+      waited++;
+    end
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    wait_core(160);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    waited += 160;
+    note($sformatf("test_mode held over cycles %0d to %0d of BIST, in the first element of the %s banks",
+                   window_start, waited, group));
+    while (!test_mbist_done && waited < BIST_CYCLES + 16) begin
+      @(posedge core_clk);
+      if (test_mbist_fail && !test_mbist_done)
+        fail("test_mbist_fail before test_mbist_done");
+      waited++;
+    end
+    if (!test_mbist_done)
+      fail($sformatf("test_mbist_done is not set %0d cycles after entry with the %s writes blocked", waited, group));
+    else if (!test_mbist_fail)
+      fail($sformatf("BIST passed although test_mode blocked the writes of the %s banks", group));
+    else
+      note($sformatf("BIST done %0d cycles after entry with a miscompare in the %s banks", waited, group));
+    #(0.61 * core_period);
+    test_mbist_en = 1'b0;
+    wait_core(16);
+    if (test_mbist_done || test_mbist_fail)
+      fail("BIST result not cleared 16 cycles after test_mbist_en fell");
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    bist_active = 1'b0;
+    first_access($sformatf("core reset after the blocked %s run", group));
   endtask
 
   // BIST: entry in traffic, an aborted run, a full run and traffic after it
@@ -1403,6 +1453,11 @@ module harbor_eq_tb;
     // Whole case after BIST
     run_case("plain", 80000);
     expect_idle("after BIST");
+
+    // Writes blocked by test_mode in each group, over data that the traffic left in the banks
+    bist_blocked(1'b0);
+    run_case("plain", 80000);
+    bist_blocked(1'b1);
   endtask
 
   // High SNR: a two-ray channel at 40 dB without a clamped pivot
