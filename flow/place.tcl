@@ -278,5 +278,9 @@ close $summary
 report_design_area
 
 # Route globally for the congestion map, after the database is saved
+# The layers are derated as in the routing stage, so that the map shows what that stage will meet.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt

@@ -47,9 +47,9 @@ set site_width 0.48
 set row_height 3.78
 set buffer_channel 80.0
 set south_strip 100.0
-set matrix_column_gap 60.0
+set matrix_column_gap 120.0
 set zone_spacing 4.0
-set west_street 40.0
+set west_street 120.0
 set halo_pin_side 4.0
 set halo_other_side 2.0
 set mouth_depth 30.0
@@ -82,6 +82,13 @@ set feed_rows {0.25 0.75}
 # Routing layers
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
+
+# Capacity held back from global routing on each layer
+# The cells' pins crowd Metal2 and the macros' pins sit on it, so its capacity is cut hardest.
+set route_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
+  set route_layer_adjustments $::env(ROUTE_ADJUSTMENTS)
+}
 set grid_layers {Metal1 Metal5 TopMetal1}
 
 # Placement
