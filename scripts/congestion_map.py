@@ -58,7 +58,7 @@ def main():
         w, h = sizes["RM_IHPSG13_1P"] if "buffer" in macro["name"] else sizes["RM_IHPSG13_2P"]
         fill((macro["x"], macro["y"], macro["x"] + w, macro["y"] + h), (70, 110, 70))
     for usage, capacity, box in spots:
-        excess = min(1.0, (usage - capacity) / max(1, capacity) * 2)
+        excess = max(0.0, min(1.0, (usage - capacity) / max(1, capacity) * 2))
         fill(box, (int(120 + 135 * excess), int(60 * (1 - excess)), 0), blend=True)
     write_png(args.png, pixels, width, height)
     log(f"wrote {args.png}")
