@@ -34,7 +34,8 @@ set_input_delay {*}$reg_outside -min 0.0 [get_ports reg_rst_n]
 
 # Each reset asserts asynchronously and is released through two-flop reset synchronizers, so no clock edge times it.
 # Bound it to one core_clk period beyond its 2.6 ns budget, and drop the hold and removal checks.
-set_max_delay 9.05 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# The bound keeps the clock latency at both ends, because the budget counts from the mean clock arrival.
+set_max_delay 9.05 -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Test ports
