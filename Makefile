@@ -135,6 +135,15 @@ checklist: $(BE_DIR)/harbor_eq.gds
 	  --database-gds $(BE_DIR)/9_final_unfilled.gds --gds $(BE_DIR)/harbor_eq.gds \
 	  --clocks $(BE_DIR)/reports/final_clocks.txt --report $(BE_DIR)/reports/checklist.txt
 
+# Gate of the routed stage: router violations, unrouted nets, macros, supplies, constraints and slack
+.PHONY: check-route
+check-route: $(BE_DIR)/8_route.odb
+	@echo "check-route: a stage without its facts must be rejected"
+	head -2 $(BE_DIR)/reports/route_checks.txt > $(BE_DIR)/reports/route_checks_cut.txt
+	! python3 scripts/check_route.py $(BE_DIR)/reports/route_checks_cut.txt $(BE_DIR)/8_route.log
+	python3 scripts/check_route.py $(BE_DIR)/reports/route_checks.txt $(BE_DIR)/8_route.log
+	python3 scripts/check_slack.py $(BE_DIR)/reports/route_summary.txt --stage route
+
 # Slack gate of the placement, against signoff/pending
 .PHONY: check-place-slack
 check-place-slack: $(PNR_DIR)/placed.def
@@ -148,8 +157,26 @@ ci: model-test function
 	$(MAKE) synth cells THREADS=8
 	$(MAKE) place THREADS=8
 	$(MAKE) check-place-slack check-floorplan early
-	$(MAKE) equiv NETLIST=$(PNR_DIR)/placed.def THREADS=8
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) route THREADS=8
+	$(MAKE) check-route
+	$(MAKE) equiv NETLIST=$(BE_DIR)/8_route.def THREADS=8
+	$(MAKE) xcheck
+	$(MAKE) scan-sim NETLIST=$(BE_DIR)/8_route.def
+	@echo "ci: 11 passed, 0 failed"
+
+# Sign-off: the level from a clean build to GDS and views, the project's own scripts, then the whole sign-off run
+.PHONY: signoff
+signoff:
+	$(MAKE) synth cells THREADS=8
+	$(MAKE) place THREADS=8
+	$(MAKE) check-place-slack check-floorplan
+	$(MAKE) finish THREADS=8
+	$(MAKE) check-route
+	$(MAKE) views checklist
+	$(MAKE) xcheck
+	$(MAKE) scan-sim NETLIST=$(BE_DIR)/9_final.def
+	$(MAKE) equiv NETLIST=$(BE_DIR)/9_final.def THREADS=8
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff
 
 # Equivalence of a netlist or DEF with the RTL
 NETLIST ?= $(SYNTH_DIR)/harbor_eq.v

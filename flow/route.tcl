@@ -15,12 +15,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Derate the lower layers
-# The cells' pins crowd Metal2 and the macros' pins sit on it, so its capacity is cut hardest.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-if {[info exists ::env(ROUTE_ADJUSTMENTS)]} {
-  set layer_adjustments $::env(ROUTE_ADJUSTMENTS)
-}
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -36,6 +31,16 @@ if {$step eq "global"} {
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   check_placement
+  global_route -start_incremental
+  global_route -end_incremental
+
+  # Repair once more on the rerouted nets
+  # The incremental route can detour a net that the first round judged short, which left a single gate
+  # driving 0.4 pF across the middle bank rows.
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin 0.05
+  detailed_placement
   global_route -start_incremental
   global_route -end_incremental
 
@@ -155,3 +160,57 @@ save_stage 8_route
 
 extract_for_timing $platform_dir/rcx_patterns.rules
 report_scenes route
+
+# Write the facts that the route gate judges
+# Unconstrained endpoints and constraints that match nothing are reported in the log, which the gate reads too.
+foreach {mode sdc} $mode_sdcs {
+  set_mode ${mode}_slow
+  puts "route: unconstrained endpoints in $mode"
+  check_setup -verbose -unconstrained_endpoints
+}
+set_mode func_slow
+set die [$block getDieArea]
+set unrouted 0
+set illegal_macros 0
+set open_supply 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      incr illegal_macros
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+set placement_errors [expr {[catch {check_placement} message] ? 1 : 0}]
+set grid_errors 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "route: $net grid: $message"
+    incr grid_errors
+  }
+}
+set checks [open $report_dir/route_checks.txt w]
+puts $checks "router_violations $violations"
+puts $checks "unrouted_nets $unrouted"
+puts $checks "illegal_macros $illegal_macros"
+puts $checks "unconnected_supply_pins $open_supply"
+puts $checks "placement_errors $placement_errors"
+puts $checks "grid_errors $grid_errors"
+close $checks
+puts "route: $violations violations, $unrouted unrouted nets, $illegal_macros illegal macros, $open_supply open supply pins"

@@ -1,6 +1,12 @@
 include = "signoff/harbor_eq.limits.toml"
 design = "design.json"
 
+# Synthesized netlist, final layout and GDS of the flow
+[files]
+synth = "build/synth/harbor_eq.v"
+def = "build/be/9_final.def"
+gds = "build/be/harbor_eq.gds"
+
 # SRAM macros of the kit
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
