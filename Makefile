@@ -71,7 +71,7 @@ check-floorplan: $(PNR_DIR)/placed.def
 	for fault in "macro orientation" "macro halos" "pin sides" "pin layers" "grid layers" "scan flops"; do \
 	  grep -q "FAIL $$fault" $(PNR_DIR)/check_faults.txt || { echo "check-floorplan: $$fault not caught"; exit 1; }; \
 	done
-	python3 scripts/check_floorplan.py $< --sources $(PNR_DIR)/power_sources.toml
+	python3 scripts/check_floorplan.py $< --sources $(PNR_DIR)/power_sources.toml --config $(CONFIG)
 
 layout-image: $(PNR_DIR)/placed.def
 	DEF=$< PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl

@@ -109,6 +109,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--sources", help="feed points written by the power grid stage")
+    parser.add_argument("--config", help="sign-off configuration that must hold the same feed points")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -280,6 +281,14 @@ def main():
                            for p in points)
             check.item(f"feed points {net}", len(points) == 6 and rows_ok and on_strap and all(p[0] == "TopMetal1" for p in points),
                        f"{len(points)} points, at a quarter and three quarters of the height: {rows_ok}, on a strap: {on_strap}")
+
+        if args.config:
+            config = open(args.config).read()
+            same = all(re.search(rf"^sources\.{net}\s*=.*$", text, re.M) and
+                       re.search(rf"^sources\.{net}\s*=.*$", text, re.M).group(0) ==
+                       (re.search(rf"^sources\.{net}\s*=.*$", config, re.M) or [None])[0]
+                       for net in ("VDD", "VSS"))
+            check.item("feed points in the sign-off configuration", same, args.config)
 
     # Scan
     plain = [c for c in design["components"] if NON_SCAN.match(c[1])]

@@ -77,3 +77,8 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 scheme = "synchroniser"
 from = ["test_mbist_en"]
 reason = "the BIST enable is an outside pin and passes a two-flop synchronizer on core_clk"
+
+# Feed points of the chip's TopMetal2 grid on the TopMetal1 straps, as the power grid stage writes them
+[power]
+sources.VDD = [["TopMetal1", 2305.28, 468.72], ["TopMetal1", 2305.28, 1406.16], ["TopMetal1", 1379.20, 468.72], ["TopMetal1", 1379.20, 1406.16], ["TopMetal1", 453.12, 468.72], ["TopMetal1", 453.12, 1406.16]]
+sources.VSS = [["TopMetal1", 2345.28, 468.72], ["TopMetal1", 2345.28, 1406.16], ["TopMetal1", 1419.20, 468.72], ["TopMetal1", 1419.20, 1406.16], ["TopMetal1", 493.12, 468.72], ["TopMetal1", 493.12, 1406.16]]
