@@ -70,6 +70,7 @@ module harbor_eq_tb;
 
   // Clocks and resets
   logic core_clk = 1'b0;
+  bit core_clock_stopped = 1'b0;
   logic reg_clk = 1'b0;
   logic core_rst_n;
   logic reg_rst_n;
@@ -622,7 +623,7 @@ module harbor_eq_tb;
     if (!core_rst_n)
       core_reset_seen = 1'b1;
     if (core_reset_seen) begin
-      if ((!core_rst_n || core_release_edges < 2) && s_axis_tready)
+      if ((!core_rst_n || (core_release_edges < 2 && !test_mode)) && s_axis_tready)
         fail(pick(core_rst_n, "s_axis_tready is 1 in the synchronizer release", "s_axis_tready is 1 in core reset"));
       if (!core_rst_n && m_axis_tvalid)
         fail("m_axis_tvalid is 1 in core reset");
@@ -1202,6 +1203,53 @@ module harbor_eq_tb;
     expect_idle("after the resets in traffic");
 
     sweep_transfer_resets();
+    scan_reset();
+  endtask
+
+  // Pulse core_rst_n in test_mode with core_clk stopped, as a tester does, just after the edge that
+  // ends a packet. The reset must clear the close of that packet, because no edge follows it.
+  task automatic scan_reset();
+    zero_case_begin();
+    zero_case_add(2);
+    zero_case_add(2);
+    src_manual = 1'b1;
+    start_case(MODE_CASE);
+    src_run = 1'b0;
+    #(DRIVE_NS);
+    test_mode = 1'b1;
+    wait_core(4);
+    send_manual(2);
+    @(posedge core_clk);
+    present_next();
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      if (seg_packets == 2)
+        break;
+    end
+    core_clock_stopped = 1'b1;
+    withdraw_sample();
+    note("core_clk stopped after the start of a packet, core reset in test_mode");
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    #(3.0 * core_period);
+    core_clock_stopped = 1'b0;
+    wait_core(8);
+    #(DRIVE_NS);
+    test_mode = 1'b0;
+    wait_core(8);
+
+    // Traffic after the scan reset
+    zero_case_begin();
+    zero_case_add(61);
+    zero_case_add(40);
+    src_manual = 1'b0;
+    start_case(MODE_CASE);
+    finish_case(20000);
+    note($sformatf("after the scan reset: %0d packets and %0d outputs checked", mon_packet, mon_outputs));
+    check_counters();
+    expect_idle("after the scan reset");
   endtask
 
   function automatic string reset_name(int kind);
@@ -2023,7 +2071,11 @@ module harbor_eq_tb;
       reg_rst_n = 1'b0;
     end
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_period / 2.0);
+        if (!core_clock_stopped)
+          core_clk = ~core_clk;
+      end
       begin
         #(reg_phase);
         forever #(reg_period / 2.0) reg_clk = ~reg_clk;
