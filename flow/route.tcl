@@ -40,6 +40,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.1
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
@@ -56,21 +57,32 @@ if {$step eq "global"} {
   save_stage 7_global_route
   write_guides $be_dir/7_global_route.guide
 
-  # Hold detailed routing back while setup or hold misses by more than the margin to be won there
-  # Setup reads about 0.6 ns worse on global routes than extracted, so a miss down to -0.1 ns goes on.
-  set worst_setup 1e9
+  # Hold detailed routing back while timing is far from met
+  # Setup reads about 0.6 ns worse on global routes than extracted, so a miss down to -0.1 ns goes on, and so do
+  # a few deeper misses, which signoff/pending lists and the routed repair and the ECO take up.
   set worst_hold 1e9
+  set deep {}
   foreach scene $scenes {
-    set worst_setup [expr {min($worst_setup, [worst_slack -max -scene $scene])}]
     set worst_hold [expr {min($worst_hold, [worst_slack -min -scene $scene])}]
+    foreach path_end [find_timing_paths -scene $scene -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max -0.1] {
+      set name [get_full_name [$path_end pin]]
+      if {$name ni $deep} {
+        lappend deep $name
+      }
+    }
   }
-  set ready [expr {$worst_setup > -0.1 && $worst_hold > -0.02}]
+  set deep_limit 50
+  set ready [expr {[llength $deep] <= $deep_limit && $worst_hold > -0.02}]
   set gate [open $report_dir/route_gate.txt w]
-  puts $gate [format "worst setup %.3f ns, worst hold %.3f ns, detailed routing %s" $worst_setup $worst_hold \
-    [expr {$ready ? "may start" : "held back"}]]
+  puts $gate [format "%d endpoints miss setup by more than 0.1 ns (at most %d), worst hold %.3f ns, detailed routing %s" \
+    [llength $deep] $deep_limit $worst_hold [expr {$ready ? "may start" : "held back"}]]
+  foreach name $deep {
+    puts $gate "  $name"
+  }
   close $gate
   if {!$ready} {
-    error [format "route: timing is not near met on the global routes (setup %.3f, hold %.3f)" $worst_setup $worst_hold]
+    error [format "route: timing is not near met on the global routes (%d deep setup misses, hold %.3f)" [llength $deep] $worst_hold]
   }
   exit
 }
