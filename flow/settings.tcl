@@ -71,6 +71,7 @@ set scan_enable_port test_scan_en
 set rail_width 0.44
 set metal5_width 2.2
 set metal5_pitch 11.34
+set strap_edge_clearance 0.25
 set rail_stack_columns 4
 set topmetal1_width 30.0
 set topmetal1_straps 3

@@ -159,19 +159,47 @@ def main():
     channel = number("buffer_channel")
     south = number("south_strip")
 
+    # Keep every macro edge off the Metal5 straps
+    # A strap across a macro's edge gets one via array inside the macro and one outside, which touch and
+    # break the cut spacing of Via4. The straps of the two nets stand a row apart, every Metal5 pitch.
+    strap_pitch = number("metal5_pitch")
+    strap_reach = number("metal5_width") / 2 + number("strap_edge_clearance")
+    straps = [row / 2, row / 2 + row]
+
+    def clear(y, h):
+        for edge in (y, y + h):
+            for centre in straps:
+                offset = (edge - centre) % strap_pitch
+                if min(offset, strap_pitch - offset) < strap_reach:
+                    return False
+        return True
+
+    def clear_up(y, h):
+        while not clear(y, h):
+            y = round(y + row, 3)
+        return y
+
+    def clear_down(y, h):
+        while not clear(y, h):
+            y = round(y - row, 3)
+        return y
+
     def stack(bottom):
-        placed, gaps, y = [], [], bottom
+        placed, gaps, y = [], [], clear_up(bottom, buffer_h)
         for pair, (lower, upper) in enumerate(zip(*[iter(bank_order(buffers))] * 2)):
-            upper_y = snap_up(y + buffer_h + channel, row)
+            upper_y = clear_up(snap_up(y + buffer_h + channel, row), buffer_h)
             placed += [(lower, 0.0, y, "MX", buffer_w, buffer_h), (upper, 0.0, upper_y, "R0", buffer_w, buffer_h)]
             gaps.append(("buffer", pair, 0.0, y + buffer_h, buffer_w, upper_y))
-            y = round(upper_y + buffer_h, 3)
-        return placed, gaps, y
+            y = clear_up(snap_up(upper_y + buffer_h, row), buffer_h)
+        return placed, gaps, round(upper_y + buffer_h, 3)
 
     # The ingress feeds the estimator sample by sample, so both sit below the column, which stands at the top edge.
     macros, channels, column_top = stack(0.0)
     below = snap_down(height - column_top, row)
     macros, channels, column_top = stack(below)
+    while column_top > height:
+        below = round(below - row, 3)
+        macros, channels, column_top = stack(below)
     log(f"buffer column from y {below:.2f} to {column_top:.2f}")
     channel_of = {}
     for index, macro in enumerate(macros):
@@ -193,10 +221,12 @@ def main():
     gap = number("matrix_column_gap")
     right_x = snap_up(left_x + matrix_w + gap, site)
     east_x = snap_up(right_x + matrix_w + number("zone_spacing"), site)
-    row4 = snap_up(south, row)
-    row1 = snap_down(height - matrix_h, row)
+    row4 = clear_up(snap_up(south, row), matrix_h)
+    row1 = clear_down(snap_down(height - matrix_h, row), matrix_h)
     lane_channel = (row1 - row4 - 3 * matrix_h) / 2
     row3 = snap_down(row4 + matrix_h + lane_channel, row)
+    while not (clear(row3, matrix_h) and clear(row3 + matrix_h, matrix_h)):
+        row3 = round(row3 - row, 3)
     row2 = round(row3 + matrix_h, 3)
     rows = [(row1, "R0"), (row2, "MX"), (row3, "R0"), (row4, "MX")]
     ordered = bank_order(matrices)
