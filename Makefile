@@ -18,7 +18,7 @@ model-test:
 
 function:
 	mkdir -p $(BUILD)/ci
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/ci/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/function
 
 # Synthesis
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
