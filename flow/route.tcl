@@ -97,19 +97,20 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height_dbu [expr {round($row_height * $dbu)}]
 array set row_cells {}
+# Mark every row that a box touches, also where the box does not start or end on a row edge
 proc take_rows {box} {
   global row_cells core row_height_dbu
-  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height_dbu} {
-    lappend row_cells([expr {($y - [$core yMin]) / $row_height_dbu}]) [list [$box xMin] [$box xMax]]
+  set first [expr {([$box yMin] - [$core yMin]) / $row_height_dbu}]
+  set last [expr {([$box yMax] - 1 - [$core yMin]) / $row_height_dbu}]
+  for {set line $first} {$line <= $last} {incr line} {
+    lappend row_cells($line) [list [$box xMin] [$box xMax]]
   }
 }
 foreach inst [$block getInsts] {
   take_rows [$inst getBBox]
 }
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    take_rows [$blockage getBBox]
-  }
+  take_rows [$blockage getBBox]
 }
 set decap_masters [lmap name {sg13g2_decap_8 sg13g2_decap_4} {$db findMaster $name}]
 set added 0
@@ -224,5 +225,11 @@ puts $checks "illegal_macros $illegal_macros"
 puts $checks "unconnected_supply_pins $open_supply"
 puts $checks "placement_errors $placement_errors"
 puts $checks "grid_errors $grid_errors"
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 0} {
+    puts $checks "unread_input [$bterm getName]"
+  }
+}
 close $checks
 puts "route: $violations violations, $unrouted unrouted nets, $illegal_macros illegal macros, $open_supply open supply pins"

@@ -26,8 +26,12 @@ def main():
 
     # Read the stage's own facts
     facts = {}
+    unread = set()
     for line in open(args.checks):
         words = line.split()
+        if len(words) == 2 and words[0] == "unread_input":
+            unread.add(words[1])
+            continue
         if len(words) != 2 or not re.fullmatch(r"-?\d+", words[1]):
             print(f"check_route: FAIL unparsed line in {args.checks}: {line.rstrip()}")
             return 1
@@ -44,8 +48,11 @@ def main():
     if not modes:
         print(f"check_route: FAIL {args.log} has no check of unconstrained endpoints")
         return 1
-    unconstrained = sum(int(count) for count in re.findall(r"There are (\d+) unconstrained endpoints", log))
-    judge("unconstrained_endpoints", unconstrained, f" in {len(modes)} modes")
+    # An input that drives nothing is listed as an endpoint too, and is left out
+    unconstrained = 0
+    for block in re.findall(r"There are \d+ unconstrained endpoints\.\n((?:  \S+\n)*)", log):
+        unconstrained += len([name for name in block.split() if name not in unread])
+    judge("unconstrained_endpoints", unconstrained, f" in {len(modes)} modes, {len(unread)} unread inputs left out")
     unmatched = re.findall(r"^\[WARNING STA-\d+\] .*(?:not found|does nothing).*$", log, re.M)
     judge("unmatched_constraints", len(unmatched), f" (first: {unmatched[0]})" if unmatched else "")
 
