@@ -288,7 +288,7 @@ Control units
 Floorplan
 ---------
 
-The core holds 16 macros and about 2.0 mm2 of standard cells, the figure before synthesis, at 66% utilization. Utilization is standard-cell area, without fill and decap, over the core area less the macro area. The macro sizes below are those of the kit's LEF.
+The core holds 16 macros and the standard cells at 66% utilization, on a 1.5:1 rectangle. Utilization is standard-cell area, without fill and decap, over the core area less the macro area. The macro sizes below are those of the kit's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -306,71 +306,76 @@ The core holds 16 macros and about 2.0 mm2 of standard cells, the figure before 
      - 8
      - 0.770
 
-The macros take 1.337 mm2. The cells need 2.0 / 0.66 = 3.030 mm2 of free core, so the core is 4.367 mm2. At 1.5:1 its width is the square root of 1.5 x 4.367 mm2, which gives 2,559 x 1,706 um, and the core is set at 2,560 x 1,706 um. The die is the core with the margin of the flow settings on every side. This outline is a trial until RTL freeze, when the first full pass fixes it and it joins the limits. Note that the sign-off's utilisation figure also counts the macros, so it reads about 76% for this core.
+``scripts/floorplan.py`` sizes the core from the synthesized netlist. The first full pass used 2.154 mm2 of cells and 0.357 mm2 more for the scan flops, which at 66% need 3.805 mm2 beside the 1.337 mm2 of macros. That gave a core of 2,778.24 x 1,852.20 um and a die of 2,798.40 x 1,874.88 um, with a margin of 10.08 um in x and 11.34 um in y. The outline for the next pass is set from that pass's routed cell area in Outline below.
 
 Macros
 ~~~~~~
 
-Both macros block Metal1 to Metal4 and have every signal pin on one long edge, on Metal2. In R0 that edge faces south. Their supply pins are upright Metal4 stripes repeated across the whole width, every 11.2 um for each net on the 256x48 macro and every 17.7 um on the 256x32 one, and the horizontal Metal5 straps of the grid reach them where they cross. Every macro is therefore placed in R0 or MX. A macro turned by 90 degrees would have its supply pins parallel to the straps, where no strap can reach them. MY and R180 would serve the grid too, but they reverse the bit order along the edge. With R0 and MX only, the two macros of a face-to-face pair have their pins at the same x positions, so each read register lines up with its pins.
+Both macros block Metal1 to Metal4 and have every signal pin on one long edge, on Metal2. In R0 that edge faces south. Their supply pins are upright Metal4 stripes across the whole width, and the horizontal Metal5 straps of the grid reach them where they cross. Every macro is therefore placed in R0 or MX. A macro turned by 90 degrees would have its supply pins parallel to the straps, and MY or R180 would reverse the bit order along the edge. With R0 and MX only, the two macros of a face-to-face pair have their pins at the same x positions.
 
-The buffer banks form a column of four pairs along the west edge. In each pair the lower bank is in MX and the upper one in R0, so both face the channel between them. The matrix banks form two columns of four rows. Row 1 (north) is in R0 and row 2 in MX, so both face the north lane channel, and rows 3 (R0) and 4 (MX) face the south one. Banks 0 to 3 stand in rows 1 and 2 and banks 4 to 7 in rows 3 and 4. Rows 2 and 3 stand back to back.
+No macro edge may lie under a Metal5 strap. A strap across an edge gets one via array from the macro's grid and one from the core's, which touch and break the Via4 cut spacing. The floorplan moves a macro by whole rows until both its edges stand at least 0.25 um clear of every strap.
+
+The buffer banks form a column of four face-to-face pairs along the west edge, from the top of the core down. In each pair the lower bank is in MX and the upper one in R0, so both face the 80 um channel between them. Each channel is fenced for the read registers, collars and clock gates of its two banks and the repair cells beside them, so that the buffer's queue and read multiplexer stand outside it. The fences are lifted after placement.
+
+The matrix banks form two columns of four rows. Row 1 (north) is in R0 and row 2 in MX, so both face the north lane channel, and rows 3 (R0) and 4 (MX) face the south one. Banks 0 to 3 stand in rows 1 and 2 and banks 4 to 7 in rows 3 and 4. Rows 2 and 3 stand back to back.
 
 Zones
 ~~~~~
 
-A row of macros is a wall to north-south wiring, which can pass only where no macro stands. The zones follow the data flow from west to east and leave two north-south paths through the macros.
+A row of macros is a wall to north-south wiring, which can pass only where no macro stands. The zones follow the data flow from west to east.
 
 .. list-table::
    :header-rows: 1
 
    * - Zone
-     - Extent (um)
+     - Extent in the core (um)
      - Contents
-     - Free area (mm2)
-     - Cells (mm2)
-     - Density
-   * - South strip
-     - x 0 to 2,106, y 0 to 100
-     - register port, register file, sequencer, BIST controller, clock entry and reset synchronizers
-     - 0.211
-     - 0.095
-     - 45%
    * - Buffer column
-     - x 0 to 596, y 100 to 1,290
-     - the buffer banks with four 60 um channels, which hold the read registers, the collars and the hold delay cells
-     - 0.143
-     - 0.094
-     - 66%
+     - x 0 to 596, y 537 to 1,846
+     - buffer banks and their four channels
+   * - South-west
+     - x 0 to 596, below the column
+     - ingress and estimator
    * - West street
-     - x 596 to 636, y 100 to 1,290
-     - north-south wiring to the buffer channels, and repeaters
-     - 0.048
-     - 
-     - 
+     - x 596 to 717, 120 um wide
+     - north-south wiring to the buffer channels, the buffer queue and read multiplexer
    * - Bank block
-     - x 636 to 2,102, y 100 to 1,418
-     - the matrix banks, two lane channels of about 380 um with the lanes and the crossbar, and a 60 um gap between the bank columns
-     - 1.161
-     - 0.795
-     - 68%
-   * - North strip
-     - x 0 to 2,106, above y 1,290 in the west and y 1,418 in the center
-     - ingress at the west end, estimator, solver and reciprocal square root
-     - 0.688
-     - 0.396
-     - 58%
+     - x 717 to 2,243
+     - the matrix banks, the two lane channels (about 590 um tall) with the lanes and the crossbar, and a 120 um gap between the bank columns
+   * - South strip
+     - below the bank block, about 100 um
+     - register port, register file, sequencer, BIST controller, clock entry and reset synchronizers
    * - East zone
-     - x 2,106 to 2,560
-     - equalizer with its tap sets, output stage, buffer read mux
-     - 0.774
-     - 0.620
-     - 80%
+     - x 2,247 to 2,778
+     - equalizer with its tap sets and output stage
 
-Cell areas are estimates from the cell counts planned for each unit, 114,000 in all at eight lanes, among them 52,000 for the lanes, 27,000 for the equalizer, 9,000 for the estimator and 6,000 for the crossbar. Storage that the specification fixes is counted as scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2). These are the two tap sets and the filter window (5,376 bits), the estimator's period sums, previous period and correlation results (about 3,750), the SRAM read registers (640), and the ``SEQUENCE`` and other configuration registers (about 700). Every other cell counts 12.9 um2, which keeps the total at 2.0 mm2.
+The street and the gap were first 40 and 60 um wide. On the clock-tree database the global router then found over 4,800 gcell edges over their derated capacity, with the worst at the buffer channel mouths, in the street beside the middle bank rows and in the gap, where more than 160 signals cross between the lane channels against the 40 that the review assumed. At 120 um both route with free tracks on every edge.
 
-The estimator is mostly storage (about 0.31 mm2), and only about 0.26 mm2 is free above the buffer column, so it stands in the north strip. There it sits beside the solver, which copies its 1,065-bit estimate, and only the sample stream from the ingress (27 signals) runs to it. The east zone is the densest. If the equalizer synthesizes larger than this, its tap sets move into the east end of the north strip, beside the solver that writes them. Every boundary is set again from each unit's synthesized area at the first placement.
+Outline
+~~~~~~~
 
-North-south wiring in the west and center has two paths, the west street and the gap between the bank columns, with about 80 and 120 tracks on each of Metal2 and Metal4. The street carries the ingress write bus, the buffer's BIST bus and its controls. The gap carries the broadcast signals (about 40) and the sequencer's controls between the lane channels and both strips. East-west wiring crosses the macros on Metal5. Each buffer channel's read data leaves that way, at the channel's own height, to the read mux in the east zone, with repeaters in the gap and a register at each end.
+The outline is set from the routed standard-cell area of the first full pass (build of commit ``5024387``), which is 2.805 mm2 in 153,157 cells, counted without fill and decap. At 66% those cells need 4.250 mm2 of free core, so with the macros the core is 5.587 mm2. At 1.5:1 that is 2,894.8 x 1,929.9 um, which rounds up to 511 rows of 3.78 um and 6,036 sites of 0.48 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 2,897.28 x 1,931.58 um
+   * - Die, with the margins
+     - 2,917.44 x 1,954.26 um
+   * - Die area
+     - 5,701,436 um2
+   * - Utilization of the routed cells
+     - 65.9%
+
+This is the goal on ``die_area_um2`` from RTL freeze on. The first full pass itself ran on the smaller trial core above, where the routed cells fill 73.6% of the free core.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``5263b47``, the last change to ``rtl/``. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 Pins
 ~~~~
