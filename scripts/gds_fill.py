@@ -83,6 +83,7 @@ def fill_group(job):
             square.shapes(fill_layer).insert(db.Box(0, 0, size, size))
             squares.append((size, square))
             fill_cells.append(square)
+        holders = []
         for row in range(rows):
             for column in range(columns):
                 box = db.Box(die.left + column * tile, die.bottom + row * tile,
@@ -104,18 +105,26 @@ def fill_group(job):
                 free = db.Region(box.enlarged(-space // 2, -space // 2)) - blocked
 
                 # Fill the large squares first and the small ones into what is left, spaced to reach the target
+                # Each tile's fill goes into a cell of its own, which joins the top cell once every tile is done,
+                # because queries on a top cell that keeps gaining instances get slower with each tile.
+                holder = layout.create_cell(f"FILL_{spec['name']}_{row}_{column}")
+                holders.append(holder)
+                fill_cells.append(holder)
                 for size, square in squares:
                     if free.is_empty() or need <= 0:
                         break
                     closest = size + space
                     coverage = min((size / closest) ** 2, need / free.area())
                     pitch = max(closest, int(math.ceil(size / math.sqrt(coverage) / 10.0)) * 10)
-                    top.fill_region(free, square.cell_index(), fc_bbox=db.Box(0, 0, size, size),
-                                    row_step=db.Vector(pitch, 0), column_step=db.Vector(0, pitch),
-                                    origin=db.Point(box.left, box.bottom))
-                    placed = db.Region(top.begin_shapes_rec_touching(fill_layer, box)) & db.Region(box)
+                    holder.fill_region(free, square.cell_index(), fc_bbox=db.Box(0, 0, size, size),
+                                       row_step=db.Vector(pitch, 0), column_step=db.Vector(0, pitch),
+                                       origin=db.Point(box.left, box.bottom))
+                    placed = db.Region(holder.begin_shapes_rec(fill_layer)) & db.Region(box)
                     need = spec["target"] * box.area() - (drawn & db.Region(box)).area() - placed.area()
                     free -= placed.sized(space)
+        for holder in holders:
+            if not holder.is_empty():
+                top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
         added = db.Region(top.begin_shapes_rec(fill_layer)).area()
         lines.append(f"gds fill: {spec['name']} in {time.time() - started:.0f} s, "
                      f"adding {100.0 * added / die.area():.1f}% of the die")
