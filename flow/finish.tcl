@@ -33,6 +33,18 @@ set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "finish: $violations routing violations, $antennas antenna violations"
 
+# Rename every net that shares its name with an instance
+# Verilog keeps cells and wires in one namespace, so a netlist written with both names can't be read back.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed off their instances' names"
+
 save_stage 9_final
 write_verilog $be_dir/harbor_eq.v
 
