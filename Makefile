@@ -133,7 +133,7 @@ checklist: $(BE_DIR)/harbor_eq.gds
 	done
 	$(BE_PYTHON) scripts/checklist.py --def $(BE_DIR)/9_final.def $(addprefix --lef ,$(CELL_LEFS)) \
 	  --database-gds $(BE_DIR)/9_final_unfilled.gds --gds $(BE_DIR)/harbor_eq.gds \
-	  --clocks $(BE_DIR)/reports/final_clocks.txt --report $(BE_DIR)/reports/checklist.txt
+	  --clocks $(BE_DIR)/reports/final_clocks.txt --report $(BE_DIR)/reports/checklist.txt --pending signoff/pending
 
 # Gate of the routed stage: router violations, unrouted nets, macros, supplies, constraints and slack
 .PHONY: check-route

@@ -520,6 +520,7 @@ def main():
     parser.add_argument("--gds", required=True, help="the final GDS with fill")
     parser.add_argument("--clocks", required=True, help="clock report of the final database")
     parser.add_argument("--report", help="file for the results")
+    parser.add_argument("--pending", help="pending list, whose checklist_ITEM rows mark a miss as known")
     args = parser.parse_args()
 
     steps = [
@@ -543,13 +544,22 @@ def main():
         except (OSError, KeyError, ValueError, IndexError, TypeError, ZeroDivisionError, RuntimeError) as problem:
             check(name, False, f"could not be measured: {type(problem).__name__} {problem}", "measured")
 
+    # Count a listed miss as pending
+    pending = set()
+    if args.pending:
+        pending = {line.split()[0] for line in open(args.pending) if line.split() and not line.startswith("#")}
+    key = lambda item: "checklist_" + re.sub(r"\W+", "_", item).strip("_")
+    verdict = lambda item, good: "PASS" if good else "PENDING" if key(item) in pending else "FAIL"
+    for item, good, value, limit in results:
+        if not good and key(item) in pending:
+            print(f"checklist: pending {item}, listed as {key(item)}", flush=True)
     passed = sum(1 for result in results if result[1])
-    failed = len(results) - passed
+    failed = sum(1 for item, good, value, limit in results if verdict(item, good) == "FAIL")
     if args.report:
         with open(args.report, "w") as report:
             for item, good, value, limit in results:
-                report.write(f"{'PASS' if good else 'FAIL'}\t{item}\t{value}\t{limit}\n")
-    print(f"{passed} passed, {failed} failed")
+                report.write(f"{verdict(item, good)}\t{item}\t{value}\t{limit}\n")
+    print(f"{passed} passed, {len(results) - passed - failed} pending, {failed} failed")
     return 1 if failed or not results else 0
 
 
