@@ -76,6 +76,11 @@ check-floorplan: $(PNR_DIR)/placed.def
 layout-image: $(PNR_DIR)/placed.def
 	DEF=$< PNG=$(PNR_DIR)/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
 
+# Picture of the final layout, which doc/layout.png is a copy of
+.PHONY: final-image
+final-image: $(BUILD)/be/9_final.def
+	DEF=$< PNG=$(BUILD)/be/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl
+
 # Scan, clock tree, routing, finishing and hand-off views
 BE_DIR ?= $(BUILD)/be
 BE_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 
-# Read the placed layout
+# Read the layout
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
