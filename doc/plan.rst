@@ -354,7 +354,7 @@ The street and the gap were first 40 and 60 um wide. On the clock-tree database 
 Outline
 ~~~~~~~
 
-The outline is set from the routed standard-cell area of the first full pass (build of commit ``5024387``), which is 2.805 mm2 in 153,157 cells, counted without fill and decap. At 66% those cells need 4.250 mm2 of free core, so with the macros the core is 5.587 mm2. At 1.5:1 that is 2,894.8 x 1,929.9 um, which rounds up to 511 rows of 3.78 um and 6,036 sites of 0.48 um.
+The outline is set from the routed standard-cell area of the first full pass (build of commit ``daaa68b``), which is 2.805 mm2 in 153,157 cells, counted without fill and decap. At 66% those cells need 4.250 mm2 of free core, so with the macros the core is 5.587 mm2. At 1.5:1 that is 2,894.8 x 1,929.9 um, which rounds up to 511 rows of 3.78 um and 6,036 sites of 0.48 um.
 
 .. list-table::
    :header-rows: 1

@@ -8,3 +8,8 @@ pnr_place_3,synthesized (8 lanes),place,0.214,0.00,0.057,208% tightest; 976 edge
 pnr_place_l3,synthesized (3 lanes; c1e4504),place,-0.055,-0.05,0.072,213% tightest; 927 edges short,not routed,2894469,68.3,runs/place_three_lanes.rst
 be_eight_lanes,eight lanes,cts,-0.033,-0.03,0.100,global route overflows at the south strip (1129 nets for 627 tracks),not routed,4126474,74,runs/be_placed_design.rst
 be_three_lanes_placed,three lanes,cts,0.052,0.00,0.077,global route overflows between buffer banks 4 and 5 (481 nets for 165 tracks),not routed,2957904,76,runs/be_placed_design.rst
+be_street_50,three lanes (solver area changes),global route,-6.173,-1148.59,-2.215,"4805 gcell edges over derated capacity, 7 over free tracks",not routed,,,runs/route_first_pass.rst
+be_street_120,three lanes (solver area changes),global route,-3.406,-37.80,-0.194,every edge with free tracks,not routed,,,runs/route_first_pass.rst
+be_reset_bound,three lanes (solver area changes),global route,-1.541,-7.68,-0.063,every edge with free tracks,not routed,,,runs/route_first_pass.rst
+be_decap_rows,three lanes (solver area changes),route,-0.822,-3.01,0.082,every edge with free tracks,624,,,runs/route_first_pass.rst
+be_first_route,three lanes (daaa68b),route,-0.554,-0.55,-0.023,every edge with free tracks,0,2804874,73.6,runs/route_first_pass.rst
