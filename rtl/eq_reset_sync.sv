@@ -21,7 +21,14 @@ module eq_reset_sync (
     end
   end
 
-  // Bypass in scan so that the reset port controls every flop
-  assign rst_out_n = test_mode ? rst_in_n : synced_n;
+  // Bypass in scan so that the reset port controls every flop.
+  // The kit's multiplexer is instantiated so that synthesis keeps it as written: built from gates, the bypass took a
+  // consensus term that left the raw reset on the functional reset net past the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (synced_n),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
