@@ -48,7 +48,7 @@ scan-sim:
 
 # Known control outputs after reset, on the RTL and on a netlist (NETLIST, by default the synthesized one)
 XCHECK_DIR = $(SIM_DIR)/xcheck
-XCHECK_MODELS = tb/models/sg13g2_slgcp_1.sv $(SIM_MACROS)
+XCHECK_MODELS = tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_mux2_1.sv $(SIM_MACROS)
 XCHECK_RTL_FAULT = tests/cases/xcheck/rtl_fault.txt
 XCHECK_NETLIST_FAULT = tests/cases/xcheck/netlist_fault.txt
 XCHECK_RTL_SIM = $(SIM_RUN) $(SIM_DEFINES) --top reset_x_tb -f $(1)/files.f

@@ -57,6 +57,11 @@ set clock_gates [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1}]
 puts "synth: keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
+# Keep the reset synchronizers' bypass multiplexers as instantiated
+set reset_muxes [get_cells -hierarchical -filter {ref_name == sg13g2_mux2_1}]
+puts "synth: keeping [llength $reset_muxes] reset bypass multiplexers"
+set_dont_touch $reset_muxes
+
 # Build at high effort, which met the clock estimate where the default effort missed it by 0.4 ns
 synthesize -effort high -stages [file join $out_dir stages]
 
