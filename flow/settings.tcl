@@ -40,6 +40,9 @@ if {[info exists ::env(PNR_SDC_DIR)]} {
 
 # Floorplan
 set core_utilization 0.66
+# The outline of the plan's Outline section, sized from the first full pass's routed cell area at 66%
+set core_width 2897.28
+set core_height 1931.58
 set utilization_tolerance 0.04
 set core_aspect 1.5
 set core_margin 10.0
@@ -48,6 +51,8 @@ set row_height 3.78
 set buffer_channel 80.0
 set south_strip 100.0
 set matrix_column_gap 120.0
+# Matrix rows 2 and 3 face away from each other; their layouts break Metal2 and N-well spacing where they abut
+set matrix_row_gap 3.78
 set zone_spacing 4.0
 set west_street 120.0
 set halo_pin_side 4.0

@@ -186,9 +186,11 @@ def main():
     utilization = cell_area / (core_w * core_h - macro_area)
     target = number("core_utilization")
     tolerance = number("utilization_tolerance")
-    check.item("utilization", abs(utilization - target) <= tolerance,
+    # The outline is sized for the target on the routed cell area, to which the clock trees, repair, spares and
+    # decap still add, so a placement may only not exceed it. The checklist measures the target on the final layout.
+    check.item("utilization", utilization <= target + tolerance,
                f"{100 * utilization:.1f}% of {core_w * core_h - macro_area:.0f} um2 ({len(cells)} cells, "
-               f"{cell_area:.0f} um2), target {100 * target:.0f} +- {100 * tolerance:.0f}")
+               f"{cell_area:.0f} um2), at most {100 * (target + tolerance):.0f} at placement")
 
     # Keep-outs
     in_halo = []

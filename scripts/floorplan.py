@@ -150,6 +150,12 @@ def main():
     core_area = placed_area / number("core_utilization") + macro_area
     height = snap(math.sqrt(core_area / number("core_aspect")), row)
     width = snap(height * number("core_aspect"), site)
+    # A stated outline takes the place of the one sized from the netlist
+    if "core_width" in settings and "core_height" in settings and not args.cell_area:
+        log(f"outline sized from the netlist {width:.2f} x {height:.2f} um, stated {number('core_width'):.2f} x {number('core_height'):.2f} um")
+        width, height = number("core_width"), number("core_height")
+        if abs(width / site - round(width / site)) > 1e-6 or abs(height / row - round(height / row)) > 1e-6:
+            sys.exit(f"floorplan: the stated core {width} x {height} um is not a whole number of sites and rows")
     margin_x = snap_up(number("core_margin"), site)
     margin_y = snap_up(number("core_margin"), row)
     utilization = placed_area / (width * height - macro_area)
@@ -224,10 +230,12 @@ def main():
     row4 = clear_up(snap_up(south, row), matrix_h)
     row1 = clear_down(snap_down(height - matrix_h, row), matrix_h)
     lane_channel = (row1 - row4 - 3 * matrix_h) / 2
-    row3 = snap_down(row4 + matrix_h + lane_channel, row)
-    while not (clear(row3, matrix_h) and clear(row3 + matrix_h, matrix_h)):
+    row_gap = snap_up(number("matrix_row_gap"), row)
+    row3 = snap_down(row4 + matrix_h + lane_channel - row_gap / 2, row)
+    row2 = clear_up(snap_up(row3 + matrix_h + row_gap, row), matrix_h)
+    while not clear(row3, matrix_h):
         row3 = round(row3 - row, 3)
-    row2 = round(row3 + matrix_h, 3)
+        row2 = clear_up(snap_up(row3 + matrix_h + row_gap, row), matrix_h)
     rows = [(row1, "R0"), (row2, "MX"), (row3, "R0"), (row4, "MX")]
     ordered = bank_order(matrices)
     # Banks 0 to 3 face the north lane channel and banks 4 to 7 the south one.
@@ -260,7 +268,7 @@ def main():
         else:
             mouths.append((x1, y1, x1 + depth, y2))
             mouths.append((x2 - depth, y1, x2, y2))
-    # Keep the gap between the matrix columns free where rows 2 and 3 stand back to back.
+    # Keep the gap between the matrix columns free where rows 2 and 3 stand nearly back to back.
     mouths.append((left_x + matrix_w, row3, right_x, row2 + matrix_h))
 
     # Place the pins by edge
