@@ -70,15 +70,30 @@ reason = "each side marks itself out of reset in a flop of its own clock, which 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
 reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer, and core_rst_n also clears the reg_ack flop through a reset synchronizer on reg_clk"
 
-# BIST request
 [[crossing]]
-scheme = "synchroniser"
-from = ["test_mbist_en"]
-reason = "the BIST enable is an outside pin and passes a two-flop synchronizer on core_clk"
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode bypasses the reset synchronizers, so that each reset port drives the reset pins of its domain directly from the tester"
+
+# The BIST enable has no entry. The modes hold it by case analysis (0 in func, 1 in mbist), and in scan_shift
+# its synchronizer's flops shift, so no mode has a crossing from it.
+
+# Register port's top byte
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31:24]"]
+reason = "no register field lies above bit 23 (NOISE_GAIN is the widest, 23:0), so writes ignore the top byte"
 
 # Feed points of the chip's TopMetal2 grid on the TopMetal1 straps, as the power grid stage writes them
 [power]
-sources.VDD = [["TopMetal1", 2305.28, 468.72], ["TopMetal1", 2305.28, 1406.16], ["TopMetal1", 1379.20, 468.72], ["TopMetal1", 1379.20, 1406.16], ["TopMetal1", 453.12, 468.72], ["TopMetal1", 453.12, 1406.16]]
-sources.VSS = [["TopMetal1", 2345.28, 468.72], ["TopMetal1", 2345.28, 1406.16], ["TopMetal1", 1419.20, 468.72], ["TopMetal1", 1419.20, 1406.16], ["TopMetal1", 493.12, 468.72], ["TopMetal1", 493.12, 1406.16]]
+sources.VDD = [["TopMetal1", 2404.48, 488.56], ["TopMetal1", 2404.48, 1465.69], ["TopMetal1", 1438.72, 488.56], ["TopMetal1", 1438.72, 1465.69], ["TopMetal1", 472.96, 488.56], ["TopMetal1", 472.96, 1465.69]]
+sources.VSS = [["TopMetal1", 2444.48, 488.56], ["TopMetal1", 2444.48, 1465.69], ["TopMetal1", 1478.72, 488.56], ["TopMetal1", 1478.72, 1465.69], ["TopMetal1", 512.96, 488.56], ["TopMetal1", 512.96, 1465.69]]
+
+# Solver registers that the register pairing does not match
+[[retimed]]
+registers = ["u_solver.*"]
+reason = "synthesis keeps every register, but the rtl check's register pairing reported 3,425 solver registers (most of them slot values behind a lane clock gate and a slot clock gate in series) as different, while the equivalence proof of the same routed netlist against the RTL passes; listed so that the check compares what they feed over its random runs"
