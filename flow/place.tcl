@@ -134,6 +134,13 @@ foreach entry $shared {
 }
 puts "place: [llength $shared] nets reach macros in several channels, $branches branch buffers added"
 
+# Buffer the ports
+# The scan ports get their buffers when the chains are stitched, and the test inputs a tree of their own.
+set test_port_nets [get_nets -of_objects [get_ports {test_scan_in[*] test_scan_out[*] test_mode test_scan_en}]]
+set_dont_touch $test_port_nets
+buffer_ports -inputs -outputs
+unset_dont_touch $test_port_nets
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

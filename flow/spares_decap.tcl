@@ -6,6 +6,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Lift the partial blockages of the channel mouths
+# They keep global placement from packing the mouths, but the legalizer treats them as full, which kept decap
+# and spares out of the 120 um gap between the matrix columns.
+set lifted 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+puts "spares: lifted $lifted partial blockages"
+
 # Collect the free row area by row line, clear of macros and blockages
 set row_height_dbu [expr {round($row_height * $dbu)}]
 set core [$block getCoreArea]
@@ -29,21 +41,24 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-proc free {x y} {
-  global row_spans blocked core row_height_dbu
+proc in_row {x y} {
+  global row_spans core row_height_dbu
   set line [expr {int(floor(($y - [$core yMin]) / double($row_height_dbu)))}]
   if {![info exists row_spans($line)]} {
     return 0
   }
-  set in_row 0
   foreach span $row_spans($line) {
     lassign $span x0 x1
     if {$x >= $x0 && $x < $x1} {
-      set in_row 1
-      break
+      return 1
     }
   }
-  if {!$in_row} {
+  return 0
+}
+
+proc free {x y} {
+  global blocked
+  if {![in_row $x $y]} {
     return 0
   }
   foreach box $blocked {
@@ -89,7 +104,7 @@ proc add_cell {master name x y} {
 # Each cluster holds a few sizes of common gates and one flop on core_clk. Gate inputs, the flop's data and
 # reset are tied, and the flop stays on the clock so that the tree drives it. Gates and ties are kept from
 # repair by dont_touch, and the flop is left free because the tree builder refuses a dont_touch sink.
-set spare_pitch 140.0
+set spare_pitch 130.0
 set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_a21oi_2 sg13g2_mux2_2}
 set spare_flop sg13g2_dfrbpq_1
 set clock_net [$block findNet core_clk]
@@ -135,13 +150,14 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 }
 
 # Add clusters where rows lie farther from every cluster than a grid of the pitch would leave them
-# Grid points that fall on macros are moved or dropped, which leaves gaps beside the macros.
+# Grid points that fall on macros are moved or dropped, which leaves gaps beside the macros. Rows under the halos
+# count too, although no cluster can stand there.
 set reach [expr {$pitch / sqrt(2.0)}]
 set sample [expr {round(10.0 * $dbu)}]
 set points {}
 for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sample} {
   for {set x [expr {[$core xMin] + $sample / 2}]} {$x < [$core xMax]} {incr x $sample} {
-    if {[free $x $y]} {
+    if {[in_row $x $y]} {
       set nearest 1e18
       foreach centre $centres {
         lassign $centre cx cy
@@ -157,6 +173,10 @@ while {[llength $points]} {
     break
   }
   lassign $farthest fx fy
+  set place [nearest_free $fx $fy [expr {round(20.0 * $dbu)}]]
+  if {[llength $place]} {
+    lassign $place fx fy
+  }
   lappend centres [list $fx $fy]
   set points [lmap point $points {
     lassign $point x y nearest

@@ -65,21 +65,30 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Split loads of {x y iterm} into groups of the fanout limit by halving the longer side
+# Split loads of {x y iterm} into groups of the fanout limit and span by halving the longer side
+# The test nets are constant in every mode, so repair never sees their slew: a buffer that drove eight loads
+# across the die broke the slew limit of the clock gates' test enables. Groups of three or more loads are
+# therefore also split until their box is at most tree_span um in width plus height.
 set tree_fanout 8
+set tree_span 300.0
 proc split_loads {loads} {
-  global tree_fanout
-  if {[llength $loads] <= $tree_fanout} {
-    return [list $loads]
-  }
+  global tree_fanout tree_span
   set xs [lmap load $loads { lindex $load 0 }]
   set ys [lmap load $loads { lindex $load 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $loads]
+  if {$count <= $tree_fanout && ($count <= 2 || $width + $height <= $tree_span)} {
+    return [list $loads]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set loads [lsort -real -index $axis $loads]
-  set groups [expr {([llength $loads] + $tree_fanout - 1) / $tree_fanout}]
-  set cut [expr {(($groups + 1) / 2) * $tree_fanout}]
+  if {$count <= $tree_fanout} {
+    set cut [expr {($count + 1) / 2}]
+  } else {
+    set groups [expr {($count + $tree_fanout - 1) / $tree_fanout}]
+    set cut [expr {(($groups + 1) / 2) * $tree_fanout}]
+  }
   concat [split_loads [lrange $loads 0 $cut-1]] [split_loads [lrange $loads $cut end]]
 }
 
