@@ -59,45 +59,10 @@ foreach gate $macro_gates {
 detailed_placement
 
 # Build the register trees
-# The kit's fanout limit of 8 holds on clock nets too.
-set_cts_config -sink_clustering_size 8
+# The kit's fanout limit of 8 holds on clock nets too. Clusters are kept to 80 um, because a wider one took sinks
+# on both sides of a matrix bank, whose leaf net then ran round the bank (0.34 pF, 0.57 ns of slew at fast).
+set_cts_config -sink_clustering_size 8 -sink_clustering_max_diameter 80
 build_clock_tree 0.15
-
-# Buffer the gated clocks that the tree builder left on their gate
-# The builder gives no tree to a gate of ten sinks or fewer, and the gate's weak output then broke the 150 ps
-# clock slew limit at the typical corner, which the flow does not time.
-set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm GATE] eq "NULL" || $inst in $macro_gates} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set sinks {}
-  set registers 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-      set sink [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || [$sink findITerm GATE] ne "NULL" || ![[$sink getMaster] isSequential]} {
-        set registers 0
-      }
-    }
-  }
-  if {!$registers || [llength $sinks] < 4 || [llength $sinks] > 10} {
-    continue
-  }
-  set xs [lmap iterm $sinks { lindex [centre [$iterm getInst]] 0 }]
-  set ys [lmap iterm $sinks { lindex [centre [$iterm getInst]] 1 }]
-  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  set pins [lmap iterm $sinks { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name gated_clock_buffer \
-    -net_name gated_clock_buffer
-  incr gate_buffers
-}
-puts "cts: $gate_buffers gated clocks of 4 to 10 registers buffered behind their gate"
 
 # Build the macro tree from a root buffer beside the clock port
 set clock_port_net [[$block findBTerm core_clk] getNet]
