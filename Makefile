@@ -170,6 +170,7 @@ ci: model-test function
 	@echo "ci: 11 passed, 0 failed"
 
 # Sign-off: the level from a clean build to GDS and views, the project's own scripts, then the whole sign-off run
+# RECORD=--record renews runs/signoff.csv, the figures that the record check compares with.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth cells THREADS=8
@@ -181,7 +182,7 @@ signoff:
 	$(MAKE) xcheck
 	$(MAKE) scan-sim NETLIST=$(BE_DIR)/9_final.def
 	$(MAKE) equiv NETLIST=$(BE_DIR)/9_final.def THREADS=8
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff
+	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff $(RECORD)
 
 # Equivalence of a netlist or DEF with the RTL
 NETLIST ?= $(SYNTH_DIR)/harbor_eq.v

@@ -306,7 +306,7 @@ The core holds 16 macros and the standard cells at 66% utilization, on a 1.5:1 r
      - 8
      - 0.770
 
-``scripts/floorplan.py`` sizes the core from the synthesized netlist. The first full pass used 2.154 mm2 of cells and 0.357 mm2 more for the scan flops, which at 66% need 3.805 mm2 beside the 1.337 mm2 of macros. That gave a core of 2,778.24 x 1,852.20 um and a die of 2,798.40 x 1,874.88 um, with a margin of 10.08 um in x and 11.34 um in y. The outline for the next pass is set from that pass's routed cell area in Outline below.
+``scripts/floorplan.py`` lays out the core of the Outline section below, 2,897.28 x 1,931.58 um, in a die of 2,917.44 x 1,954.26 um, with a margin of 10.08 um in x and 11.34 um in y. Sized from the synthesized netlist alone (2.156 mm2 of cells and 0.357 mm2 more for the scan flops at 66%), the core would be 2,778.24 x 1,852.20 um. The first full pass ran on that trial core, where routing took utilization to 73.6%.
 
 Macros
 ~~~~~~
@@ -317,7 +317,7 @@ No macro edge may lie under a Metal5 strap. A strap across an edge gets one via 
 
 The buffer banks form a column of four face-to-face pairs along the west edge, from the top of the core down. In each pair the lower bank is in MX and the upper one in R0, so both face the 80 um channel between them. Each channel is fenced for the read registers, collars and clock gates of its two banks and the repair cells beside them, so that the buffer's queue and read multiplexer stand outside it. The fences are lifted after placement.
 
-The matrix banks form two columns of four rows. Row 1 (north) is in R0 and row 2 in MX, so both face the north lane channel, and rows 3 (R0) and 4 (MX) face the south one. Banks 0 to 3 stand in rows 1 and 2 and banks 4 to 7 in rows 3 and 4. Rows 2 and 3 stand back to back.
+The matrix banks form two columns of four rows. Row 1 (north) is in R0 and row 2 in MX, so both face the north lane channel, and rows 3 (R0) and 4 (MX) face the south one. Banks 0 to 3 stand in rows 1 and 2 and banks 4 to 7 in rows 3 and 4. Rows 2 and 3 face away from each other, about 10 um apart. They must not abut, because the two macros' layouts then break the Metal2 and N-well spacing rules where they touch.
 
 Zones
 ~~~~~
@@ -331,7 +331,7 @@ A row of macros is a wall to north-south wiring, which can pass only where no ma
      - Extent in the core (um)
      - Contents
    * - Buffer column
-     - x 0 to 596, y 537 to 1,846
+     - x 0 to 596, y 616 to 1,926
      - buffer banks and their four channels
    * - South-west
      - x 0 to 596, below the column
@@ -341,12 +341,12 @@ A row of macros is a wall to north-south wiring, which can pass only where no ma
      - north-south wiring to the buffer channels, the buffer queue and read multiplexer
    * - Bank block
      - x 717 to 2,243
-     - the matrix banks, the two lane channels (about 590 um tall) with the lanes and the crossbar, and a 120 um gap between the bank columns
+     - the matrix banks, the two lane channels (about 630 um tall) with the lanes and the crossbar, and a 120 um gap between the bank columns
    * - South strip
      - below the bank block, about 100 um
      - register port, register file, sequencer, BIST controller, clock entry and reset synchronizers
    * - East zone
-     - x 2,247 to 2,778
+     - x 2,247 to 2,897
      - equalizer with its tap sets and output stage
 
 The street and the gap were first 40 and 60 um wide. On the clock-tree database the global router then found over 4,800 gcell edges over their derated capacity, with the worst at the buffer channel mouths, in the street beside the middle bank rows and in the gap, where more than 160 signals cross between the lane channels against the 40 that the review assumed. At 120 um both route with free tracks on every edge.
@@ -370,12 +370,12 @@ The outline is set from the routed standard-cell area of the first full pass (bu
    * - Utilization of the routed cells
      - 65.9%
 
-This is the goal on ``die_area_um2`` from RTL freeze on. The first full pass itself ran on the smaller trial core above, where the routed cells fill 73.6% of the free core.
+This is the goal on ``die_area_um2`` from RTL freeze on, and the layout uses it from the second full pass on. The first full pass ran on the smaller trial core above, where the routed cells fill 73.6% of the free core.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``5263b47``, the last change to ``rtl/``. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit ``5263b47``. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change has been made. The reset synchronizers' scan bypass is the kit's multiplexer cell, which synthesis keeps as written, because the first whole sign-off run failed the ``core_rst_n`` crossing and the ``core_rst_n`` to ``s_axis_tready`` budget where synthesis had built the bypass with a consensus term.
 
 Pins
 ~~~~
