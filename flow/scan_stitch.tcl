@@ -269,6 +269,26 @@ foreach port {test_scan_en test_mode} {
   buffer_tree $port
 }
 
+# Keep repair off the test trees
+# Later repair rebuffered a scan enable branch into ten loads, past the fanout limit of 8, on nets that no mode times.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[regexp {^test_(scan_en|mode)_(n_)?tree_|^test_mode_invert$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $net setDoNotTouch 1
+      }
+    }
+    incr kept
+  }
+}
+foreach port {test_scan_en test_mode} {
+  [$block findNet $port] setDoNotTouch 1
+}
+puts "scan stitch: $kept test tree cells kept from repair"
+
 # Legalize the new buffers
 detailed_placement
 check_placement
