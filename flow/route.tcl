@@ -52,6 +52,17 @@ if {$step eq "global"} {
   global_route -start_incremental
   global_route -end_incremental
 
+  # Repair the nets that the antenna round rerouted
+  # Its incremental route left one gate driving 0.28 pF in the solver's scale unit, 1.2 ns short of setup.
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  check_placement
+  global_route -start_incremental
+  global_route -end_incremental
+
   estimate_parasitics -global_routing
   report_scenes global_route
   save_stage 7_global_route
