@@ -11,31 +11,110 @@ import time
 import klayout.db as db
 
 # Fill shapes of each layer, on the kit's filler datatype 22
-# sizes are the squares' sides, largest first, space the least gap between fill squares, keep the gap to drawn shapes of the
-# layer and to the keep-out layers, in um. target is the density that each tile is filled up to.
+# sizes are the squares' sides, largest first, space the least gap between fill shapes, keep the gap to drawn shapes of the
+# layer, in um. avoid lists keep-out layers with their own gap. target is the density that each tile is filled up to.
 # Activ and GatPoly fill stays outside every cell, since the cells' wells and implants leave no room.
+# Metal2 to Metal4 also get rectangles laid along their routing direction, which reach into the gaps between routed
+# wires that no square fits.
 # TopMetal2 gets none, because it belongs to the chip.
+TRANS = ((26, 0), 1.0)
 LAYERS = [
     {"name": "Activ", "layer": 1, "sizes": [3.4], "space": 1.6, "keep": 1.1, "target": 0.40,
-     "avoid": [(5, 0), (6, 0), (14, 0), (26, 0), (28, 0), (31, 0)], "outside_cells": True},
+     "avoid": [((5, 0), 1.1), ((6, 0), 1.1), ((14, 0), 1.1), ((26, 0), 1.1), ((28, 0), 1.1), ((31, 0), 1.1)],
+     "outside_cells": True},
     {"name": "GatPoly", "layer": 5, "sizes": [2.0], "space": 1.2, "keep": 1.1, "target": 0.20,
-     "avoid": [(1, 0), (1, 22), (6, 0), (14, 0), (26, 0), (28, 0), (31, 0)], "outside_cells": True},
-    {"name": "Metal1", "layer": 8, "sizes": [3.0, 2.0, 1.0], "space": 0.45, "keep": 0.45, "target": 0.5, "avoid": [(26, 0)]},
-    {"name": "Metal2", "layer": 10, "sizes": [3.0, 2.0, 1.0], "space": 0.45, "keep": 0.45, "target": 0.5, "avoid": [(26, 0)]},
-    {"name": "Metal3", "layer": 30, "sizes": [3.0, 2.0, 1.0], "space": 0.45, "keep": 0.45, "target": 0.5, "avoid": [(26, 0)]},
-    {"name": "Metal4", "layer": 50, "sizes": [3.0, 2.0, 1.0], "space": 0.45, "keep": 0.45, "target": 0.5, "avoid": [(26, 0)]},
-    {"name": "Metal5", "layer": 67, "sizes": [3.0, 2.0, 1.0], "space": 0.45, "keep": 0.45, "target": 0.5, "avoid": [(26, 0)]},
-    {"name": "TopMetal1", "layer": 126, "sizes": [5.0], "space": 3.05, "keep": 3.0, "target": 0.35, "avoid": [(26, 0)]},
+     "avoid": [((1, 0), 1.1), ((1, 22), 1.1), ((6, 0), 1.1), ((14, 0), 1.1), ((26, 0), 1.1), ((28, 0), 1.1),
+               ((31, 0), 1.1)], "outside_cells": True},
+    {"name": "Metal1", "layer": 8, "sizes": [3.0, 2.0, 1.0], "space": 0.42, "keep": 0.42, "target": 0.5, "avoid": [TRANS]},
+    {"name": "Metal2", "layer": 10, "sizes": [5.0, 3.0], "space": 0.42, "keep": 0.42, "target": 0.5, "avoid": [TRANS],
+     "direction": "vertical"},
+    {"name": "Metal3", "layer": 30, "sizes": [5.0, 3.0], "space": 0.42, "keep": 0.42, "target": 0.5, "avoid": [TRANS],
+     "direction": "horizontal"},
+    {"name": "Metal4", "layer": 50, "sizes": [5.0, 3.0], "space": 0.42, "keep": 0.42, "target": 0.5, "avoid": [TRANS],
+     "direction": "vertical"},
+    {"name": "Metal5", "layer": 67, "sizes": [3.0, 2.0, 1.0], "space": 0.42, "keep": 0.42, "target": 0.5, "avoid": [TRANS]},
+    {"name": "TopMetal1", "layer": 126, "sizes": [5.0], "space": 3.05, "keep": 3.0, "target": 0.35,
+     "avoid": [((26, 0), 4.9)]},
 ]
+STRIP_LENGTHS = [5.0, 3.0, 2.0, 1.0]
+STRIP_WIDTHS = (1.0, 5.0)
 FILL_DATATYPE = 22
 BOUNDARY = (189, 0)
 CELL_BOUNDARY = (189, 4)
 MACRO_LAYERS = {1, 5, 8, 10, 30, 50}
-
+PIN_DATATYPE = 2
+GRID_UM = 0.005
 
 
 def um(value, dbu):
     return int(round(value / dbu))
+
+
+def spans(low, high, space, longest, grid):
+    """Split an interval into the fewest pieces of at most longest, space apart, on the grid."""
+    count = -(-(high - low + space) // (longest + space))
+    units = (high - low - (count - 1) * space) // grid
+    pieces = []
+    for index in range(count):
+        length = (units // count + (1 if index < units % count else 0)) * grid
+        pieces.append((low, low + length))
+        low += length + space
+    return pieces
+
+
+def strips(free, box, space, vertical, dbu):
+    """Rectangles inside free, space apart, laid along the routing direction into the gaps between wires."""
+    flip = db.Trans(db.Trans.M45)
+    if not vertical:
+        free = free.transformed(flip)
+        box = box.transformed(flip)
+    half = space // 2
+    shortest, widest = (um(width, dbu) for width in STRIP_WIDTHS)
+    grid = um(GRID_UM, dbu)
+    placed = []
+
+    # Cut the room around free into boxes, first across the routing direction and then along it
+    # Cuts across keep each clear stretch between two wires whole, and the second pass takes what the first left too
+    # short. Each box loses half a space all round, which keeps the rectangles a space apart and inside free.
+    for orientation in (db.Polygon.PO_horizontal, db.Polygon.PO_vertical):
+        pieces = free.sized(half).decompose_convex_to_region(orientation)
+        pieces.merged_semantics = False
+        found = []
+        for piece in pieces.with_bbox_min(shortest + space, None, False).each():
+            if not piece.is_box():
+                continue
+            inner = piece.bbox().enlarged(-half, -half)
+            for left, right in spans(inner.left, inner.right, space, widest, grid):
+                for bottom, top in spans(inner.bottom, inner.top, space, widest, grid):
+                    found.append(db.Box(left, bottom, right, top))
+        if found:
+            free = free - db.Region(found).sized(space)
+            placed += found
+
+    # Lay bands of each length across the routing direction into what is left, twice, the second time shifted by
+    # half a pitch, and keep the stretches of each band that are free over its whole length
+    # Alternate bands go into separate passes, because a blocked stretch drawn out over the band's length must not
+    # reach the next band of the same pass.
+    for length in [um(length, dbu) for length in STRIP_LENGTHS]:
+        for offset in (0, (length + space) // 2):
+            for parity in (0, 1):
+                bands = db.Region()
+                bottom = box.bottom + offset + parity * (length + space)
+                while bottom + length <= box.top:
+                    bands.insert(db.Box(box.left, bottom, box.right, bottom + length))
+                    bottom += 2 * (length + space)
+                blocked = (bands - free).extents().sized(0, length, 2) & bands
+                found = []
+                for piece in (bands - blocked).with_bbox_width(shortest, None, False).each():
+                    piece_box = piece.bbox()
+                    for left, right in spans(piece_box.left, piece_box.right, space, widest, grid):
+                        found.append(db.Box(left, piece_box.bottom, right, piece_box.top))
+                if found:
+                    free = free - db.Region(found).sized(space)
+                    placed += found
+    if not vertical:
+        placed = [rectangle.transformed(flip) for rectangle in placed]
+    return placed
 
 
 def fill_group(job):
@@ -72,10 +151,12 @@ def fill_group(job):
     for spec in [spec for spec in LAYERS if spec["name"] in names]:
         started = time.time()
         drawn_layer = layout.find_layer(spec["layer"], 0)
-        avoid_layers = [layout.find_layer(*pair) for pair in spec.get("avoid", [])]
+        pin_layer = layout.find_layer(spec["layer"], PIN_DATATYPE)
+        avoid_layers = [(layout.find_layer(*pair), um(distance, dbu)) for pair, distance in spec.get("avoid", [])]
         fill_layer = layout.layer(spec["layer"], FILL_DATATYPE)
         space = um(spec["space"], dbu)
         keep = um(spec["keep"], dbu)
+        margin = max([keep] + [distance for _, distance in avoid_layers])
         squares = []
         for size_um in spec["sizes"]:
             size = um(size_um, dbu)
@@ -88,16 +169,16 @@ def fill_group(job):
             for column in range(columns):
                 box = db.Box(die.left + column * tile, die.bottom + row * tile,
                              min(die.right, die.left + (column + 1) * tile), min(die.top, die.bottom + (row + 1) * tile))
-                window = box.enlarged(keep, keep)
+                window = box.enlarged(margin, margin)
                 drawn = local(drawn_layer, window)
                 need = spec["target"] * box.area() - (drawn & db.Region(box)).area()
                 if need <= 0:
                     continue
 
-                # Keep clear of the drawn shapes, the keep-out layers, the macros and, for the front end, the cells
-                blocked = drawn.sized(keep)
-                for layer_index in avoid_layers:
-                    blocked += local(layer_index, window).sized(keep)
+                # Keep clear of the drawn shapes and pins, the keep-out layers, the macros and, for the front end, the cells
+                blocked = (drawn + local(pin_layer, window)).sized(keep)
+                for layer_index, distance in avoid_layers:
+                    blocked += local(layer_index, window).sized(distance)
                 if spec["layer"] in MACRO_LAYERS:
                     blocked += (macros & db.Region(window)).sized(keep)
                 if spec.get("outside_cells"):
@@ -122,6 +203,14 @@ def fill_group(job):
                     placed = db.Region(holder.begin_shapes_rec(fill_layer)) & db.Region(box)
                     need = spec["target"] * box.area() - (drawn & db.Region(box)).area() - placed.area()
                     free -= placed.sized(space)
+
+                # Lay rectangles along the routing direction into the gaps that the squares leave
+                if spec.get("direction") and need > 0:
+                    for rectangle in strips(free, box, space, spec["direction"] == "vertical", dbu):
+                        if need <= 0:
+                            break
+                        holder.shapes(fill_layer).insert(rectangle)
+                        need -= rectangle.area()
         for holder in holders:
             if not holder.is_empty():
                 top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
