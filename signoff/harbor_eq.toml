@@ -85,7 +85,7 @@ reason = "test_mode bypasses the reset synchronizers, so that each reset port dr
 # Register port's top byte
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[31:24]"]
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register field lies above bit 23 (NOISE_GAIN is the widest, 23:0), so writes ignore the top byte"
 
 # Feed points of the chip's TopMetal2 grid on the TopMetal1 straps, as the power grid stage writes them
