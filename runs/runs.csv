@@ -14,3 +14,5 @@ be_reset_bound,three lanes (solver area changes),global route,-1.541,-7.68,-0.06
 be_decap_rows,three lanes (solver area changes),route,-0.822,-3.01,0.082,every edge with free tracks,624,,,runs/route_first_pass.rst
 be_first_route,three lanes (daaa68b),route,-0.554,-0.55,-0.023,every edge with free tracks,0,2804874,73.6,runs/route_first_pass.rst
 signoff_first_pass,three lanes (daaa68b; final stage ca24508),signoff,-0.848,-1.42,0.032,every edge with free tracks,19 (deck),2804874,80.5 (sign-off figure with macros),runs/signoff_first_pass.rst
+be_second_route,three lanes (f582a4d),route,0.038,0.00,0.053,every edge with free tracks,0,2853282,67.0,runs/second_pass.rst
+signoff_second_pass,three lanes (f582a4d; fill 990f23e),signoff,-0.321,-0.62,0.035,every edge with free tracks,1 (deck),2853282,67.0,runs/second_pass.rst

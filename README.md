@@ -4,38 +4,41 @@ Harbor-EQ is the preamble-assisted MMSE equalizer of an SOQPSK-TG flight-test te
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. It runs from a clean checkout to a routed, filled GDS, and one whole sign-off run has been made on it, with the verdict SIGNOFF FAIL. The RTL is frozen. The misses are listed below and in `signoff/pending`, each with its figure.
+The design is **not signed off**. It runs from a clean checkout to a routed, filled GDS on the stated outline, and the second whole sign-off run, recorded in `runs/signoff.csv`, gave SIGNOFF FAIL. Its only real misses are one setup path of 0.321 ns and one macro output pin 6.7 fF over its load limit, besides the deck's global TopMetal2 density, which the specification leaves to the chip. The other failed items are the configuration's own: pending rows of misses that are now gone, and one unread-input entry whose name matched nothing. The RTL is frozen. Every open item is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from the build of commit `daaa68b` (the flow's files) with the final stage of `ca24508` and the sign-off run of `runs/signoff_first_pass.rst`, run on this machine on 2026-12-23, unless the last column names another run. The run table is `runs/runs.csv`, and the routing runs are described in `runs/route_first_pass.rst`.
+Every figure below comes from the second full pass: the layout built with the flow files of commit `f582a4d` and the fill of `990f23e`, and the sign-off run `make signoff RECORD=--record` on it, on this machine on 2026-12-24. The pass is described in `runs/second_pass.rst`, and the run table is `runs/runs.csv`.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
-| Tap latency at 3 lanes | 18,000 cycles | 17,187 cycles (`FIGURE solve_cycles`) | met | bench workload |
-| Lane count | 3 to 10 | 3 | met | bench workload |
-| Drain rate | 10.33 cycles a bit | 10.000 | met | bench workload |
-| Bench runs | all pass | 12 of 12 | met | `signoff run --only lock,design,bench,coverage,mutants` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | met | same run |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | met | same run |
-| Cells | about 110,000 planned, 220,000 in the limits | 122,966 after synthesis, 153,157 routed without fill and decap | over plan, within the bar | `make synth`, `runs/route_first_pass.rst` |
-| Standard-cell area | about 2.0 mm2 planned | 2.15 mm2 after synthesis, 2.80 mm2 routed | over plan | same |
-| Outline | 1.5:1 at 66% | first pass on a 2,778.24 x 1,852.20 um trial core at 73.6%; outline for the next pass 2,917.44 x 1,954.26 um die (5,701,436 um2) | set at RTL freeze | plan, Outline |
-| Setup at slow, routed | 0 | flow: -0.554 ns (func), -0.506 ns (mbist), +1.499 ns (scan shift), one endpoint (`core_rst_n` to `s_axis_tready`); sign-off: -0.848 ns on that path, -0.238 ns on 5 crossbar endpoints | open | `make route`, `signoff run` |
-| Hold, routed | 0 | flow: -0.023 ns at slow into matrix bank 3, +0.067 ns at fast; sign-off: +0.097 ns at slow, +0.032 ns at fast | open in the flow | `make route`, `signoff run` |
+| Tap latency at 3 lanes | 18,000 cycles | 17,187 cycles (`FIGURE solve_cycles`) | met | sign-off bench |
+| Lane count | 3 to 10 | 3 | met | sign-off bench |
+| Drain rate | 10.33 cycles a bit | 10.000 | met | sign-off bench |
+| Bench runs | all pass | 12 of 12, and gate simulation 24 of 24 | met | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | met | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | met | sign-off mutants |
+| Cells | about 110,000 planned, 220,000 in the limits | 123,253 after synthesis, 153,936 routed without fill and decap | over plan, within the bar | `make cells`, `make checklist` |
+| Standard-cell area | about 2.0 mm2 planned | 2.16 mm2 after synthesis, 2.85 mm2 routed | over plan | same |
+| Outline | 1.5:1 at 66% | core 2,897.28 x 1,931.58 um, die 2,917.44 x 1,954.26 um (5,701,436 um2); routed utilization 67.0% | met | `make checklist` |
+| Setup, routed | 0 | flow +0.038 ns; sign-off -0.321 ns on 7 endpoints of lane 2's crossbar read | open | `make route`, sign-off slack |
+| Hold, routed | 0 | flow +0.053 ns at fast; sign-off passes every mode and corner | met | same |
+| Port budgets | as the interface gives | met in every mode and corner | met | sign-off slack |
 | Global-route overflow | none | every edge over its derated capacity has free tracks | met | `make route` |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | met | `make route`, `make finish` |
-| Equivalence, routed netlist against RTL | proved | proved in 73 s | met | `make equiv NETLIST=build/be/8_route.def` |
-| Scan shift through every chain | all 8 chains | pass on the routed netlist | met | `make scan-sim` |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | met | `make route`, `make finish`, sign-off routing and antenna |
+| Equivalence | proved | routed DEF against the RTL proved by the equivalence checker; sign-off equiv and rtl pass (202 of 79,512 rtl points on random cycles) | met | `make equiv`, sign-off |
+| Clock-domain crossings | every crossing listed and of its scheme | all pass; two stale pending rows fail | met | sign-off crossings |
+| Electrical limits | Liberty and SDC | one macro output over its load (70.71 fF against 64 fF); test-enable slew, port buffers and the 300 fF net are mended | open | sign-off electrical |
+| Clock slew at typical | 150 ps | passes | met | sign-off clocks |
+| Scan shift through every chain | all 8 chains | pass on the final netlist | met | `make scan-sim` |
 | Control outputs known after reset | no X | pass on the RTL | met | `make xcheck` |
-| Macro clock lead at slow | 0.6 to 1.0 ns | 0.613 ns | met | `make checklist` |
-| Decap share | at least 4% | 10.3% | met | `make checklist` |
-| Rows without decap | no 50 um square | 117 um square | open | `make checklist` |
-| Spare cells | 1% of instances, 150 um pitch | 1.29%, farthest row point 154.9 um | pitch open | `make checklist` |
-| Fill density | every layer's rule | Activ, GatPoly, Metal1, Metal5 and TopMetal1 met; Metal2 25.7%, Metal3 28.2%, Metal4 32.2% against 35% | open | `make checklist` |
-| IR drop at peak | 1.0% for the block | 0.459% (145.8 mW) | met | `signoff run` |
-| DRC, LVS | clean, no waiver | LVS clean; DRC 19 markers, all density (Metal2 to Metal4, TopMetal2) | open | `signoff run` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; rtl, structure, crossings, drc, slack, clocks, electrical and record fail | open | `make signoff`, `runs/signoff_first_pass.rst` |
+| Macro clock lead at slow | 0.6 to 1.0 ns | 0.639 ns | met | `make checklist` |
+| Decap | at least 4%, no 50 um square without it | 15.9%, largest bare square 44 um | met | `make checklist` |
+| Spare cells | 1% of instances, 150 um pitch | 1.48%, 129.4 um | met | `make checklist` |
+| Fill density | every layer's rule | every layer within its rule; Metal2 to Metal4 at 38.7%, 39.2%, 45.2% | met | `make checklist` |
+| IR drop at peak | 1.0% for the block | 0.40% on VDD, 0.35% on VSS (148.8 mW) | met | sign-off ir, power |
+| DRC, LVS | clean, no waiver | LVS clean; DRC one marker, `TM2.c` (global TopMetal2 density), every other rule and all fill density rules clean | TopMetal2 open as a tool row | sign-off drc, lvs |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, electrical open; rtl, structure, crossings, drc, slack, clocks and record fail, all but slack's setup and drc's `TM2.c` on stale pending rows or the unread-input entry | open | `make signoff RECORD=--record` |
 
 The level is flat, so its own timing is the flat timing.
 
@@ -45,9 +48,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack and floorplan checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing and slack, against `signoff/pending`); the equivalence proof of the routed netlist; and the scan shift and reset checks. A clean clone of commit `9ccc801` passed it in 37 minutes on this machine, with an empty HOME.
+It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack and floorplan checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing and slack, against `signoff/pending`); the equivalence proof of the routed netlist; and the scan shift and reset checks.
 
-`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks and then the whole sign-off run. It runs outside CI. In this pass its steps were run one by one (`make route`, `make finish`, `make checklist`, `make equiv`, `make xcheck`, `make scan-sim` and the sign-off run), not as the one target, and `make views` was not run. `make views` builds the GDS, LEF, a Liberty file for each corner (each in its own session, from constraints without `set_driving_cell`), the netlist, the SPEF and the SDC.
+`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks and then the whole sign-off run. It runs outside CI, in about two hours on 8 threads with 31 GB of memory at its peak. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with. `make views` builds the GDS, LEF, a Liberty file for each corner (each in its own session, from constraints without `set_driving_cell`), the netlist, the SPEF and the SDC.
 
 `build/` holds every product and is never committed. Make it a link to a folder with room if you like.
 
@@ -76,19 +79,18 @@ It runs the model's self-test; the sign-off command's lock, design, bench, cover
 
 The RTL is frozen at commit `5263b47`. From now on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
+The RTL is frozen at commit `5263b47`. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change has been made since: the reset synchronizers' scan bypass is the kit's multiplexer cell, which synthesis keeps, because the first whole sign-off run failed the `core_rst_n` crossing and the `core_rst_n` to `s_axis_tready` budget where synthesis had built the bypass with a consensus term.
+
 ## Open items
 
-Every item below stands in `signoff/pending` with its figure. The records are `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
+Every item below stands in `signoff/pending` with its figure, except where it says otherwise. The records are `runs/second_pass.rst` and, for the first pass, `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
 
-- **Fill density.** DRC fails only on density (19 markers). Metal2, Metal3 and Metal4 reach 25.7%, 28.2% and 32.2% against 35%. The fill keeps 0.45 um from every wire, uses squares of 1 um and more, and leaves the macros alone. Some 800 um windows also miss the fill rules `M2Fil.h` and `M3Fil.h`. TopMetal2 is empty by design (`TM2.c`), since it belongs to the chip, so that row's reason starts with 'tool:'.
-- **Reset to `s_axis_tready`.** The assertion of `core_rst_n` reaches `s_axis_tready` through the reset synchronizer's bypass gate, the reset tree and the ready gate. It misses by 0.554 ns in the flow and 0.848 ns in sign-off. Synthesis built that bypass multiplexer with a consensus term, which keeps the raw reset on the path in the functional mode. The same term fails the `core_rst_n` crossing. A multiplexer that synthesis keeps as written would remove both, and registering `s_axis_tready` would cut the path.
-- **Other timing.** The odd solver lane's crossbar read misses setup by 0.238 ns in sign-off, though the flow's own extraction meets it. The crossbar's write data into matrix bank 3 misses hold by 0.023 ns at the slow corner in the flow, though sign-off passes it. Seven clock pins have 216 ps of slew at the typical corner against 150 ps.
-- **Electrical.** 13 clock-gate test-enable pins are over their slew limit (2.653 ns against 2.507 ns), one net carries 309.7 fF against 300 fF, and 53 ports have no buffer.
-- **Register check.** The `rtl` check's register pairing finds 3,425 solver registers different from the RTL. The equivalence proof of the same routed netlist, with registers free, passes. The cause is not yet found.
-- **Unread inputs.** `reg_wdata[31:24]` are read by no register and need an `[[allow]]` entry.
-- **`test_mbist_en` crossing.** Its entry matches no crossing, because the constraints time the pin against `core_clk`.
-- **Checklist.** The largest square of rows without decap is 117 um against 50 um. The farthest row point from a spare cluster is 154.9 um against 150 um. Utilization is 73.6% on the trial core. The outline for the next pass, in the plan's Outline section, gives 65.9%.
-- **Record.** `runs/signoff.csv` does not exist yet, because the first whole run was not made with `--record`.
-- **Abutting matrix rows.** The deck's raw report also has 2,072 `M2.b` and 8 `NW.b1` markers where matrix rows 2 and 3 abut, between the two macros' layouts. The check leaves them out, because it does not judge the inside of the kit's macros, but the floorplan should leave a row between them.
-- **Names.** The scripted tree and delay cells share their names with their output nets, and the final stage renames 2,763 nets. The stages that add them should name the nets apart.
-- **Still to do.** The three timing views in `make views` have not been built from this database. The flow's placement-stage slack gate lists the BIST pattern fanout, which the clock tree stage meets.
+- **Lane 2's crossbar read.** Sign-off finds -0.321 ns on 7 endpoints from `u_solver.g_lane[2].u_lane.w_q` to `u_solver.u_crossbar.lane_read_data`, a path that crosses the middle bank rows. The flow's own extraction reads +0.038 ns on the same layout, so the flow needs a setup margin there, or the crossbar read needs a register stage nearer the lane.
+- **Macro output load.** Matrix bank 2's `A_DOUT[10]` drives 70.71 fF at the slow corner against the macro's 64 fF. A buffer beside the pin would mend it.
+- **Routed repair.** The router's repair on extracted parasitics undoes each of its rounds on gaps of one and three sites that it cannot fill, so it makes no change. This layout met the flow's timing without it. `tools/README.rst` has the details.
+- **Configuration mistakes in the recorded run.** The run failed `structure`, because the unread-input entry named `reg_wdata[31:24]`, which matches nothing. It also failed `crossings`, `slack`, `clocks` and `rtl` on pending rows whose misses are gone. The entry now names the eight bits and the rows are removed. `signoff run --only structure` and `--only crossings` then passed (7 of 7 and 12 of 12 items). The other checks were not run again.
+- **TopMetal2 density.** The deck applies the chip's global TopMetal2 density (25%, `TM2.c`) to the block, which leaves that layer empty for the chip as the specification says. The row in `signoff/pending` starts with 'tool:', and the checklist's item 'nothing on TopMetal2' stands in for it.
+- **Not run again.** No CI run was made on the final commit within this pass; the earlier clean-clone CI run was on commit `9ccc801`.
+- **Checklist windows.** `scripts/checklist.py` steps its density windows on a 200 um grid and leaves out the deck's windows that end on the east and north edges, so it can miss a window that the deck catches. Sign-off's DRC judges the real windows.
+- **Fill coupling.** Sign-off extracts the DEF, which has no metal fill, so the fill's coupling capacitance (0.42 um from the wires) is left out of its timing.
+- **Names.** The scripted tree and delay cells share their names with their output nets, and the final stage renames 3,871 nets.
