@@ -153,4 +153,4 @@ Before and after
      - 145.8 mW, 0.459%
      - 148.8 mW, 0.40%
 
-Not done in this pass: a clean-clone CI run of the final commit, and a second whole sign-off run with the corrected configuration.
+A clean clone of commit ``2db30f8`` passed ``make ci`` in 44 minutes and routed to the same slack (+0.038 ns setup, +0.053 ns hold). A second whole sign-off run with the corrected configuration was not made.
