@@ -1,85 +1,197 @@
 Harbor-EQ integration
 =====================
 
-Harbor-EQ is hardened once, as the level ``harbor_eq``, and the chip places it twice, one instance for each diversity channel. Its ports and registers are specified in the interface page, and its own floorplan and budgets in the plan.
+Harbor-EQ is hardened once, as the level ``harbor_eq``, and the chip places it twice, one instance for each diversity channel. The block has its own power grid up to TopMetal1 and takes its supply from your TopMetal2 at six points per rail. Its ports and registers are specified in the interface page, and its own floorplan and budgets in the plan.
+
+The figures on this page come from the second full pass, which is the layout built from the flow files of commit ``f582a4d`` with the fill of commit ``990f23e`` (marked *pass 2*), and from the whole sign-off run on that layout (marked *sign-off 2*). ``runs/second_pass.rst`` records both. The figures will change with the closing run, and the report behind each one is named beside it.
 
 Views
 -----
 
-The Makefile builds every view from the final database.
+``make views`` builds every view from the final database in ``build/be/``. It runs the finishing stage first if needed, which places the fillers, writes ``9_final.odb`` and ``9_final.def``, merges the cell and macro layouts into the GDS and fills every layer. The views are then written by one session for each corner, so that no corner's figures leak into another's model. The corner-free views come from the slow session.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File in ``build/be/``
+     - Corner
      - Contents
    * - GDS
-     - The filled layout, with Metal1 to TopMetal1.
+     - ``harbor_eq.gds``
+     - none
+     - The filled layout, with Metal1 to TopMetal1 and nothing on TopVia2 or TopMetal2.
    * - LEF
-     - The outline, the signal pins, the supply taps as pins of ``VDD`` and ``VSS`` on TopMetal1, and obstructions on Metal1 to TopMetal1.
+     - ``views/harbor_eq.lef``
+     - none
+     - The outline, the signal pins, the three TopMetal1 straps of each supply net as its pin, and obstructions over the whole outline on Metal1 to TopMetal1.
    * - Liberty
-     - One file for each corner, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The fast view uses the SRAMs' -55 C tables, the nearest that the kit has.
+     - ``views/harbor_eq_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+     - A timing model of the functional mode with propagated clocks. The fast model uses the SRAMs' -55 C tables, the nearest that the kit has.
    * - Netlist
-     - The final Verilog netlist, with the scan chains stitched and the SRAMs as instances.
+     - ``views/harbor_eq.v``, ``views/harbor_eq_power.v``
+     - none
+     - The final Verilog netlist, with the scan chains stitched and the SRAMs as instances. The second file also connects the supply pins.
    * - SPEF
-     - Extracted parasitics, with maximum RC for the slow corner and minimum RC for the fast one.
+     - ``views/harbor_eq_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - one extraction
+     - Parasitics of the routed wires. The kit has one set of extraction rules, so the three files differ only in rounding.
    * - SDC
-     - The block's constraints for ``func``, ``scan_shift`` and ``mbist``.
+     - ``views/harbor_eq.sdc``
+     - none
+     - The functional constraints as the views applied them. The constraints of every mode are in ``constraints/``.
 
-Placement and pins
-------------------
+The Liberty models are made from the constraints without ``set_driving_cell``, so that your own drivers are timed at the top and not counted twice. The timing model leaves out path exceptions with ``-through`` or ``-to``, so it can be tighter than the block's own constraints on the crossings between the two clocks. Scan shift and BIST are not modelled. The views are not kept in the repository.
 
-Place each instance in R0, MX, MY or R180, never turned by 90 degrees. The block's TopMetal1 straps run north to south and must cross your TopMetal2 straps, and its SRAMs' Metal4 supply pins must cross its own Metal5 straps. Note that MY and R180 put the sample stream on the east side.
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Outline (die)
+     - 2,917.44 x 1,954.26 um, 5,701,436 um2, origin at the south-west corner
+     - pass 2
+   * - Core
+     - 2,897.28 x 1,931.58 um, inset 10.08 um from the west and east edges and 11.34 um from the south and north ones
+     - pass 2
+
+Place each instance in R0, MX, MY or R180, never turned by 90 degrees. The pins leave the block on Metal2 through the south edge and on Metal3 through the west and east edges, along each layer's routing direction, and the block's TopMetal1 straps run north to south, across your TopMetal2 straps. A turn by 90 degrees would put the pins across their layers' direction and the straps parallel to yours. In MY and R180 the sample stream is on the east side and the VDD strap of each pair lies east of its VSS strap. MX maps the feed points onto themselves within 0.01 um, because they stand at one quarter and three quarters of the height.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so route nothing of your own over the block below TopMetal2. The block's pins touch its outline, and its wires and fill on Metal1 to Metal5 come within 0.21 to 0.38 um of it, so your shapes and your fill on those layers must keep their own spacing rules from the outline, as a router does from an obstruction. The block's rows, wells and diffusion stand at least 9.8 um inside the outline, and its Activ and GatPoly fill at least 2.6 um, so the block needs no further halo. The edge has not been checked with a chip's shapes beside it.
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um rectangle on the outline, at a pitch of about 4.8 um. Bit 0 of a bus lies at the west end on the south edge and at the south end on the west and east edges. The positions below are along the edge from the south-west corner of the outline in R0.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Ports, in order
      - Pins
      - Layer
+     - Span (um)
    * - West
-     - ``s_axis_``
+     - ``s_axis_tdata[23:0]``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
      - 27
      - Metal3
+     - y 307.02 to 431.76
    * - East
-     - ``m_axis_``
+     - ``m_axis_tdata[31:0]``, ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``
      - 35
      - Metal3
+     - y 895.44 to 1,058.82
    * - South
-     - ``reg_``, ``test_``, clocks and resets
-     - 101
+     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``reg_irq``
+     - 76
      - Metal2
+     - x 1,249.44 to 1,609.44
+   * - South
+     - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``
+     - 4
+     - Metal2
+     - x 1,614.24 to 1,628.64
+   * - South
+     - ``test_mode``, ``test_scan_en``, ``test_scan_in[7:0]``, ``test_scan_out[7:0]``, ``test_mbist_en``, ``test_mbist_done``, ``test_mbist_fail``
+     - 21
+     - Metal2
+     - x 1,633.44 to 1,729.44
 
-The LEF gives every pin's position. Route nothing of your own over the block below TopMetal2.
+The positions come from ``build/be/9_final.def`` (pass 2), and the LEF gives every pin's exact shape.
 
 Supply
 ------
 
-The block has two supply nets, ``VDD`` and ``VSS``, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside. Each rail is fed at exactly six taps on TopMetal1. Run one TopMetal2 strap of each rail across the block at one quarter and one at three quarters of its height, and drop each strap onto the block's TopMetal1 at three points, at about one sixth, one half and five sixths of its width, with the ``VDD`` and ``VSS`` points side by side. The flow sets the exact coordinates of the twelve taps, and the LEF lists them as the pin shapes of ``VDD`` and ``VSS``. Make no other connection to the block's supply.
+The block has two supply nets, ``VDD`` and ``VSS``, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside. Each net has three TopMetal1 straps, 30 um wide, from the south edge of the core to its north edge, and the LEF gives them as the net's pin. Run one TopMetal2 strap of each rail across the block at one quarter and one at three quarters of its height, and drop each strap onto the block's strap of its net at the three points below. Make no other connection to the block's supply.
 
-Static IR drop may be at most 2% of the supply at 1.25 times peak power, from your supply to the cells. The block takes 1.25% of that from its taps down, so your grid has 0.75% up to the taps, which is 8.1 mV at 1.08 V.
+Sign-off fed each point as a 30 x 30 um square of the TopMetal1 strap, centred on the point, and the block's IR figures below hold for via arrays within those squares. The VDD and VSS points of a pair share their y, so both of your straps at that height must fit side by side within the 30 um band.
 
 .. list-table::
    :header-rows: 1
 
-   * - Current, one instance
-     - At peak
-     - At 1.25 times peak
-   * - Per rail
-     - 181 to 199 mA
-     - 226 to 249 mA
-   * - Per tap, mean of six
-     - 30 to 33 mA
-     - 38 to 42 mA
-   * - Per tap, middle pair
-     - up to about 46 mA
-     - up to about 58 mA
-   * - Per TopMetal2 strap
-     - 90 to 100 mA
-     - 113 to 124 mA
+   * - Point
+     - VDD (x, y in um)
+     - VSS (x, y in um)
+     - VDD current (mA), at peak and at 1.25 times peak
+     - VSS current (mA), at peak and at 1.25 times peak
+   * - West, south
+     - 472.96, 488.56
+     - 512.96, 488.56
+     - 12.6, 15.7
+     - 13.5, 16.9
+   * - West, north
+     - 472.96, 1,465.69
+     - 512.96, 1,465.69
+     - 15.7, 19.6
+     - 15.3, 19.1
+   * - Middle, south
+     - 1,438.72, 488.56
+     - 1,478.72, 488.56
+     - 26.2, 32.7
+     - 28.1, 35.1
+   * - Middle, north
+     - 1,438.72, 1,465.69
+     - 1,478.72, 1,465.69
+     - 29.2, 36.5
+     - 31.4, 39.2
+   * - East, south
+     - 2,404.48, 488.56
+     - 2,444.48, 488.56
+     - 27.1, 33.9
+     - 24.9, 31.2
+   * - East, north
+     - 2,404.48, 1,465.69
+     - 2,444.48, 1,465.69
+     - 27.1, 33.9
+     - 24.6, 30.7
+   * - South strap, three points
+     -
+     -
+     - 65.8, 82.3
+     - 66.5, 83.2
+   * - North strap, three points
+     -
+     -
+     - 72.0, 90.0
+     - 71.2, 89.1
+   * - Whole rail
+     -
+     -
+     - 137.8, 172.2
+     - 137.8, 172.2
 
-These figures come from the first power estimate of 195 to 215 mW at the slow corner. The middle taps carry more than the mean when the center of the block draws most of the current. The final IR run gives each tap's current. The two instances receive the same packets on their two channels, so expect them to reach their peak together.
+The points are those of ``signoff/harbor_eq.toml``. The currents come from sign-off 2. They were summed from the segment currents that its IR check writes (``build/signoff/ir/VDD.current.csv`` and ``VSS.current.csv``) across the edge of each square, at the power of the workload's peak window (148.8 mW at the slow corner), and scaled by 1.25 for the second figure. Each rail's six currents add up to the peak power over 1.08 V. The two instances receive the same packets on their two channels, so expect them to reach their peak together.
+
+Static IR drop may be at most 2% of the supply at 1.25 times peak power, from your supply to the cells. The drops of your grid and of the block add, so the budget is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - At 1.25 times peak
+     - At peak
+     - Measured
+   * - Your grid, from your supply to the twelve points
+     - 0.75%, 8.1 mV
+     - 0.6%, 6.5 mV
+     - your own analysis
+   * - Block, from the points to the cells
+     - 1.25%, 13.5 mV
+     - 1.0%, 10.8 mV
+     - VDD 4.28 mV (0.40%) and VSS 3.77 mV (0.35%) at peak, so 5.35 mV (0.50%) and 4.71 mV (0.44%) at 1.25 times peak (sign-off 2)
+
+The IR check ran at the peak power itself, and the figures at 1.25 times peak are scaled from it, because static drop is proportional to current.
+
+TopMetal2
+~~~~~~~~~
+
+TopMetal2 and TopVia2 belong to the chip, and the block has nothing on them (pass 2, checklist item 'nothing on TopMetal2'). You may route over the block on TopMetal2, with no TopVia2 except at the twelve points. The kit's density deck checks TopMetal2 only over the whole chip, from 25% (``TM2.c``) to 70% (``TM2.d``) of its area. The block brings none, so each instance lowers your chip's figure unless your straps and fill cover at least 25% of its outline with TopMetal2, which is 1.43 mm2 per instance. The block's own sign-off DRC reports ``TM2.c`` for this reason, and it stands in ``signoff/pending``.
 
 Clocks and resets
 -----------------
@@ -90,18 +202,82 @@ Clocks and resets
    * - Port
      - Use
    * - ``core_clk``
-     - 155 MHz in functional use and BIST, 25 MHz in scan shift.
+     - 155 MHz (6.45 ns) in functional use and BIST, 25 MHz in scan shift.
    * - ``reg_clk``
-     - 20 MHz, asynchronous to ``core_clk``, 25 MHz in scan shift.
+     - 20 MHz (50 ns), asynchronous to ``core_clk``, 25 MHz in scan shift.
    * - ``core_rst_n``, ``reg_rst_n``
-     - Active low, asserted asynchronously and released inside on each clock. Hold each low for at least 150 ns. Either may be applied alone.
+     - Active low, asserted asynchronously and released inside through two flops on the reset's own clock. Hold each low for at least 150 ns. Either may be applied alone.
 
-The stream ports leave you 2.6 ns of each ``core_clk`` cycle on ``s_axis_`` and 2.9 ns on ``m_axis_``, and the register port 22 ns of each ``reg_clk`` cycle, in each direction. The block counts these budgets from the mean clock arrival at its registers. The Liberty view's arcs include that insertion delay at each corner, so your clock tree can allow for it.
+The insertion delay from each clock port to its sinks is:
 
-A core reset drops an output word that is on offer, so the trellis detector's input must accept a word that is withdrawn during the reset, or be reset with the block. After a BIST run the block needs a ``core_rst_n`` pulse before functional use.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Minimum (ns)
+     - Mean (ns)
+     - Maximum (ns)
+     - Run
+   * - slow
+     - ``core_clk`` registers (24,818)
+     - 2.42
+     - 2.62
+     - 2.84
+     - sign-off 2
+   * - slow
+     - ``core_clk`` macro clock pins (48)
+     - 1.65
+     - 1.77
+     - 1.90
+     - pass 2
+   * - slow
+     - ``reg_clk`` registers (78)
+     - 0.74
+     - 0.77
+     - 0.89
+     - sign-off 2
+   * - typical
+     - ``core_clk`` registers
+     - 1.58
+     - 1.68
+     - 1.83
+     - sign-off 2
+   * - typical
+     - ``reg_clk`` registers
+     - 0.48
+     - 0.49
+     - 0.58
+     - sign-off 2
+   * - fast
+     - ``core_clk`` registers
+     - 1.08
+     - 1.16
+     - 1.28
+     - sign-off 2
+   * - fast
+     - ``core_clk`` macro clock pins
+     - 0.74
+     - 0.78
+     - 0.86
+     - pass 2
+   * - fast
+     - ``reg_clk`` registers
+     - 0.33
+     - 0.34
+     - 0.41
+     - sign-off 2
+
+The register figures are those of the sign-off timing (``build/signoff/timing/func/*/sta.tsv``). The macro figures come from the flow's own report (``build/be/reports/final_clocks.txt``), whose extraction gives the registers 0.21 ns less at slow (mean 2.41 ns) and 0.10 ns less at fast (mean 1.06 ns). By that report the macro clock pins lead the ``core_clk`` registers by 0.64 ns at slow and 0.28 ns at fast. This early macro clock is internal to the block. The Liberty models carry the clock trees as minimum and maximum clock tree path arcs.
+
+The stream ports leave you 2.6 ns of each ``core_clk`` cycle on ``s_axis_`` and 2.9 ns on ``m_axis_``, and the register port 22 ns of each ``reg_clk`` cycle, in each direction. The block counts these budgets from the mean clock arrival at its registers, so your clock tree must allow for the insertion delay above. The Liberty arcs include it at each corner.
+
+A core reset drops an output word that is on offer, so the trellis detector's input must accept a word that is withdrawn during the reset, or be reset with the block. What each reset does alone is given in the interface page.
 
 Test
 ----
+
+The constraints of each mode hold the test inputs by case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -110,17 +286,80 @@ Test
      - ``test_mode``
      - ``test_scan_en``
      - ``test_mbist_en``
-   * - Functional (``func``)
+     - ``core_clk``
+     - ``reg_clk``
+   * - Functional (``func.sdc``)
      - 0
      - 0
      - 0
-   * - Scan shift (``scan_shift``)
+     - 6.45 ns
+     - 50 ns
+   * - Scan shift (``scan_shift.sdc``)
      - 1
      - 1
-     - no effect
-   * - Memory BIST (``mbist``)
+     - not set, no effect
+     - 40 ns
+     - 40 ns
+   * - Memory BIST (``mbist.sdc``)
      - 0
      - 0
      - 1
+     - 6.45 ns
+     - 50 ns
 
-Each instance has eight scan chains (``test_scan_in[7:0]``, ``test_scan_out[7:0]``), each on one clock only, with the lengths that the final netlist gives. While ``test_mode`` is 1 the reset ports drive every flop's reset directly, so hold them high while shifting. For memory BIST, raise ``test_mbist_en`` with ``core_clk`` at 155 MHz and wait for ``test_mbist_done``, which rises within 8,000 cycles. ``test_mbist_fail`` is valid with it. The two instances have their own test ports and can be tested together or one at a time.
+In scan shift every port has 10 ns outside the block in each direction. While ``test_mode`` is 1 the reset ports drive every flop's reset directly, so hold them high while shifting.
+
+Scan chains
+~~~~~~~~~~~
+
+Each instance has eight chains of mux-D flops, each on one clock only. A load of the longest chain takes 3,500 shift cycles, 140 us at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``test_scan_in[6:0]``, ``test_scan_out[6:0]``
+     - ``core_clk``
+     - 3,499 (chains 0 and 3) or 3,500
+   * - 7
+     - ``test_scan_in[7]``, ``test_scan_out[7]``
+     - ``reg_clk``
+     - 78
+   * - All
+     -
+     -
+     - 24,576
+
+The lengths are pass 2, from ``build/be/reports/scan_chains.txt``, and the scan shift simulation passed through every chain of the final netlist.
+
+Memory BIST
+~~~~~~~~~~~
+
+With ``test_mode`` at 0 and ``core_clk`` running at 155 MHz, raise ``test_mbist_en`` and hold it. The block synchronizes it through two flops, holds its functional logic in reset, waits one idle cycle and raises every macro's ``BIST_EN`` from a register. It then runs March C- on the eight matrix banks together and on the eight buffer banks after them. ``test_mbist_done`` rose 5,135 ``core_clk`` cycles after ``test_mbist_en`` in the testbench, on the RTL and on the final netlist (sign-off 2), and the interface page bounds it at 8,000. ``test_mbist_fail`` is valid with it, and both hold until ``test_mbist_en`` falls. Dropping ``test_mbist_en`` lowers ``BIST_EN``, and one idle cycle later clears both outputs. The block then needs a ``core_rst_n`` pulse before functional use, because the buffer and matrix contents are lost. The two instances have their own test ports and can be tested together or one at a time.
+
+Spare cells
+-----------
+
+Spare clusters are spread over the core for a later metal-only change. Each cluster holds ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_a21oi_2``, ``sg13g2_mux2_2``, a ``sg13g2_dfrbpq_1`` flop and its own ``sg13g2_tielo`` and ``sg13g2_tiehi``. Every gate input and the flop's data are tied low, the flop's reset is tied high, and the flop is clocked by ``core_clk`` from the clock tree. The cells are named ``spare_N_`` with the cell's short name (``spare_12_nand2_2``, ``spare_12_flop``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Clusters
+     - 320, on a 130 um grid, with more added where grid points fell on macros
+     - pass 2
+   * - Spare instances
+     - 2,880, 1.48% of 194,651 instances without fill
+     - pass 2
+   * - Pitch
+     - 129.4 um, from the farthest point of the rows, which lies 91.5 um from a cluster
+     - pass 2
+
+The figures come from the checklist of the final database (``build/be/reports/checklist.txt``). The pitch is that of a square grid whose farthest point lies as far from a cluster.

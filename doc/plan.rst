@@ -288,7 +288,7 @@ Control units
 Floorplan
 ---------
 
-The core holds 16 macros and the standard cells at 66% utilization, on a 1.5:1 rectangle. Utilization is standard-cell area, without fill and decap, over the core area less the macro area. The macro sizes below are those of the kit's LEF.
+The core holds 16 macros and the standard cells at 66% utilization, on a 1.5:1 rectangle. Utilization is the area of every standard cell other than fill and decap, over the core area less the macro area. Spare cells, clock buffers, port buffers and hold delay cells count as cells, and the figure is taken from the final database. The macro sizes below are those of the kit's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +367,7 @@ The outline is set from the routed standard-cell area of the first full pass (bu
      - 2,917.44 x 1,954.26 um
    * - Die area
      - 5,701,436 um2
-   * - Utilization of the routed cells
+   * - Utilization, with the first pass's routed cells
      - 65.9%
 
 This is the goal on ``die_area_um2`` from RTL freeze on, and the layout uses it from the second full pass on. The first full pass ran on the smaller trial core above, where the routed cells fill 73.6% of the free core.

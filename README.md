@@ -18,7 +18,7 @@ Every figure below comes from the second full pass: the layout built with the fl
 | Bench runs | all pass | 12 of 12, and gate simulation 24 of 24 | met | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | met | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | met | sign-off mutants |
-| Cells | about 110,000 planned, 220,000 in the limits | 123,253 after synthesis, 153,936 routed without fill and decap | over plan, within the bar | `make cells`, `make checklist` |
+| Cells | about 75,000 planned at 3 lanes (the specification's 110,000 is for 8 lanes), 220,000 in the limits | 123,253 after synthesis, 153,936 routed without fill and decap | over plan, within the bar | `make cells`, `make checklist` |
 | Standard-cell area | about 2.0 mm2 planned | 2.16 mm2 after synthesis, 2.85 mm2 routed | over plan | same |
 | Outline | 1.5:1 at 66% | core 2,897.28 x 1,931.58 um, die 2,917.44 x 1,954.26 um (5,701,436 um2); routed utilization 67.0% | met | `make checklist` |
 | Setup, routed | 0 | flow +0.038 ns; sign-off -0.321 ns on 7 endpoints of lane 2's crossbar read | open | `make route`, sign-off slack |
@@ -36,9 +36,13 @@ Every figure below comes from the second full pass: the layout built with the fl
 | Decap | at least 4%, no 50 um square without it | 15.9%, largest bare square 44 um | met | `make checklist` |
 | Spare cells | 1% of instances, 150 um pitch | 1.48%, 129.4 um | met | `make checklist` |
 | Fill density | every layer's rule | every layer within its rule; Metal2 to Metal4 at 38.7%, 39.2%, 45.2% | met | `make checklist` |
-| IR drop at peak | 1.0% for the block | 0.40% on VDD, 0.35% on VSS (148.8 mW) | met | sign-off ir, power |
+| IR drop | 1.25% for the block at 1.25 times peak | 0.50% on VDD, 0.44% on VSS, scaled from 0.40% and 0.35% at peak (148.8 mW) | met | sign-off ir, power |
 | DRC, LVS | clean, no waiver | LVS clean; DRC one marker, `TM2.c` (global TopMetal2 density), every other rule and all fill density rules clean | TopMetal2 open as a tool row | sign-off drc, lvs |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, electrical open; rtl, structure, crossings, drc, slack, clocks and record fail, all but slack's setup and drc's `TM2.c` on stale pending rows or the unread-input entry | open | `make signoff RECORD=--record` |
+
+The planned cell count at 3 lanes comes from the budget by unit behind the specification's 110,000 cells at 8 lanes, which gives each lane 6,500 cells and the crossbar 6,000 and counts 3,000 hold delay cells that the layout inserts. Three lanes, three eighths of the crossbar and no hold delay cells make 74,750 synthesized cells. `doc/synthesis.rst` compares the netlist with it unit by unit.
+
+The IR limit is the block's 1.25% share of the specification's 2% per rail at 1.25 times peak power. The sign-off ir check applies the power of the workload's peak window (148.8 mW at the slow corner), not 1.25 times it, and measured 4.28 mV (0.40%) on VDD and 3.77 mV (0.35%) on VSS. Static drop scales with current, so these were scaled by 1.25 to 5.35 mV (0.50%) and 4.71 mV (0.44%), against 13.5 mV.
 
 The level is flat, so its own timing is the flat timing.
 
@@ -76,8 +80,6 @@ A clean clone of commit `2db30f8` passed it in 44 minutes on this machine, with 
 | `runs/` | the run table and the records of runs that decided something |
 
 ## RTL freeze
-
-The RTL is frozen at commit `5263b47`. From now on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 The RTL is frozen at commit `5263b47`. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change has been made since: the reset synchronizers' scan bypass is the kit's multiplexer cell, which synthesis keeps, because the first whole sign-off run failed the `core_rst_n` crossing and the `core_rst_n` to `s_axis_tready` budget where synthesis had built the bypass with a consensus term.
 
