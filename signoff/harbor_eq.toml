@@ -1,11 +1,15 @@
 include = "signoff/harbor_eq.limits.toml"
 design = "design.json"
 
+# Folder of the layout to judge: the flow's own by default, another by -D layout=FOLDER
+[vars]
+layout = "build/be"
+
 # Synthesized netlist, final layout and GDS of the flow
 [files]
 synth = "build/synth/harbor_eq.v"
-def = "build/be/9_final.def"
-gds = "build/be/harbor_eq.gds"
+def = "$layout/9_final.def"
+gds = "$layout/harbor_eq.gds"
 
 # SRAM macros of the kit
 [[macro]]
@@ -13,6 +17,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # Modes, the functional one first
 [[mode]]
