@@ -57,7 +57,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan_data.tcl flow/floorplan.tcl flo
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl
 	set -o pipefail; $(PNR_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/2_pdn.log
 
-$(PNR_DIR)/placed.def: $(PNR_DIR)/2_pdn.odb flow/place.tcl flow/steps.tcl tools/pnr_hooks.tcl scripts/congestion_map.py $(wildcard constraints/*.sdc)
+$(PNR_DIR)/placed.def: $(PNR_DIR)/2_pdn.odb flow/place.tcl flow/steps.tcl flow/parasitics.tcl tools/pnr_hooks.tcl scripts/congestion_map.py $(wildcard constraints/*.sdc)
 	set -o pipefail; $(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/3_place.log
 	python3 scripts/congestion_map.py $(PNR_DIR)/reports/congestion.rpt --floorplan $(PNR_DIR)/floorplan.json \
 	  --png $(PNR_DIR)/reports/congestion.png
@@ -85,17 +85,18 @@ final-image: $(BUILD)/be/9_final.def
 BE_DIR ?= $(BUILD)/be
 BE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BE_ENV := $(PNR_ENV) BE_BUILD_DIR=$(BE_DIR) PYTHON_EXE=$(BE_PYTHON)
-BE_STAGE := flow/stage.tcl flow/settings.tcl flow/steps.tcl tools/pnr_hooks.tcl
+BE_STAGE := flow/stage.tcl flow/settings.tcl flow/steps.tcl flow/parasitics.tcl tools/pnr_hooks.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-.PHONY: scan cts global_route route finish views checklist
+.PHONY: scan cts global_route route eco finish views checklist
 scan: $(BE_DIR)/4_scan.odb
 cts: $(BE_DIR)/6_cts.odb
 global_route: $(BE_DIR)/7_global_route.odb
 route: $(BE_DIR)/8_route.odb
+eco: $(BE_DIR)/8_eco.odb
 finish: $(BE_DIR)/harbor_eq.gds
 views: $(BE_DIR)/views/harbor_eq_slow.lib $(BE_DIR)/views/harbor_eq_typ.lib $(BE_DIR)/views/harbor_eq_fast.lib
 
@@ -115,7 +116,11 @@ $(BE_DIR)/7_global_route.odb: $(BE_DIR)/6_cts.odb flow/route.tcl $(BE_STAGE)
 $(BE_DIR)/8_route.odb: $(BE_DIR)/7_global_route.odb flow/route.tcl $(BE_STAGE)
 	set -o pipefail; $(BE_ENV) ROUTE_STEP=detailed $(PNR) flow/route.tcl 2>&1 | tee $(BE_DIR)/8_route.log
 
-$(BE_DIR)/harbor_eq.gds: $(BE_DIR)/8_route.odb flow/finish.tcl scripts/gds_merge.py scripts/gds_fill.py scripts/clock_report.tcl $(BE_STAGE)
+# Routed ECO: repair on sign-off's parasitics and route the changes
+$(BE_DIR)/8_eco.odb: $(BE_DIR)/8_route.odb flow/eco.tcl $(BE_STAGE)
+	set -o pipefail; $(BE_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(BE_DIR)/8_eco.log
+
+$(BE_DIR)/harbor_eq.gds: $(BE_DIR)/8_eco.odb flow/finish.tcl scripts/gds_merge.py scripts/gds_fill.py scripts/clock_report.tcl $(BE_STAGE)
 	set -o pipefail; $(BE_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(BE_DIR)/9_finish.log
 
 $(BE_DIR)/views/harbor_eq_%.lib: $(BE_DIR)/harbor_eq.gds flow/views.tcl
@@ -140,14 +145,45 @@ checklist: $(BE_DIR)/harbor_eq.gds
 	  --database-gds $(BE_DIR)/9_final_unfilled.gds --gds $(BE_DIR)/harbor_eq.gds \
 	  --clocks $(BE_DIR)/reports/final_clocks.txt --report $(BE_DIR)/reports/checklist.txt --pending signoff/pending
 
-# Gate of the routed stage: router violations, unrouted nets, macros, supplies, constraints and slack
+# Gate of the routed stage: router violations, unrouted nets, macros, supplies, constraints, the slack after
+# the ECO and the load of the SRAM read-data nets
 .PHONY: check-route
-check-route: $(BE_DIR)/8_route.odb
+check-route: $(BE_DIR)/8_eco.odb sram-nets-cases
 	@echo "check-route: a stage without its facts must be rejected"
 	head -2 $(BE_DIR)/reports/route_checks.txt > $(BE_DIR)/reports/route_checks_cut.txt
 	! python3 scripts/check_route.py $(BE_DIR)/reports/route_checks_cut.txt $(BE_DIR)/8_route.log
 	python3 scripts/check_route.py $(BE_DIR)/reports/route_checks.txt $(BE_DIR)/8_route.log
-	python3 scripts/check_slack.py $(BE_DIR)/reports/route_summary.txt --stage route
+	python3 scripts/check_slack.py $(BE_DIR)/reports/eco_summary.txt --stage eco
+	python3 scripts/sram_read_nets.py --def $(BE_DIR)/8_eco.def --spef $(BE_DIR)/eco_parasitics/slow.spef \
+	  --corner-scale 1 $(SRAM_NETS_VIEWS) --report $(BE_DIR)/reports/sram_read_nets.txt
+
+# Load of the SRAM read-data nets at slow: the faulty cases must be rejected, the good ones pass
+# The flow's SPEF files of the slow corner carry sign-off's factor in their capacitance unit already.
+SRAM_NETS_DIR := $(BUILD)/sram_nets
+SRAM_NETS_CASES := tests/cases/sram_nets
+SRAM_NETS_VIEWS := $(addprefix --lef ,$(CELL_LEFS)) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --liberty $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+  --liberty $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: sram-nets-cases sram-nets-place
+sram-nets-cases:
+	@echo "sram-nets: the faulty case must be rejected"
+	mkdir -p $(SRAM_NETS_DIR)
+	! python3 scripts/sram_read_nets.py --def $(SRAM_NETS_CASES)/faults.def --spef $(SRAM_NETS_CASES)/faults.spef \
+	  --corner-scale 1.12 $(SRAM_NETS_VIEWS) --report $(SRAM_NETS_DIR)/faults.txt
+	grep -qF "FAIL u_buffer.g_bank[0].u_sram.u_macro: 1 read-data net over" $(SRAM_NETS_DIR)/faults.txt
+	grep -qF "FAIL u_solver.g_bank[0].u_bank.u_macro: A_DOUT[0] net u_solver.g_bank[0].u_bank._000_ has no parasitics" \
+	  $(SRAM_NETS_DIR)/faults.txt
+	! python3 scripts/sram_read_nets.py --def $(SRAM_NETS_CASES)/faults.def $(SRAM_NETS_VIEWS) \
+	  --report $(SRAM_NETS_DIR)/faults_placed.txt
+	grep -qF "FAIL u_buffer.g_bank[0].u_sram.u_macro: 1 read-data net over" $(SRAM_NETS_DIR)/faults_placed.txt
+	python3 scripts/sram_read_nets.py --def $(SRAM_NETS_CASES)/good.def --spef $(SRAM_NETS_CASES)/good.spef \
+	  --corner-scale 1.12 $(SRAM_NETS_VIEWS)
+	python3 scripts/sram_read_nets.py --def $(SRAM_NETS_CASES)/good.def $(SRAM_NETS_VIEWS)
+
+# Half-perimeter estimate on the placed design
+sram-nets-place: $(PNR_DIR)/placed.def sram-nets-cases
+	python3 scripts/sram_read_nets.py --def $< $(SRAM_NETS_VIEWS) --report $(PNR_DIR)/reports/sram_read_nets.txt
 
 # Slack gate of the placement, against signoff/pending
 .PHONY: check-place-slack
@@ -161,12 +197,12 @@ check-place-slack: $(PNR_DIR)/placed.def
 ci: model-test function
 	$(MAKE) synth cells THREADS=8
 	$(MAKE) place THREADS=8
-	$(MAKE) check-place-slack check-floorplan early
-	$(MAKE) route THREADS=8
+	$(MAKE) check-place-slack check-floorplan sram-nets-place early
+	$(MAKE) eco THREADS=8
 	$(MAKE) check-route
-	$(MAKE) equiv NETLIST=$(BE_DIR)/8_route.def THREADS=8
+	$(MAKE) equiv NETLIST=$(BE_DIR)/8_eco.def THREADS=8
 	$(MAKE) xcheck
-	$(MAKE) scan-sim NETLIST=$(BE_DIR)/8_route.def
+	$(MAKE) scan-sim NETLIST=$(BE_DIR)/8_eco.def
 	@echo "ci: 11 passed, 0 failed"
 
 # Sign-off: the level from a clean build to GDS and views, the project's own scripts, then the whole sign-off run
@@ -175,7 +211,7 @@ ci: model-test function
 signoff:
 	$(MAKE) synth cells THREADS=8
 	$(MAKE) place THREADS=8
-	$(MAKE) check-place-slack check-floorplan
+	$(MAKE) check-place-slack check-floorplan sram-nets-place
 	$(MAKE) finish THREADS=8
 	$(MAKE) check-route
 	$(MAKE) views checklist
@@ -190,3 +226,14 @@ NETLIST ?= $(SYNTH_DIR)/harbor_eq.v
 .PHONY: equiv
 equiv:
 	$(EQUIV_STEPS)
+
+# The flow's endpoint slack against the sign-off run's on the same layout, 20 worst endpoints of each mode,
+# corner and check; a list without a scene must be rejected
+.PHONY: correlate
+correlate:
+	@echo "correlate: a list without the fast scenes must be rejected"
+	grep -v '_fast' $(BE_DIR)/reports/final_endpoints.tsv > $(BE_DIR)/reports/final_endpoints_cut.tsv
+	! python3 scripts/correlate.py --flow $(BE_DIR)/reports/final_endpoints_cut.tsv --signoff $(BUILD)/signoff/timing \
+	  --report $(BE_DIR)/reports/correlation_cut.tsv
+	python3 scripts/correlate.py --flow $(BE_DIR)/reports/final_endpoints.tsv --signoff $(BUILD)/signoff/timing \
+	  --report $(BE_DIR)/reports/correlation.tsv

@@ -1,7 +1,7 @@
 # Antennas, filler cells, the final database and the GDS
 
 source flow/stage.tcl
-read_db $be_dir/8_route.odb
+read_db $be_dir/8_eco.odb
 read_constraints
 read_constraints_again
 set block [ord::get_db_block]
@@ -50,8 +50,9 @@ write_verilog $be_dir/harbor_eq.v
 
 # Time the final database on extracted parasitics
 source scripts/clock_report.tcl
-extract_for_timing $platform_dir/rcx_patterns.rules
+annotate_extracted $platform_dir/rcx_patterns.rules $be_dir/final_parasitics $scenes
 report_scenes final
+write_endpoints $report_dir/final_endpoints.tsv
 clock_report $report_dir/final_clocks.txt
 
 # Merge the cells' layouts into the GDS and fill every layer

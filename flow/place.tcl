@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/steps.tcl
+source flow/parasitics.tcl
 set_thread_count $threads
 
 # Read the grid and both corners' libraries
@@ -29,6 +30,7 @@ foreach {mode sdc} $mode_sdcs {
   lappend scenes ${mode}_slow ${mode}_fast
 }
 source $platform_dir/setRC.tcl
+set_corner_rc $scenes
 set_dont_use $dont_use
 
 # Clock the macros early
@@ -82,8 +84,92 @@ foreach fence $buffer_fences {
   puts "place: [$group getName] holds $members cells"
 }
 
-# Place globally
+# Put each read register beside its macro's read-data pin
+# Left to the placer, a matrix bank's read registers stood up to 900 um from the bank beside the logic they
+# feed, and repair buffered the read-data nets, of which one drove 70.71 fF against the macro's 64 fF at slow.
+# Each register goes in the second or third row from the pin edge, under its pin, before global placement,
+# which takes it as fixed; the row next to the edge is left to the tie cells of the macro's inputs. Then a
+# matrix bank's registers are held there by a region, and a buffer bank's by the channel fence they are in.
+set read_rows 2
+set read_first_row 1
+set read_region_rows 4
+set halo_dbu [expr {round($halo_pin_side * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set core [$block getCoreArea]
+set pinned {}
+set read_regions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set pins_down [expr {[$inst getOrient] eq "R0"}]
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach sink [[$iterm getNet] getITerms] {
+      set register [$sink getInst]
+      if {[[$sink getMTerm] getName] eq "D" && [[$register getMaster] isSequential]} {
+        lappend registers [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $register]
+      }
+    }
+  }
+  if {$pins_down} {
+    set edge [expr {[$macro_box yMin] - $halo_dbu}]
+  } else {
+    set edge [expr {[$macro_box yMax] + $halo_dbu}]
+  }
+  # The first free row beyond the halo
+  if {$pins_down} {
+    set first_row [expr {[$core yMin] + (($edge - [$core yMin]) / $row_dbu - 1) * $row_dbu}]
+  } else {
+    set first_row [expr {[$core yMin] + (($edge - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $registers] {
+    lassign $entry x register
+    set row [expr {$read_first_row + $index % $read_rows}]
+    set y [expr {$pins_down ? $first_row - $row * $row_dbu : $first_row + $row * $row_dbu}]
+    set x [expr {$x - [[$register getMaster] getWidth] / 2}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_dbu) * $site_dbu}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend pinned $register
+    incr index
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match u_solver.* $name] && [llength $registers] > 0} {
+    if {$pins_down} {
+      set y1 [expr {$first_row - $read_region_rows * $row_dbu}]
+      set y2 $first_row
+    } else {
+      set y1 [expr {$first_row + $row_dbu}]
+      set y2 [expr {$first_row + ($read_region_rows + 1) * $row_dbu}]
+    }
+    lappend read_regions [list $name [list [$macro_box xMin] $y1 [$macro_box xMax] $y2] [lmap entry $registers { lindex $entry 1 }]]
+  }
+}
+puts "place: [llength $pinned] read registers put beside their macro pins"
+
+# Place globally, and free the read registers for legalization
 place_global $place_density $place_seed
+foreach register $pinned {
+  $register setPlacementStatus PLACED
+}
+foreach entry $read_regions {
+  lassign $entry name box registers
+  set region [odb::dbRegion_create $block "read_region_$name"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region "read_region_$name"]
+  foreach register $registers {
+    $group addInst $register
+  }
+}
 
 # Give each channel its own branch of a net that reaches macros in several channels
 # A macro row is a wall to Metal2 and Metal4, so a net shared by banks in different channels must run
@@ -200,7 +286,46 @@ foreach inst [$block getInsts] {
 }
 puts "place: $joined repair and tie cells joined the fence they stand in"
 
-# Legalize
+# Let the cells next to a fenced bank's pins into its fence
+# Legalization draws the buffers in front of a macro's inputs to its pins; outside the fence's members they
+# piled up at its end, 600 um from the pins, and a BIST enable chain missed setup by 1.6 ns.
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  set fence_group {}
+  foreach fence $buffer_fences {
+    foreach prefix [lindex $fence 1] {
+      if {[string first $prefix $name] == 0} {
+        set fence_group [$block findGroup "buffer_fence_[lsearch -exact $buffer_fences $fence]"]
+      }
+    }
+  }
+  if {$fence_group eq {}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[$cell getGroup] eq "NULL" && ![[$cell getMaster] isBlock]} {
+        $fence_group addInst $cell
+        incr neighbours
+      }
+    }
+  }
+}
+puts "place: $neighbours cells on the pins of fenced banks joined their fence"
+
+# Legalize, repair what legalization cost, and legalize again
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -168,21 +168,11 @@ set report [open $report_dir/detailed_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "route: $violations violations left"
-report_scenes route_before_repair
 
-# Repair timing on extracted parasitics, routing each round's changes
-# Hold into the macros moves by up to 0.2 ns from the global-route estimate once the wires are extracted.
-repair_routed 3 0.02 0.05 $platform_dir/rcx_patterns.rules $route_seconds
-check_routes $report_dir/detailed_route_drc.rpt
-set report [open $report_dir/detailed_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "route: $violations violations after timing repair"
-
-# Write the routed stage before extraction, which drops the router's patches
+# The routed repair is the ECO stage that follows, on sign-off's parasitics
 save_stage 8_route
 
-extract_for_timing $platform_dir/rcx_patterns.rules
+annotate_extracted $platform_dir/rcx_patterns.rules $be_dir/route_parasitics $scenes
 report_scenes route
 
 # Write the facts that the route gate judges

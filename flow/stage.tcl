@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/steps.tcl
+source flow/parasitics.tcl
 set be_dir build/be
 if {[info exists ::env(BE_BUILD_DIR)]} {
   set be_dir $::env(BE_BUILD_DIR)
@@ -36,6 +37,7 @@ proc read_constraints {} {
     lappend scenes ${mode}_slow ${mode}_fast
   }
   source $platform_dir/setRC.tcl
+  set_corner_rc $scenes
   set_dont_use $dont_use
   set_mode func_slow
 }
@@ -146,4 +148,19 @@ proc read_constraints_again {} {
     }
   }
   set_mode func_slow
+}
+
+# Write the slack of every endpoint on the worst paths of each scene, for the comparison with sign-off
+proc write_endpoints {file} {
+  global scenes
+  set out [open $file w]
+  foreach scene $scenes {
+    foreach side {max min} {
+      foreach path_end [find_timing_paths -scene $scene -path_delay $side -group_path_count 3000 -endpoint_path_count 1 \
+          -sort_by_slack] {
+        puts $out [join [list $scene $side [get_full_name [$path_end pin]] [format %.4f [expr {[$path_end slack] * 1e9}]]] \t]
+      }
+    }
+  }
+  close $out
 }
