@@ -33,8 +33,3 @@ proc check_routes {drc_file} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
-
-proc repair_routed {rounds setup_margin hold_margin rules seconds} {
-  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args [list -or_seed 1 -droute_time_limit $seconds]
-}
