@@ -39,11 +39,6 @@ proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules
 }
 
-# Repair setup and hold on extracted parasitics and route the changes
-proc repair_routed {rounds setup_margin hold_margin rules seconds} {
-  error "repair on the routed design is not scripted for plain OpenROAD"
-}
-
 # The router's own forms of these steps replace them
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
