@@ -38,6 +38,7 @@ module harbor_eq_tb;
   localparam real RESET_NS = 150.0;
   localparam int BUFFER_WORDS = 2048;
   localparam int QUEUE_DEPTH = 8;
+  localparam int MATRIX_BANKS = 8;
   localparam int BIST_CYCLES = 8000;
 
   // Bench sizes
@@ -158,6 +159,8 @@ module harbor_eq_tb;
 
   task automatic finish_run();
     note($sformatf("end of test %s after %0d core cycles", test, cycle));
+    if (sram_check_pkg::banks != MATRIX_BANKS)
+      fail($sformatf("collision check in %0d two-port macro models, the design has %0d", sram_check_pkg::banks, MATRIX_BANKS));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -620,8 +623,10 @@ module harbor_eq_tb;
 
   // Check the ports in and after a core reset
   always @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       core_reset_seen = 1'b1;
+      sram_check_pkg::armed = 1'b1;
+    end
     if (core_reset_seen) begin
       if ((!core_rst_n || (core_release_edges < 2 && !test_mode)) && s_axis_tready)
         fail(pick(core_rst_n, "s_axis_tready is 1 in the synchronizer release", "s_axis_tready is 1 in core reset"));
