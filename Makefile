@@ -98,7 +98,6 @@ global_route: $(BE_DIR)/7_global_route.odb
 route: $(BE_DIR)/8_route.odb
 eco: $(BE_DIR)/8_eco.odb
 finish: $(BE_DIR)/harbor_eq.gds
-views: $(BE_DIR)/views/harbor_eq_slow.lib $(BE_DIR)/views/harbor_eq_typ.lib $(BE_DIR)/views/harbor_eq_fast.lib
 
 $(BE_DIR)/4_scan.odb: $(PNR_DIR)/placed.def flow/scan_stitch.tcl $(BE_STAGE)
 	mkdir -p $(BE_DIR)
@@ -123,27 +122,58 @@ $(BE_DIR)/8_eco.odb: $(BE_DIR)/8_route.odb flow/eco.tcl $(BE_STAGE)
 $(BE_DIR)/harbor_eq.gds: $(BE_DIR)/8_eco.odb flow/finish.tcl scripts/gds_merge.py scripts/gds_fill.py scripts/clock_report.tcl $(BE_STAGE)
 	set -o pipefail; $(BE_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(BE_DIR)/9_finish.log
 
-$(BE_DIR)/views/harbor_eq_%.lib: $(BE_DIR)/harbor_eq.gds flow/views.tcl
-	mkdir -p $(BE_DIR)/views
-	set -o pipefail; $(BE_ENV) VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(BE_DIR)/views/$*.log
+# Hand-off views, which must reject a faulty copy before the real ones are compared with the final database
+VIEW_DIR := $(BE_DIR)/views
+VIEW_CHECK = $(BE_PYTHON) scripts/check_views.py --def $(BE_DIR)/9_final.def --config $(CONFIG)
+
+views: $(VIEW_DIR)/harbor_eq_slow.lib $(VIEW_DIR)/harbor_eq_typ.lib $(VIEW_DIR)/harbor_eq_fast.lib $(VIEW_DIR)/harbor_eq.gds
+	@echo "views: the faulty views must be rejected"
+	rm -rf $(VIEW_DIR)/faults
+	$(BE_PYTHON) tests/cases/views/plant_faults.py $(VIEW_DIR) $(VIEW_DIR)/faults
+	! $(VIEW_CHECK) --views $(VIEW_DIR)/faults > $(VIEW_DIR)/faults/check.txt
+	for fault in "LEF outline" "LEF pin directions" "LEF pin shapes" "LEF supply pins" "LEF layers" \
+	  "Liberty slow port timing" "Liberty typ pins" "Liberty fast area" "SPEF fast scale"; do \
+	  grep -q "^check_views: FAIL $$fault:" $(VIEW_DIR)/faults/check.txt || { echo "views: $$fault not caught"; exit 1; }; \
+	done
+	set -o pipefail; $(VIEW_CHECK) --views $(VIEW_DIR) | tee $(VIEW_DIR)/check.txt
+
+$(VIEW_DIR)/harbor_eq.gds: $(BE_DIR)/harbor_eq.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/harbor_eq_%.lib: $(BE_DIR)/harbor_eq.gds flow/views.tcl flow/settings.tcl flow/parasitics.tcl $(CONFIG) \
+  $(wildcard constraints/*.sdc)
+	mkdir -p $(VIEW_DIR)
+	set -o pipefail; $(BE_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_CONFIG=$(CONFIG) $(PNR) flow/views.tcl 2>&1 \
+	  | tee $(VIEW_DIR)/$*.log
+
+# Load the final database in one session at a time
+$(VIEW_DIR)/harbor_eq_typ.lib: | $(VIEW_DIR)/harbor_eq_slow.lib
+$(VIEW_DIR)/harbor_eq_fast.lib: | $(VIEW_DIR)/harbor_eq_typ.lib
 
 # The checklist must reject the faulty layout before it judges the real one
+CHECKLIST_SRAM_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
 checklist: $(BE_DIR)/harbor_eq.gds
 	@echo "checklist: the faulty layout must be rejected"
 	mkdir -p $(BE_DIR)/checklist_faults
 	$(BE_PYTHON) scripts/gds_merge.py --def tests/cases/checklist/faults.def --map $(PLATFORM_DIR)/sg13g2.map \
-	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $(BE_DIR)/checklist_faults/faults.gds
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(CHECKLIST_SRAM_LEF) \
+	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --allow-empty RM_IHPSG13_1P_256x48_c2_bm_bist \
+	  --out $(BE_DIR)/checklist_faults/faults.gds
 	! $(BE_PYTHON) scripts/checklist.py --def tests/cases/checklist/faults.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --database-gds $(BE_DIR)/checklist_faults/faults.gds --gds $(BE_DIR)/checklist_faults/faults.gds \
-	  --clocks tests/cases/checklist/faults_clocks.txt --report $(BE_DIR)/checklist_faults/checklist.txt
+	  --lef $(CHECKLIST_SRAM_LEF) --database-gds $(BE_DIR)/checklist_faults/faults.gds --gds $(BE_DIR)/checklist_faults/faults.gds \
+	  --clocks tests/cases/checklist/faults_clocks.txt --signoff-report tests/cases/checklist/faults_signoff.json \
+	  --report $(BE_DIR)/checklist_faults/checklist.txt
 	for fault in "decap share" "largest square of rows without decap" "spare pitch" "scan chain 0" "signal layers" \
-	  "macro clock lead" "density Metal1"; do \
+	  "macro clock lead" "density Metal1" "density windows Metal3" "density windows Metal4" "cells inside keep-outs" \
+	  "macro keep-outs" "macro orientation" "pin sides" "pin layers" "sign-off antennas" "sign-off DRC" "sign-off LVS"; do \
 	  grep -q "^FAIL	$$fault" $(BE_DIR)/checklist_faults/checklist.txt || { echo "checklist: $$fault not caught"; exit 1; }; \
 	done
 	$(BE_PYTHON) scripts/checklist.py --def $(BE_DIR)/9_final.def $(addprefix --lef ,$(CELL_LEFS)) \
 	  --database-gds $(BE_DIR)/9_final_unfilled.gds --gds $(BE_DIR)/harbor_eq.gds \
-	  --clocks $(BE_DIR)/reports/final_clocks.txt --report $(BE_DIR)/reports/checklist.txt --pending signoff/pending
+	  --clocks $(BE_DIR)/reports/final_clocks.txt --signoff-report $(BUILD)/signoff/report.json \
+	  --report $(BE_DIR)/reports/checklist.txt --pending signoff/pending
 
 # Gate of the routed stage: router violations, unrouted nets, macros, supplies, constraints, the slack after
 # the ECO and the load of the SRAM read-data nets
@@ -203,9 +233,12 @@ ci: model-test function
 	$(MAKE) equiv NETLIST=$(BE_DIR)/8_eco.def THREADS=8
 	$(MAKE) xcheck
 	$(MAKE) scan-sim NETLIST=$(BE_DIR)/8_eco.def
-	@echo "ci: 11 passed, 0 failed"
+	$(MAKE) collision-sim
+	$(MAKE) mbist-sim NETLIST=$(BE_DIR)/8_eco.def
+	@echo "ci: 13 passed, 0 failed"
 
-# Sign-off: the level from a clean build to GDS and views, the project's own scripts, then the whole sign-off run
+# Sign-off: the level from a clean build to GDS and views, the project's own scripts, the whole sign-off run, and then
+# the checklist and the comparison of the flow's timing, which take figures from that run
 # RECORD=--record renews runs/signoff.csv, the figures that the record check compares with.
 .PHONY: signoff
 signoff:
@@ -214,11 +247,14 @@ signoff:
 	$(MAKE) check-place-slack check-floorplan sram-nets-place
 	$(MAKE) finish THREADS=8
 	$(MAKE) check-route
-	$(MAKE) views checklist
+	$(MAKE) views
 	$(MAKE) xcheck
 	$(MAKE) scan-sim NETLIST=$(BE_DIR)/9_final.def
+	$(MAKE) collision-sim
+	$(MAKE) mbist-sim NETLIST=$(BE_DIR)/9_final.def
 	$(MAKE) equiv NETLIST=$(BE_DIR)/9_final.def THREADS=8
-	signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff $(RECORD)
+	status=0; signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff $(RECORD) || status=$$?; \
+	  $(MAKE) checklist correlate || status=1; exit $$status
 
 # Equivalence of a netlist or DEF with the RTL
 NETLIST ?= $(SYNTH_DIR)/harbor_eq.v
@@ -237,3 +273,42 @@ correlate:
 	  --report $(BE_DIR)/reports/correlation_cut.tsv
 	python3 scripts/correlate.py --flow $(BE_DIR)/reports/final_endpoints.tsv --signoff $(BUILD)/signoff/timing \
 	  --report $(BE_DIR)/reports/correlation.tsv
+
+# Pictures of the final layout for the run records: each unit's cells shaded with fill, decap and taps left
+# out, and the congestion of the routing stage's global routes
+.PHONY: run-images
+run-images: $(BE_DIR)/9_final.def
+	python3 scripts/unit_map.py $< $(addprefix --lef ,$(CELL_LEFS)) --png $(BE_DIR)/units.png
+	python3 scripts/congestion_map.py $(BE_DIR)/reports/global_route_congestion.rpt --floorplan $(PNR_DIR)/floorplan.json \
+	  --png $(BE_DIR)/congestion.png
+
+# Timing with and without the metal fill, extracted and timed as sign-off does
+# The fill goes in as shapes of a grounded net, since the extraction skips a DEF's fill section, so the change
+# it gives is an upper bound for floating fill.
+FILL_DIR := $(BUILD)/fill_timing
+FILL_RUNS := $(foreach layout,unfilled filled,$(foreach mode,func scan_shift mbist,$(foreach corner,slow fast,$(layout)_$(mode)_$(corner))))
+FILL_FLOW := flow/fill_timing.tcl flow/settings.tcl flow/parasitics.tcl
+
+.PHONY: fill-timing
+fill-timing: $(addprefix $(FILL_DIR)/,$(addsuffix .tsv,$(FILL_RUNS))) scripts/fill_timing.py
+	set -o pipefail; python3 scripts/fill_timing.py --dir $(FILL_DIR) | tee $(FILL_DIR)/summary.txt
+
+$(FILL_DIR)/9_final_filled.def: $(BE_DIR)/harbor_eq.gds scripts/fill_def.py scripts/gds_fill.py
+	mkdir -p $(FILL_DIR)
+	$(BE_PYTHON) scripts/fill_def.py --def $(BE_DIR)/9_final.def --gds $< \
+	  --unfilled-gds $(BE_DIR)/9_final_unfilled.gds --out $@
+
+$(FILL_DIR)/unfilled_fast.spef: $(BE_DIR)/harbor_eq.gds $(FILL_FLOW)
+	mkdir -p $(FILL_DIR)
+	set -o pipefail; BE_BUILD_DIR=$(BE_DIR) FILL_BUILD_DIR=$(FILL_DIR) FILL_STEP=extract FILL_LAYOUT=unfilled \
+	  FILL_DEF=$(BE_DIR)/9_final.def $(OPENROAD) -threads $(THREADS) flow/fill_timing.tcl 2>&1 | tee $(FILL_DIR)/extract_unfilled.log
+
+$(FILL_DIR)/filled_fast.spef: $(FILL_DIR)/9_final_filled.def $(FILL_FLOW)
+	set -o pipefail; BE_BUILD_DIR=$(BE_DIR) FILL_BUILD_DIR=$(FILL_DIR) FILL_STEP=extract FILL_LAYOUT=filled \
+	  FILL_DEF=$< $(OPENROAD) -threads $(THREADS) flow/fill_timing.tcl 2>&1 | tee $(FILL_DIR)/extract_filled.log
+
+# Each run times one layout in one mode at one corner, so that make -j4 runs four at a time
+$(FILL_DIR)/%.tsv: $(FILL_DIR)/unfilled_fast.spef $(FILL_DIR)/filled_fast.spef $(FILL_FLOW) $(wildcard constraints/*.sdc)
+	BE_BUILD_DIR=$(BE_DIR) FILL_BUILD_DIR=$(FILL_DIR) FILL_STEP=time FILL_RUN=$* $(OPENROAD) flow/fill_timing.tcl \
+	  > $(FILL_DIR)/$*.log 2>&1 || { tail -5 $(FILL_DIR)/$*.log; exit 1; }
+	grep "fill timing:" $(FILL_DIR)/$*.log

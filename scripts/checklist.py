@@ -2,12 +2,18 @@
 # Tape-out checklist of the block
 
 import argparse
+import hashlib
+import json
 import math
+import os
 import re
 import sys
 
 import numpy as np
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from floorplan import read_settings  # noqa: E402
 
 # Targets of the specification that sign-off does not measure
 SPARE_PITCH_UM = 150.0
@@ -21,21 +27,25 @@ FANOUT_LIMIT = 8
 MACRO_LEAD_NS = (0.6, 1.0)
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
-CHIP_LAYERS = {"TopVia2", "TopMetal2"}
+PIN_SIDES = [("s_axis_", "west", "Metal3"), ("m_axis_", "east", "Metal3"), ("", "south", "Metal2")]
+MACRO_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 
-# The kit's density rules: layers of the GDS that count, global range and range in any 800 um window
-DENSITY_WINDOW_UM = 800.0
-DENSITY_RULES = [
-    ("Activ", [(1, 0), (1, 20), (1, 22)], (0.35, 0.55), (0.25, 0.65)),
-    ("GatPoly", [(5, 0), (5, 22)], (0.15, 1.0), None),
-    ("Metal1", [(8, 0), (8, 22)], (0.35, 0.60), (0.25, 0.75)),
-    ("Metal2", [(10, 0), (10, 22)], (0.35, 0.60), (0.25, 0.75)),
-    ("Metal3", [(30, 0), (30, 22)], (0.35, 0.60), (0.25, 0.75)),
-    ("Metal4", [(50, 0), (50, 22)], (0.35, 0.60), (0.25, 0.75)),
-    ("Metal5", [(67, 0), (67, 22)], (0.35, 0.60), (0.25, 0.75)),
-    ("TopMetal1", [(126, 0), (126, 22)], (0.25, 0.70), None),
+# Layers of the kit's density deck: GDS layers that count, those taken off, and the deck's keys of the global range,
+# the window range and the window size
+DENSITY_LAYERS = [
+    ("Activ", [(1, 0), (1, 22), (1, 20)], [], ("AFil_g", "AFil_g1"), ("AFil_g2", "AFil_g3"), "AFil_g_w"),
+    ("GatPoly", [(5, 0), (5, 22)], [], ("GFil_g", None), None, None),
+    ("Metal1", [(8, 0), (8, 22)], [(8, 24)], ("M1_j", "M1_k"), ("MFil_h", "MFil_k"), "MFil_h_w"),
+    ("Metal2", [(10, 0), (10, 22)], [(10, 24)], ("Mn_j", "Mn_k"), ("MFil_h", "MFil_k"), "MFil_h_w"),
+    ("Metal3", [(30, 0), (30, 22)], [(30, 24)], ("Mn_j", "Mn_k"), ("MFil_h", "MFil_k"), "MFil_h_w"),
+    ("Metal4", [(50, 0), (50, 22)], [(50, 24)], ("Mn_j", "Mn_k"), ("MFil_h", "MFil_k"), "MFil_h_w"),
+    ("Metal5", [(67, 0), (67, 22)], [(67, 24)], ("Mn_j", "Mn_k"), ("MFil_h", "MFil_k"), "MFil_h_w"),
+    ("TopMetal1", [(126, 0), (126, 22)], [(126, 24)], ("TM1_c", "TM1_d"), None, None),
 ]
 TOPMETAL2 = [(133, 0), (134, 0), (134, 22)]
+
+# Sign-off checks whose results the checklist takes, and the file each judges
+SIGNOFF_CHECKS = [("antennas", "antenna", "def"), ("DRC", "drc", "gds"), ("LVS", "lvs", "gds")]
 
 # A synchronizer's first flop is named stage in both synchronizer wrappers
 FIRST_STAGE = re.compile(r"(^|\.)stage(\\?\[[0-9]+\\?\])?(\$|$)")
@@ -87,7 +97,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set()}
+    design = {"rows": [], "components": {}, "pins": {}, "pin_places": {}, "blockages": [], "nets": {}, "special_layers": set()}
     section = None
     body = []
     with open(path) as stream:
@@ -126,17 +136,23 @@ def parse_section(design, section, body):
             continue
         if section == "COMPONENTS":
             name, master = words[1], words[2]
-            x = y = None
+            x = y = orient = None
             if "+" in words:
                 for status in ("PLACED", "FIXED", "FIRM"):
                     if status in words:
                         at = words.index(status)
-                        x, y = float(words[at + 2]), float(words[at + 3])
-            design["components"][name.replace("\\", "")] = {"master": master, "x": x, "y": y}
+                        x, y, orient = float(words[at + 2]), float(words[at + 3]), words[at + 5]
+            design["components"][name.replace("\\", "")] = {"master": master, "x": x, "y": y, "orient": orient}
         elif section == "PINS":
             name = words[1].replace("\\", "")
             net = words[words.index("NET") + 1].replace("\\", "") if "NET" in words else name
             design["pins"][name] = net
+            use = re.search(r"\+\s*USE\s+(\S+)", statement)
+            design["pin_places"][name] = {
+                "use": use.group(1) if use else "SIGNAL",
+                "layers": set(re.findall(r"\+\s*LAYER\s+(\S+)", statement)),
+                "places": [(float(x), float(y)) for x, y in
+                           re.findall(r"(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)]}
         elif section == "BLOCKAGES":
             if words[1] == "PLACEMENT":
                 values = [float(value) for value in re.findall(r"-?\d+", statement)]
@@ -162,21 +178,33 @@ def kind(master):
     return "cell"
 
 
+def footprint(component, master, units):
+    x, y = component["x"] / units, component["y"] / units
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def core_box(design):
+    xs = [x for x, _, _, _ in design["rows"]] + [x + count * step for x, _, count, step in design["rows"]]
+    ys = [y for _, y, _, _ in design["rows"]] + [y + 3.78 for _, y, _, _ in design["rows"]]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
 def measure_cells(design, masters):
     units = design["units"]
     components = design["components"]
-    area = {"cell": 0.0, "decap": 0.0, "fill": 0.0, "macro": 0.0}
+    area = {"cell": 0.0, "decap": 0.0, "fill": 0.0}
     boxes = {"decap": []}
     for name, component in components.items():
         master = masters[component["master"]]
-        size = master["width"] * master["height"]
-        x, y = component["x"] / units, component["y"] / units
         if master["class"] == "BLOCK":
-            area["macro"] += size
-        else:
-            area[kind(component["master"])] += size
-            if kind(component["master"]) == "decap":
-                boxes["decap"].append((x, y, x + master["width"], y + master["height"]))
+            continue
+        x, y = component["x"] / units, component["y"] / units
+        area[kind(component["master"])] += master["width"] * master["height"]
+        if kind(component["master"]) == "decap":
+            boxes["decap"].append((x, y, x + master["width"], y + master["height"]))
     return area, boxes
 
 
@@ -226,11 +254,16 @@ def check_rows(design, masters):
     units = design["units"]
 
     # Utilization over the core less the macros
-    xs = [x for x, _, _, _ in design["rows"]] + [x + count * step for x, _, count, step in design["rows"]]
-    ys = [y for _, y, _, _ in design["rows"]] + [y + 3.78 for _, y, _, _ in design["rows"]]
-    core = (max(xs) - min(xs)) * (max(ys) - min(ys))
-    utilization = area["cell"] / (core - area["macro"])
-    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{100 * utilization:.1f}%",
+    core = core_box(design)
+    macros = {name: footprint(component, masters[component["master"]], units) for name, component in design["components"].items()
+              if masters[component["master"]]["class"] == "BLOCK"}
+    macro_area = sum(max(0.0, min(box[2], core[2]) - max(box[0], core[0])) * max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
+                     for box in macros.values())
+    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
+    utilization = area["cell"] / free
+    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"{100 * utilization:.1f}% ({area['cell']:.0f} um2 of cells without fill and decap in {free:.0f} um2, "
+          f"the core of {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um less {len(macros)} macros)",
           f"{100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
 
     # Decap share of the cell area and the largest square of rows without decap
@@ -240,20 +273,15 @@ def check_rows(design, masters):
     side = largest_square(rows & ~covered)
     check("largest square of rows without decap", side < DECAP_SQUARE_UM, f"{side} um", f"< {DECAP_SQUARE_UM:.0f} um")
 
-    # Keep-outs: no cell inside a placement blockage or on a macro
-    inside = 0
-    blocked = [[value / units for value in box] for box in design["blockages"]]
-    for name, component in design["components"].items():
-        master = masters[component["master"]]
-        if master["class"] == "BLOCK":
-            continue
-        x, y = component["x"] / units, component["y"] / units
-        cx, cy = x + master["width"] / 2, y + master["height"] / 2
-        for x0, y0, x1, y1 in blocked:
-            if x0 < cx < x1 and y0 < cy < y1:
-                inside += 1
-                break
-    check("cells inside keep-outs", inside == 0, inside, "0")
+    # Keep-outs: no cell on a macro or in a placement blockage
+    keepouts = np.array([[value / units for value in box] for box in design["blockages"]] + list(macros.values())).reshape(-1, 4)
+    cells = np.array([footprint(component, masters[component["master"]], units) for name, component in design["components"].items()
+                      if name not in macros and component["x"] is not None]).reshape(-1, 4)
+    inside = np.zeros(len(cells), dtype=bool)
+    for x0, y0, x1, y1 in keepouts:
+        inside |= (cells[:, 0] < x1 - 1e-3) & (x0 < cells[:, 2] - 1e-3) & (cells[:, 1] < y1 - 1e-3) & (y0 < cells[:, 3] - 1e-3)
+    check("cells inside keep-outs", not inside.any(), f"{int(inside.sum())} of {len(cells)} cells overlap the {len(macros)} macros "
+          f"or the {len(design['blockages'])} placement blockages", "0")
 
     # Spare clusters: pitch over the rows and share of the instances
     clusters = {}
@@ -282,6 +310,56 @@ def check_rows(design, masters):
     pitch = farthest * math.sqrt(2)
     check("spare pitch", pitch <= SPARE_PITCH_UM, f"{pitch:.1f} um from {len(clusters)} clusters, farthest row point {farthest:.1f} um",
           f"<= {SPARE_PITCH_UM:.0f} um")
+
+
+# Pin sides and layers, macro orientation and the macros' own keep-outs
+def check_floorplan(design, masters, settings):
+    units = design["units"]
+    x0, y0, x1, y1 = design["die"]
+    wrong_side, wrong_layer = [], []
+    signals = 0
+    for name, pin in design["pin_places"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layers"] != {"TopMetal1"}:
+                wrong_layer.append((name, " ".join(sorted(pin["layers"]))))
+            continue
+        signals += 1
+        side, layer = next((side, layer) for prefix, side, layer in PIN_SIDES if name.startswith(prefix))
+        sides = {"west" if x / units <= x0 + 1 else "east" if x / units >= x1 - 1 else "south" if y / units <= y0 + 1
+                 else "north" if y / units >= y1 - 1 else "inside" for x, y in pin["places"]}
+        if sides != {side}:
+            wrong_side.append((name, " ".join(sorted(sides)) or "unplaced"))
+        if pin["layers"] != {layer}:
+            wrong_layer.append((name, " ".join(sorted(pin["layers"]))))
+    check("pin sides", signals and not wrong_side, f"{signals - len(wrong_side)} of {signals} signal pins on their edge"
+          + (f", first off it {wrong_side[:3]}" if wrong_side else ""), "s_axis_ west, m_axis_ east, the rest south")
+    check("pin layers", signals and not wrong_layer, f"{len(wrong_layer)} pins off their layer"
+          + (f", first {wrong_layer[:3]}" if wrong_layer else ""), "west and east Metal3, south Metal2, supplies TopMetal1")
+
+    # Macros in R0 or MX, each inside a keep-out of the halo widths, cut at the core's edge
+    pin_halo, side_halo = float(settings["halo_pin_side"]), float(settings["halo_other_side"])
+    core = core_box(design)
+    blockages = [[value / units for value in box] for box in design["blockages"]]
+    orientations = {}
+    bare = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] != "BLOCK":
+            continue
+        orientations[name] = component["orient"]
+        left, bottom, right, top = footprint(component, master, units)
+        below = pin_halo if component["orient"] == "N" else side_halo
+        above = pin_halo if component["orient"] == "FS" else side_halo
+        halo = (max(core[0], left - side_halo), max(core[1], bottom - below), min(core[2], right + side_halo), min(core[3], top + above))
+        if not any(b[0] <= halo[0] + 1e-3 and b[1] <= halo[1] + 1e-3 and halo[2] <= b[2] + 1e-3 and halo[3] <= b[3] + 1e-3
+                   for b in blockages):
+            bare.append(name)
+    wrong = sorted(name for name, orient in orientations.items() if orient not in MACRO_ORIENTATIONS)
+    counts = ", ".join(f"{sum(1 for o in orientations.values() if o == orient)} in {label}" for orient, label in MACRO_ORIENTATIONS.items())
+    check("macro orientation", orientations and not wrong, f"{len(orientations)} macros, {counts}"
+          + (f", {len(wrong)} otherwise, first {wrong[0]} in {orientations[wrong[0]]}" if wrong else ""), "R0 or MX")
+    check("macro keep-outs", orientations and not bare, f"{len(orientations) - len(bare)} of {len(orientations)} macros inside "
+          f"their keep-out" + (f", first without {bare[0]}" if bare else ""), f"{pin_halo:g} um on the pin edge, {side_halo:g} um elsewhere")
 
 
 # Trace the scan chains, the scan enable tree and the clock roots through the netlist
@@ -439,66 +517,102 @@ def check_layers(design):
           "Metal1 to TopMetal1")
 
 
-# Measure densities on a stream of the layout, in tiles that add up to the rules' windows
-def densities(path, tile_um=200.0):
+# Read the density rules as the deck does: the default values, and the kit's own where it gives them
+def deck_rules(paths):
+    rules = {}
+    for path in paths:
+        rules.update(json.load(open(path))["drc_rules"])
+    return rules
+
+
+def window_starts(low, high, size, step):
+    """Lower edges of the deck's windows along one axis, in database units.
+
+    The deck steps its windows from the low edge and adds one that ends on the high edge where the stepped row falls
+    short of it. It drops every window that leaves the chip, so an axis shorter than a window has none."""
+    length = high - low
+    if length < size:
+        return []
+    count = 1 + (length - size) // step
+    starts = [low + index * step for index in range(count)]
+    if length > size + (count - 1) * step:
+        starts.append(high - size)
+    return starts
+
+
+def layer_area(layout, top, pairs, box):
+    region = db.Region()
+    for pair in pairs:
+        index = layout.find_layer(*pair)
+        if index is not None:
+            region += db.Region(db.RecursiveShapeIterator(layout, top, index, box, False))
+    return region.merged() & db.Region(box)
+
+
+# Measure each layer on a grid cut at every window edge, so that the windows' areas are sums of its cells
+def densities(path, rules):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     dbu = layout.dbu
     boundary = layout.find_layer(189, 0)
-    die = db.Region(top.shapes(boundary)).bbox() if boundary is not None else top.bbox()
-    tile = int(round(tile_um / dbu))
-    columns = int(math.ceil(die.width() / tile))
-    lines = int(math.ceil(die.height() / tile))
-    found = {}
-    for name, pairs, _, _ in DENSITY_RULES + [("TopMetal2", TOPMETAL2, None, None)]:
-        indices = [layout.find_layer(*pair) for pair in pairs]
-        indices = [index for index in indices if index is not None]
-        areas = np.zeros((lines, columns))
-        boxes = np.zeros((lines, columns))
-        for line in range(lines):
-            for column in range(columns):
-                box = db.Box(die.left + column * tile, die.bottom + line * tile,
-                             min(die.right, die.left + (column + 1) * tile), min(die.top, die.bottom + (line + 1) * tile))
-                region = db.Region()
-                for index in indices:
-                    region += db.Region(db.RecursiveShapeIterator(layout, top, index, box, False))
-                areas[line, column] = (region.merged() & db.Region(box)).area()
-                boxes[line, column] = box.area()
-        found[name] = (areas, boxes)
-    return found, tile_um
+    chip = db.Region(top.shapes(boundary)) if boundary is not None else db.Region(top.bbox())
+    die = chip.bbox()
+    found = {"die": ((die.left * dbu, die.bottom * dbu, die.right * dbu, die.top * dbu), chip.area() * dbu * dbu)}
+    for name, pairs, slits, _, window, width in DENSITY_LAYERS + [("TopMetal2", TOPMETAL2, [], None, None, None)]:
+        # Cut a layer without a window rule on the metal windows' grid too, which bounds each region's size
+        size = int(round(float(rules[width or "MFil_h_w"]) / dbu))
+        step = size // 2
+        xs = window_starts(die.left, die.right, size, step)
+        ys = window_starts(die.bottom, die.top, size, step)
+        cuts_x = sorted({die.left, die.right} | set(xs) | {x + size for x in xs})
+        cuts_y = sorted({die.bottom, die.top} | set(ys) | {y + size for y in ys})
+        areas = np.zeros((len(cuts_y) - 1, len(cuts_x) - 1))
+        for line in range(len(cuts_y) - 1):
+            for column in range(len(cuts_x) - 1):
+                box = db.Box(cuts_x[column], cuts_y[line], cuts_x[column + 1], cuts_y[line + 1])
+                region = layer_area(layout, top, pairs, box)
+                if slits:
+                    region -= layer_area(layout, top, slits, box)
+                areas[line, column] = region.area() * dbu * dbu
+        windows = []
+        for x in xs if window else []:
+            for y in ys:
+                a, b = cuts_x.index(x), cuts_x.index(x + size)
+                c, d = cuts_y.index(y), cuts_y.index(y + size)
+                windows.append((areas[c:d, a:b].sum() / (size * dbu) ** 2, x * dbu, y * dbu))
+        found[name] = (areas.sum(), windows, size * dbu, step * dbu)
+    return found
 
 
-def window_range(areas, boxes, span):
-    lines, columns = areas.shape
-    low, high = 1.0, 0.0
-    step = max(1, span // 2)
-    for line in range(0, max(1, lines - span + 1), step):
-        for column in range(0, max(1, columns - span + 1), step):
-            area = areas[line:line + span, column:column + span].sum()
-            whole = boxes[line:line + span, column:column + span].sum()
-            low, high = min(low, area / whole), max(high, area / whole)
-    return low, high
-
-
-def check_density(database_gds, final_gds):
-    database, _ = densities(database_gds)
-    final, tile = densities(final_gds)
-    span = int(round(DENSITY_WINDOW_UM / tile))
-    for name, _, (global_low, global_high), window in DENSITY_RULES:
-        areas, boxes = final[name]
-        share = areas.sum() / boxes.sum()
-        before = database[name][0].sum() / database[name][1].sum()
-        low, high = window_range(areas, boxes, span)
-        passed = global_low <= share <= global_high
-        limit = f"{100 * global_low:.0f}% to {100 * global_high:.0f}%"
-        if window:
-            passed = passed and window[0] <= low and high <= window[1]
-            limit += f", windows {100 * window[0]:.0f}% to {100 * window[1]:.0f}%"
-        check(f"density {name}", passed, f"{100 * share:.1f}% ({100 * before:.1f}% in the database), "
-              f"windows {100 * low:.1f}% to {100 * high:.1f}%", limit)
-    shapes = final["TopMetal2"][0].sum()
-    check("nothing on TopMetal2", shapes == 0, f"{shapes * 1e-6:.1f} um2", "0, the layer is the chip's")
+def check_density(database_gds, final_gds, rules):
+    database = densities(database_gds, rules)
+    final = densities(final_gds, rules)
+    die, chip_area = final["die"]
+    for name, _, _, (low_key, high_key), window, width in DENSITY_LAYERS:
+        low, high = float(rules[low_key]), float(rules[high_key]) if high_key else 1.0
+        area, windows, size, step = final[name]
+        share = area / chip_area
+        before = database[name][0] / database["die"][1]
+        check(f"density {name}", low <= share <= high, f"{100 * share:.1f}% of the chip ({100 * before:.1f}% in the database)",
+              f"{100 * low:.0f}% to {100 * high:.0f}%")
+        if not window:
+            continue
+        low, high = float(rules[window[0]]), float(rules[window[1]])
+        limit = f"{100 * low:.0f}% to {100 * high:.0f}% in every {size:.0f} um window"
+        if not windows:
+            check(f"density windows {name}", True, f"no {size:.0f} um window fits the {die[2] - die[0]:.2f} x "
+                  f"{die[3] - die[1]:.2f} um chip", limit)
+            continue
+        least, most = min(windows), max(windows)
+        outside = [w for w in windows if not low <= w[0] <= high]
+        edges = sum(1 for w in windows if abs(w[1] + size - die[2]) < 1e-6 or abs(w[2] + size - die[3]) < 1e-6)
+        check(f"density windows {name}", not outside,
+              f"{len(windows)} windows at a {step:.0f} um step, {edges} of them on the east or north edge; lowest "
+              f"{100 * least[0]:.1f}% at ({least[1]:.2f}, {least[2]:.2f}), highest {100 * most[0]:.1f}% at ({most[1]:.2f}, {most[2]:.2f})"
+              + (f"; {len(outside)} outside, first at ({outside[0][1]:.2f}, {outside[0][2]:.2f})" if outside else ""), limit)
+    shapes = final["TopMetal2"][0]
+    check("nothing on TopMetal2", shapes == 0, f"{shapes:.1f} um2", "0, the layer is the chip's")
 
 
 def check_clocks(path):
@@ -512,6 +626,40 @@ def check_clocks(path):
           f"{MACRO_LEAD_NS[0]} to {MACRO_LEAD_NS[1]} ns")
 
 
+# Take antennas, DRC and LVS from the sign-off run, which must have judged these same files
+def check_signoff(path, files):
+    run = json.load(open(path))
+    name = f"{path} (signoff {run.get('version', '?')}, SIGNOFF {run.get('verdict', '?')})"
+    digests = {}
+    for kind, file in files.items():
+        with open(file, "rb") as stream:
+            digests[kind] = hashlib.file_digest(stream, "sha256").hexdigest()
+    for item, check_name, kind in SIGNOFF_CHECKS:
+        result = run.get("checks", {}).get(check_name)
+        limit = f"sign-off {check_name} passes, or fails only on rows of signoff/pending"
+        if digests[kind] not in run.get("inputs", {}).values():
+            check(f"sign-off {item}", False, f"{name} did not judge this {files[kind]}", limit)
+            continue
+        if not result:
+            check(f"sign-off {item}", False, f"{name} has no {check_name} check", limit)
+            continue
+
+        # Rows of the pending list that matched nothing are the run's configuration, not the layout
+        failing = [entry for entry in result.get("items", []) if entry.get("status") != "pass"]
+        stale = [entry["name"] for entry in failing if entry["name"].startswith("pending/")]
+        pending = [entry["name"] for entry in failing if entry.get("pending") and not entry["name"].startswith("pending/")]
+        real = [entry["name"] for entry in failing if not entry.get("pending") and not entry["name"].startswith("pending/")]
+        passed = result.get("status") == "pass" or (failing and not real)
+        value = f"{check_name} {result.get('status')} in {name}"
+        if pending:
+            value += f"; pending {' '.join(pending)}"
+        if stale:
+            value += f"; {len(stale)} pending rows without a miss"
+        if real:
+            value += f"; failing {' '.join(real[:4])}"
+        check(f"sign-off {item}", passed, value, limit)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the block's layout targets that sign-off leaves out")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
@@ -519,16 +667,24 @@ def main():
     parser.add_argument("--database-gds", required=True, help="the final database streamed without fill")
     parser.add_argument("--gds", required=True, help="the final GDS with fill")
     parser.add_argument("--clocks", required=True, help="clock report of the final database")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run on this layout")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the layout's settings, for the macro halos")
+    parser.add_argument("--deck-rules", action="append", help="rule values of the density deck, the kit's own last")
     parser.add_argument("--report", help="file for the results")
     parser.add_argument("--pending", help="pending list, whose checklist_ITEM rows mark a miss as known")
     args = parser.parse_args()
+    decks = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout")
+    rule_files = args.deck_rules or [f"{decks}/tech/drc/rule_decks/sg13g2_tech_default.json",
+                                     f"{decks}/python/sg13g2_pycell_lib/sg13g2_tech_mod.json"]
 
     steps = [
         ("rows", lambda: check_rows(design, masters)),
+        ("floorplan", lambda: check_floorplan(design, masters, read_settings(args.settings))),
         ("scan", lambda: check_scan(design, masters)),
         ("layers", lambda: check_layers(design)),
         ("clocks", lambda: check_clocks(args.clocks)),
-        ("density", lambda: check_density(args.database_gds, args.gds)),
+        ("density", lambda: check_density(args.database_gds, args.gds, deck_rules(rule_files))),
+        ("sign-off", lambda: check_signoff(args.signoff_report, {"def": args.def_file, "gds": args.gds})),
     ]
     try:
         masters = read_lef(args.lef)

@@ -35,24 +35,16 @@ if [[ -f design.json ]]; then
   mapfile -t defines < <(python3 -c 'import json; print("\n".join("+define+" + d for d in json.load(open("design.json")).get("defines", [])))')
 fi
 
-# Kit models: the SRAM macros, and the integrated clock gate from its Liberty function
+# Models: the kit's SRAM arrays, the project's two-port model with its collision check, and the kept kit cells
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$build"
-cat > "$build/kit_cells.sv" <<'CELL'
-module sg13g2_slgcp_1 (input logic CLK, input logic GATE, input logic SCE, output logic GCLK);
-  logic enable;
-  always_latch
-    if (!CLK)
-      enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-CELL
 models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  "$build/kit_cells.sv"
+  tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+  tb/models/sg13g2_slgcp_1.sv
+  tb/models/sg13g2_mux2_1.sv
 )
 [[ "${KIT_MODELS:-1}" == 0 ]] && models=()
 

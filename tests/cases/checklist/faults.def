@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN harbor_eq ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 300000 100000 ) ;
+DIEAREA ( 0 0 ) ( 2900000 1750000 ) ;
 ROW ROW_0 CoreSite 10080 10080 FS DO 583 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 13860 N DO 583 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 10080 17640 FS DO 583 BY 1 STEP 480 0 ;
@@ -24,7 +24,7 @@ ROW ROW_16 CoreSite 10080 70560 FS DO 583 BY 1 STEP 480 0 ;
 ROW ROW_17 CoreSite 10080 74340 N DO 583 BY 1 STEP 480 0 ;
 ROW ROW_18 CoreSite 10080 78120 FS DO 583 BY 1 STEP 480 0 ;
 ROW ROW_19 CoreSite 10080 81900 N DO 583 BY 1 STEP 480 0 ;
-COMPONENTS 8 ;
+COMPONENTS 10 ;
     - u_core.data_q sg13g2_sdfrbpq_1 + PLACED ( 20160 10080 ) FS ;
     - u_reg_port.u_request_sync.stage sg13g2_sdfrbpq_1 + PLACED ( 60000 10080 ) FS ;
     - scan_in_buf_0 sg13g2_buf_2 + PLACED ( 12000 13860 ) N ;
@@ -33,8 +33,10 @@ COMPONENTS 8 ;
     - spare_0_tie_low sg13g2_tielo + PLACED ( 240000 70560 ) FS ;
     - spare_0_nand2_2 sg13g2_nand2_2 + PLACED ( 243360 70560 ) FS ;
     - spare_0_flop sg13g2_dfrbpq_1 + PLACED ( 248160 70560 ) FS ;
+    - u_buffer.u_macro RM_IHPSG13_1P_256x48_c2_bm_bist + FIXED ( 1000000 1000000 ) E ;
+    - u_core.stray_buf sg13g2_buf_2 + PLACED ( 1050000 1200000 ) N ;
 END COMPONENTS
-PINS 4 ;
+PINS 6 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + LAYER Metal2 ( -130 0 ) ( 130 520 )
       + PLACED ( 20000 0 ) N ;
@@ -47,7 +49,65 @@ PINS 4 ;
     - test_scan_out[0] + NET test_scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + LAYER Metal2 ( -130 0 ) ( 130 520 )
       + PLACED ( 90000 0 ) N ;
+    - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL
+      + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+      + PLACED ( 2899640 500000 ) N ;
+    - m_axis_tvalid + NET m_axis_tvalid + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+      + PLACED ( 2899640 600000 ) N ;
 END PINS
+FILLS 2 ;
+    - LAYER Metal3
+      RECT ( 0 0 ) ( 2000000 90000 )
+      RECT ( 0 200000 ) ( 2000000 290000 )
+      RECT ( 0 400000 ) ( 2000000 490000 )
+      RECT ( 0 600000 ) ( 2000000 690000 )
+      RECT ( 0 800000 ) ( 2000000 890000 )
+      RECT ( 0 1000000 ) ( 2000000 1090000 )
+      RECT ( 0 1200000 ) ( 2000000 1290000 )
+      RECT ( 0 1400000 ) ( 2000000 1490000 )
+      RECT ( 0 1600000 ) ( 2000000 1690000 )
+      RECT ( 2000000 0 ) ( 2800000 54000 )
+      RECT ( 2000000 200000 ) ( 2800000 254000 )
+      RECT ( 2000000 400000 ) ( 2800000 454000 )
+      RECT ( 2000000 600000 ) ( 2800000 654000 )
+      RECT ( 2000000 800000 ) ( 2800000 854000 )
+      RECT ( 2000000 1000000 ) ( 2800000 1054000 )
+      RECT ( 2000000 1200000 ) ( 2800000 1254000 )
+      RECT ( 2000000 1400000 ) ( 2800000 1454000 )
+      RECT ( 2000000 1600000 ) ( 2800000 1654000 ) ;
+    - LAYER Metal4
+      RECT ( 0 0 ) ( 110000 800000 )
+      RECT ( 200000 0 ) ( 310000 800000 )
+      RECT ( 400000 0 ) ( 510000 800000 )
+      RECT ( 600000 0 ) ( 710000 800000 )
+      RECT ( 800000 0 ) ( 910000 800000 )
+      RECT ( 1000000 0 ) ( 1110000 800000 )
+      RECT ( 1200000 0 ) ( 1310000 800000 )
+      RECT ( 1400000 0 ) ( 1510000 800000 )
+      RECT ( 1600000 0 ) ( 1710000 800000 )
+      RECT ( 1800000 0 ) ( 1910000 800000 )
+      RECT ( 2000000 0 ) ( 2110000 800000 )
+      RECT ( 2200000 0 ) ( 2310000 800000 )
+      RECT ( 2400000 0 ) ( 2510000 800000 )
+      RECT ( 2600000 0 ) ( 2710000 800000 )
+      RECT ( 2800000 0 ) ( 2900000 800000 )
+      RECT ( 0 800000 ) ( 54000 1600000 )
+      RECT ( 200000 800000 ) ( 254000 1600000 )
+      RECT ( 400000 800000 ) ( 454000 1600000 )
+      RECT ( 600000 800000 ) ( 654000 1600000 )
+      RECT ( 800000 800000 ) ( 854000 1600000 )
+      RECT ( 1000000 800000 ) ( 1054000 1600000 )
+      RECT ( 1200000 800000 ) ( 1254000 1600000 )
+      RECT ( 1400000 800000 ) ( 1454000 1600000 )
+      RECT ( 1600000 800000 ) ( 1654000 1600000 )
+      RECT ( 1800000 800000 ) ( 1854000 1600000 )
+      RECT ( 2000000 800000 ) ( 2054000 1600000 )
+      RECT ( 2200000 800000 ) ( 2254000 1600000 )
+      RECT ( 2400000 800000 ) ( 2454000 1600000 )
+      RECT ( 2600000 800000 ) ( 2654000 1600000 )
+      RECT ( 2800000 800000 ) ( 2854000 1600000 ) ;
+END FILLS
 NETS 9 ;
     - core_clk ( PIN core_clk ) ( clock_buf A ) + USE CLOCK ;
     - clock_leaf ( clock_buf X ) ( u_core.data_q CLK ) ( u_reg_port.u_request_sync.stage CLK ) ( spare_0_flop CLK ) + USE CLOCK ;
