@@ -33,3 +33,8 @@ proc check_routes {drc_file} {
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# A per cent of period is worth 20 of area, where the default weighs area more
+proc favour_timing_over_area {} {
+  set_opt_config -area_per_period 20
+}
