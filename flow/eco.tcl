@@ -13,6 +13,7 @@ read_db $be_dir/$eco_from.odb
 read_constraints
 read_constraints_again
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -20,10 +21,14 @@ foreach {layer adjustment} $route_layer_adjustments {
 
 # Targets
 set eco_rounds 4
-set eco_setup_margin 0.03
+set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_limit_margin 10
 set spef_dir $be_dir/eco_parasitics
+set eco_repair_args {}
+if {[info exists ::env(ECO_REPAIR_ARGS)]} {
+  set eco_repair_args $::env(ECO_REPAIR_ARGS)
+}
 
 # Count the pins over a slew, load or fanout limit in any scene
 proc limit_violations {} {
@@ -50,6 +55,113 @@ proc worst {side} {
   return $value
 }
 
+# Cell count and area, which tell whether a round changed anything
+proc cells_signature {} {
+  global block
+  set count 0
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    incr count
+    incr area [expr {[$master getWidth] * [$master getHeight] / 1000}]
+  }
+  return "$count $area"
+}
+
+# Repair the antennas that detailed routing left first, so that the timing repair sees their diodes and jumpers
+# Done after the timing repair, the antenna round rerouted 96 nets and cost 22 ps of setup.
+proc repair_routed_antennas {} {
+  global report_dir
+  check_antennas -report_file $report_dir/eco_antennas.rpt
+  set count [ant::antenna_violation_count]
+  puts "eco: $count antenna violations"
+  if {$count > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    route_in_detail $report_dir/eco_route_drc.rpt 3600
+  }
+}
+repair_routed_antennas
+
+# Clock late registers later where their own paths have the time
+# In the third pass 21 bits of the solver's gather register missed setup by up to 0.182 ns on a path of 25 gates
+# that repair could not shorten, while their clock came 0.24 ns before the launching register's. Each register
+# that misses is taken only if the paths it launches have the delay to give and its input keeps hold at fast with
+# that delay added; the registers on one clock net then get buffers of their own on that net.
+set skew_buffer sg13g2_buf_2
+set skew_stage_ns 0.10
+proc skew_late_registers {setup_margin hold_margin} {
+  global scenes block skew_buffer skew_stage_ns dbu
+  set slow_scenes [lsearch -all -inline $scenes *_slow]
+  set fast_scenes [lsearch -all -inline $scenes *_fast]
+  set need [dict create]
+  foreach scene $slow_scenes {
+    foreach path_end [find_timing_paths -scene $scene -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $setup_margin] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isSequential] || [get_property $pin lib_pin_name] ne "D"} {
+        continue
+      }
+      set short [expr {$setup_margin - [$path_end slack] * 1e9}]
+      set name [$inst getName]
+      if {![dict exists $need $name] || [dict get $need $name] < $short} {
+        dict set need $name $short
+      }
+    }
+  }
+  set groups [dict create]
+  set taken 0
+  dict for {name short} $need {
+    set wanted [expr {int(ceil($short / $skew_stage_ns))}]
+    set clock_pin [get_pins $name/CLK]
+    set room 1e9
+    foreach scene $slow_scenes {
+      foreach path_end [find_timing_paths -scene $scene -path_delay max -from $clock_pin -group_path_count 1] {
+        set room [expr {min($room, [$path_end slack] * 1e9 - $setup_margin)}]
+      }
+    }
+    foreach scene $fast_scenes {
+      foreach path_end [find_timing_paths -scene $scene -path_delay min -to [get_pins $name/D] -group_path_count 1] {
+        set room [expr {min($room, [$path_end slack] * 1e9 - $hold_margin)}]
+      }
+    }
+    # Each stage is counted at 1.5 times its nominal delay against the paths that give the time
+    set stages [expr {min($wanted, int(floor($room / ($skew_stage_ns * 1.5))))}]
+    if {$stages < 1} {
+      puts "eco: [string map {\\ {}} $name] misses by [format %.3f $short] ns, but its paths can't give the time"
+      continue
+    }
+    set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend groups "[$clock_net getName] $stages" [[$block findInst $name] findITerm CLK]
+    incr taken
+  }
+  set added 0
+  dict for {key iterms} $groups {
+    lassign $key net_name stages
+    set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    set loads [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $skew_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name clock_skew -net_name clock_skew]
+      set buffer_name [expr {[catch {get_full_name $buffer} full] ? [$buffer getName] : $full}]
+      set loads [get_pins $buffer_name/A]
+      incr added
+    }
+  }
+  puts "eco: $taken late registers on [dict size $groups] clock nets clocked later by $added buffers"
+  return $added
+}
+
+# Spend area on timing more freely than the general repair does
+favour_timing_over_area
+
 set eco_log [open $report_dir/eco_rounds.txt w]
 set round 0
 while 1 {
@@ -74,12 +186,16 @@ while 1 {
   incr round
 
   # Repair on the extracted wires; the changed nets take estimates until they are routed
+  set before [cells_signature]
   global_route -start_incremental
   if {$limits > 0} {
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
   }
   if {$setup < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    skew_late_registers $eco_setup_margin $eco_hold_margin
+  }
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_args
   }
   if {$hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -88,12 +204,12 @@ while 1 {
   check_placement
   global_route -end_incremental
 
-  # Route the changed nets and repair the antennas they bring
+  # Route the changed nets, also those whose wires a repair tried and took back, and repair their antennas
   route_in_detail $report_dir/eco_route_drc.rpt 3600
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  if {[ant::antenna_violation_count] > 0} {
-    detailed_placement
-    route_in_detail $report_dir/eco_route_drc.rpt 3600
+  repair_routed_antennas
+  if {[cells_signature] eq $before} {
+    puts "eco: round $round changed no cell, so the repair ends"
+    break
   }
 }
 close $eco_log

@@ -19,6 +19,11 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Buffer long nets before their slew nears the library's 2.5 ns limit at slow
+# A register at 2.41 ns of slew on a 0.38 pF detour met the limit, so no repair of limits touched it.
+set route_slew_margin 40
+set route_cap_margin 20
+
 if {$step eq "global"} {
   # Route globally, and stop on overflow
   global_route -congestion_report_file $report_dir/global_route_congestion.rpt
@@ -26,7 +31,7 @@ if {$step eq "global"} {
   report_scenes global_route_before_repair
 
   # Repair timing on the global routes
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.1
   detailed_placement
@@ -38,7 +43,7 @@ if {$step eq "global"} {
   # The incremental route can detour a net that the first round judged short, which left a single gate
   # driving 0.4 pF across the middle bank rows.
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.1
   detailed_placement
@@ -52,16 +57,20 @@ if {$step eq "global"} {
   global_route -start_incremental
   global_route -end_incremental
 
-  # Repair the nets that the antenna round rerouted
-  # Its incremental route left one gate driving 0.28 pF in the solver's scale unit, 1.2 ns short of setup.
-  estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.1
-  detailed_placement
-  check_placement
-  global_route -start_incremental
-  global_route -end_incremental
+  # Repair the nets that the antenna round rerouted, twice
+  # Its incremental route left one gate driving 0.28 pF in the solver's scale unit, 1.2 ns short of setup, and
+  # in the next pass a register south of matrix bank 6 whose loads are north of it driving 0.38 pF round the
+  # bank (-1.40 ns), after the round before had left -0.13 ns.
+  foreach pass {1 2} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    check_placement
+    global_route -start_incremental
+    global_route -end_incremental
+  }
 
   estimate_parasitics -global_routing
   report_scenes global_route

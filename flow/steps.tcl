@@ -39,6 +39,10 @@ proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules
 }
 
+# Let repair spend more area for timing, where the step has such a setting
+proc favour_timing_over_area {} {
+}
+
 # The router's own forms of these steps replace them
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
