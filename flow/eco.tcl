@@ -83,6 +83,42 @@ proc repair_routed_antennas {} {
 }
 repair_routed_antennas
 
+# Give a buffer of its own to each input port that reaches a cell other than its port buffer
+# In the third pass a repair at placement left reg_rst_n driving its reset synchronizer beside the buffer that
+# the placement's repair had put after it, which sign-off's electrical check refuses.
+set port_buffer sg13g2_buf_2
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set logic [lmap iterm $iterms {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} continue
+    set master
+  }]
+  if {[llength $logic] == 0 || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set loads [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  global_route -start_incremental
+  insert_buffer -buffer_cell $port_buffer -load_pins $loads -location [list $x $y] -buffer_name port_buffer \
+    -net_name port_buffer
+  detailed_placement
+  global_route -end_incremental
+  puts "eco: [$bterm getName] reached [llength $logic] cells besides buffers, which a buffer of its own now drives"
+  incr buffered
+}
+if {$buffered > 0} {
+  route_in_detail $report_dir/eco_route_drc.rpt 3600
+}
+
 # Clock late registers later where their own paths have the time
 # In the third pass 21 bits of the solver's gather register missed setup by up to 0.182 ns on a path of 25 gates
 # that repair could not shorten, while their clock came 0.24 ns before the launching register's. Each register
