@@ -14,7 +14,7 @@ Changes and their causes
      - Effect
    * - Core of 2,897.28 x 1,931.58 um
      - routed utilization 73.6% on the trial core
-     - 65.7% on the final layout
+     - 67.0% on the final layout (the plan's utilization)
    * - About 10 um between matrix rows 2 and 3
      - 2,072 ``M2.b`` markers in the deck's raw report where the rows abutted
      - the rows no longer touch
