@@ -16,3 +16,9 @@ be_first_route,three lanes (daaa68b),route,-0.554,-0.55,-0.023,every edge with f
 signoff_first_pass,three lanes (daaa68b; final stage ca24508),signoff,-0.848,-1.42,0.032,every edge with free tracks,19 (deck),2804874,80.5 (sign-off figure with macros),runs/signoff_first_pass.rst
 be_second_route,three lanes (f582a4d),route,0.038,0.00,0.053,every edge with free tracks,0,2853282,67.0,runs/second_pass.rst
 signoff_second_pass,three lanes (f582a4d; fill 990f23e),signoff,-0.321,-0.62,0.035,every edge with free tracks,1 (deck),2853282,67.0,runs/second_pass.rst
+place_third_pass,three lanes (4ea9b97 flow),place,0.354,0.00,0.077,0 tracks short in the congestion map,not routed,2644111,62.1,runs/closure.rst
+cts_third_pass,three lanes (4ea9b97 flow),cts,0.030,0.00,0.100,,not routed,,,runs/closure.rst
+gr_third_pass_try1,three lanes (91009d8 flow),global route,-1.403,-25.35,0.066,every edge with free tracks,held back (52 deep misses),,,runs/closure.rst
+gr_third_pass,three lanes (4ea9b97 flow),global route,-0.369,-7.84,0.100,every edge with free tracks,,,,runs/closure.rst
+route_third_pass,three lanes (4ea9b97 flow),route,-0.182,-2.38,0.050,every edge with free tracks,0,,,runs/closure.rst
+eco_third_pass,three lanes (9d14fd2 flow),eco,0.038,0.00,0.051,every edge with free tracks,0,2873993,67.5,runs/closure.rst

@@ -1,0 +1,166 @@
+Closure: the flow timed as sign-off times, the routed ECO, and the third full pass
+==============================================================================
+
+This record takes the misses of the second whole sign-off run (setup -0.321 ns on lane 2's crossbar read, matrix bank 2's ``A_DOUT[10]`` at 70.71 fF against 64 fF, and ``TM2.c``) class by class. Every run below used 8 threads. The third full pass was built from commit ``4ea9b97`` of the flow files on the unchanged netlist of the frozen RTL (123,253 cells).
+
+1. Timing correlation
+---------------------
+
+Sign-off extracts the final layout with the kit's rules file, sets the resistance of each via cut (Cont 22 ohm, Via1 to Via4 20, TopVia1 4, TopVia2 2.2), and writes the slow corner's SPEF with a capacitance unit of 1.12 pF and the fast corner's with 0.88 pF. So every capacitance is 12% above nominal at slow and 12% below at fast. The flow had timed every corner on the nominal rules, and its estimates at placement and global routing took the platform's nominal values with 2 ohm vias.
+
+All three comparisons were made on the second pass's final layout, with the endpoint slack of sign-off's own timing run (``sta.tsv`` of each mode and corner). ``make correlate`` (``scripts/correlate.py``) takes the 20 worst setup and hold endpoints of each mode and corner and compares them within 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow timing
+     - func slow setup, worst
+     - Largest difference over the 240 endpoints
+     - Beyond 20 ps
+   * - nominal rules at every corner (the second pass's flow)
+     - +0.038 ns (sign-off -0.321 ns)
+     - 359 ps
+     - most of them
+   * - the router's extraction with sign-off's via resistances and factors (``flow/parasitics.tcl``)
+     - -0.347 ns
+     - 70 ps, slow setup; 15 ps elsewhere
+     - 54
+   * - the flow's timer on sign-off's own SPEF files
+     - -0.321 ns
+     - 3.1 ps at slow, 12.3 ps at fast
+     - 0
+
+So the timer agrees with sign-off once the parasitics agree, and what is left is the extraction. The router's extraction gives the same capacitance on large nets (median ratio 0.998 over the 2,000 largest) and 7.7% more on the median net (148,177 nets compared), so on paths of many short nets it reads slow setup 15 to 70 ps worse than sign-off, and never better. Derates, annotation coverage and clock latency showed no difference once the SPEF was shared. The flow keeps its own extraction with the corner factors at every stage after routing, which errs on the safe side at slow, and reads fast hold within 15 ps. Estimates at placement and on the global routes take the same factors on the platform's per-layer values and 20 ohm vias.
+
+2. Setup on lane 2's crossbar read
+----------------------------------
+
+In the second pass the path ran from ``u_solver.g_lane[2].u_lane.w_q[2][40]`` through the crossbar to ``lane_read_data[83]``. Sign-off's report shows its cause: an ``a22oi_1`` drives 168 fF across the middle bank rows at 2.21 ns of slew (1.80 ns of delay), and a ``nand4_1`` after it 62 fF at 1.48 ns. The flow's nominal extraction read the same path at +0.038 ns, so no repair touched it. The path needs no register stage: with each corner timed at sign-off's RC, the ECO of section 4 buffered that net on the second pass's routed layout, and sign-off's ``--only slack,electrical`` on the result read this endpoint at +0.180 ns (was -0.321 ns), with setup +0.071 ns over the die. The RTL, the read-modify-write check and ``FIGURE solve_cycles`` (17,187 cycles against 18,000) are unchanged.
+
+3. SRAM read-data nets
+----------------------
+
+Placement left the matrix banks' read registers up to 900 um from their macros, beside the logic they feed, and repair then buffered the read-data nets. Placement now puts each macro's read registers in the second and third row beyond its pin edge, under their pins, fixed during global placement, and afterwards held by a region (matrix banks) or by their channel fence (buffer banks). ``scripts/sram_read_nets.py`` reports each macro's longest read-data net and its load at slow, and fails above 75% of the pin's ``max_capacitance`` (48 of 64 fF), with half-perimeter times 0.26 fF/um on a placement and the corner SPEF after routing. CI and ``make signoff`` run it on the placement and on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst read-data load at slow
+     - Macros over 48 fF
+   * - second pass, final, sign-off's SPEF
+     - 70.71 fF, matrix bank 2 ``A_DOUT[10]``, 307 um to a ``buf_8``
+     - 3
+   * - third pass, placement (half-perimeter)
+     - 20.5 fF, buffer bank 3 ``A_DOUT[47]``, 69 um
+     - 0
+   * - third pass, after the ECO
+     - see the sign-off run below
+     - 0
+
+Three placements were needed. With the registers moved after global placement, legalization displaced cells by up to 565 um and setup read -1.871 ns at placement. Regions created before global placement crashed the placer (an index out of bounds in its region table), so they are now made after it. With the registers fixed during global placement, legalization still drew a BIST enable chain of buffers to buffer bank 6's pins and piled it at the end of its fence, 595 um away (-1.633 ns). The cells on a fenced bank's pins now join the fence, and timing is repaired once more after legalization: +0.354 ns at placement, against -0.654 ns in the second pass.
+
+4. A routed ECO stage
+---------------------
+
+The router's own routed repair checks after each round that the rows can still be filled, and in the second pass that check failed after every round on a one-site gap between ``scan_in_buf_5`` and ``scan_in_buf_6`` at (1,676.64, 11.34) um, which the final stage fills with the kit's one-site filler. ``flow/eco.tcl`` replaces it, on the routed database: it repairs the antennas that routing left, and then in rounds it extracts, reads the corner SPEF files, repairs slew, load, setup and hold, gives late registers a later clock where their paths can pay for it, legalizes, routes the changed nets incrementally and repairs their antennas. It ends when timing is met or a round gains nothing, and fails on any router violation.
+
+On the second pass's routed layout, the miss above:
+
+.. code-block:: text
+
+   round 0: setup -0.347 ns, hold 0.045 ns, 1 pins over limits
+   round 1: setup -0.000 ns, hold 0.045 ns, 0 pins over limits
+   round 2: setup 0.005 ns, hold 0.045 ns, 0 pins over limits
+   eco: 0 router violations after 4 rounds          (4 min 20 s, 25.6 GB)
+
+   signoff --only slack,electrical -D layout=...:   setup_slack_ns=0.070903 hold_slack_ns=0.034944,
+   no pin over its limit; both fail only on their pending rows, which nothing fails under any more
+
+On the third pass's routed layout, where repair took back every step on 21 bits of the solver's gather register (25 gates from ``forward_d[9]``, whose clock came 0.24 ns after the gather register's):
+
+.. code-block:: text
+
+   round 0: setup -0.182 ns, hold 0.050 ns, 0 pins over limits
+   eco: 27 late registers on 15 clock nets clocked later by 26 buffers
+   round 1: setup 0.028 ns, hold 0.051 ns, 0 pins over limits
+   eco: 3 late registers on 3 clock nets clocked later by 3 buffers
+   round 2: setup 0.038 ns, hold 0.051 ns, 0 pins over limits
+   eco: round 3 changed no cell, so the repair ends
+   eco: 0 router violations after 3 rounds
+
+Two earlier forms of the ECO on that layout are kept as failures: the first repaired antennas after its timing round, which rerouted 96 nets and lost 22 ps; the second stopped before routing when a round changed no cell, and left 1,022 nets without wires, because a repair that takes its steps back still removes them. The router's clock tree repair with 0.3 ns of useful skew was tried once on the same layout and changed nothing.
+
+5. Metal fill and timing
+------------------------
+
+Sign-off extracts the DEF, which has no metal fill. ``make fill-timing`` brings the fill into an extraction: ``scripts/fill_def.py`` takes the fill shapes of Metal1 to TopMetal1 from the filled GDS and writes a copy of the final DEF with them on one grounded special net, since the extraction skips a DEF's fill section (on a small test DEF one wire read 5.40 fF with no fill, 5.40 fF with a fill section, 11.27 fF with the shapes on a grounded net). Floating fill could not be modelled: with each piece a net of its own, the extraction lumped every coupling to ground. Grounded fill counts the whole wire-to-fill capacitance as load, so the change it gives is an upper bound. Both layouts are then extracted and timed as sign-off does; the unfilled SPEF files of the second pass came out identical to sign-off's, and so did its worst slack in all six modes and corners.
+
+On the second pass's final layout (828,511 fill shapes), the upper bound was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Worst slack without fill
+     - With grounded fill
+     - Change
+   * - func and mbist, slow, setup
+     - -0.321 ns
+     - -0.511 ns
+     - -190 ps (mean -141 ps on the 20 worst endpoints)
+   * - func and mbist, fast, setup
+     - +0.704 ns
+     - +0.691 ns
+     - -14 ps
+   * - every mode, hold, slow and fast
+     - 
+     - 
+     - +10 ps
+   * - scan_shift, slow, setup
+     - +1.504 ns
+     - +1.424 ns
+     - -81 ps
+
+Total capacitance rose 8.4%, the median net 6.8%. Two thirds of the setup loss and 85% of the added capacitance came from the Metal2 to Metal4 rectangles laid along the routing direction 0.42 um from the wires (a diagnosis run without them lost 63 ps, and fails the density rules). The worst path of that layout ran through gates at 1.5 to 2.2 ns of slew, which the fill's load slowed most.
+
+6. The project's own checks
+---------------------------
+
+* **Density windows.** ``scripts/checklist.py`` now takes the deck's windows: 800 um at a 400 um step from the die's south-west corner, plus a column and a row that end on the east and north edges, with the kit's own rule values. The die has 28 windows a layer, 10 on those edges. On the second pass's layout Metal2's lowest window became 35.2% (the east-edge window at x 2,117.44 um), against 35.7% on the old 200 um grid. The faulty die of ``tests/cases/checklist`` has east and north edge windows at 23.6% (Metal3) and 21.9% (Metal4) whose global densities pass; the old script passed them and the new one fails both.
+* **Surviving mutants.** The three survivors (8, 13 and 34 of the draw) were read against the RTL, and none changes an output, so no test can catch them; the design and the draw stay. Mutant 8 inverts bit 18 of ``value`` in ``value > 2^41-1``, which only bits 47:41 decide: a SAT proof with Yosys showed the two comparisons equal, and the same proof with 2^41-2 as the constant finds a difference. Mutant 34 turns 59 into 63 in ``position_of``; evaluating the package's ``round_table`` at every lane count from 3 to 8 gives position 0 for both, so ``waited_position`` never changes. Mutant 13 holds ``write_q`` at 1, which only writes again the tap word that already holds ``write_data_q``; the differences lie before the first write, or in a write that a reset cuts short, and the FIR takes its taps as zero until a full solution is swapped in. Mutants 13 and 34 rest on that reading and evaluation, not on a proof. The mutant check passed again with the new macro model (27 of 30, 20 of 20 in control).
+* **Two-port collisions.** ``tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv`` wraps the kit's two-port array and fails on a read and a write of one address on edges of the two ports less than 1 ns apart, functional or BIST, once the bench has seen the core reset. Every bench run on the RTL (sign-off's bench, coverage and mutants) and on netlists (sign-off's gate simulation, and the simulator's runs of the BIST and scan targets) takes it, and the bench fails unless all eight checked models are present. ``make collision-sim`` shows it failing on a functional and a BIST collision of one bank. It compares edges in zero-delay simulation, so it would not see port clocks more than 1 ns apart in a timed run.
+* **Scan chains after the ECO.** The checklist's item for each chain requires its flops on one clock. ``make scan-sim`` on the third pass's final DEF shifted all eight chains (3,499 to 3,500 flops on ``core_clk`` and 78 on ``reg_clk``) after rejecting its faulty copy. The ECO adds clock buffers only in front of single registers, and no register changes its clock.
+* **Memory BIST on a netlist.** ``make mbist-sim`` runs the interface page's ``mbist`` sequence. On the third pass's final DEF, the faulty copy (bit 17 of matrix bank 5's read data stuck at 1) failed on that macro alone, and the real netlist passed on all 16 macros, with ``test_mbist_done`` 5,135 cycles after entry and ``test_mbist_fail`` 0.
+
+On the third pass's final layout (``make fill-timing``, 957 s with two jobs), the bound is smaller, since the ECO left no gate at such slews:
+
+.. code-block:: text
+
+   mode       corner check        WNS   filled   change        TNS     filled  failing  filled
+   func       slow   setup      0.145   -0.018   -0.163      0.000     -0.027        0       2
+   func       slow   hold       0.173    0.197    0.023      0.000      0.000        0       0
+   func       fast   setup      0.726    0.722   -0.004      0.000      0.000        0       0
+   func       fast   hold       0.048    0.054    0.006      0.000      0.000        0       0
+   scan_shift slow   setup      1.477    1.417   -0.059      0.000      0.000        0       0
+   scan_shift fast   hold       0.047    0.054    0.006      0.000      0.000        0       0
+   mbist      slow   setup      0.145   -0.018   -0.163      0.000     -0.027        0       2
+
+   func       slow   setup, 20 worst endpoints without fill: mean -41.2 ps, largest loss -169.4 ps
+
+The worst endpoint with grounded fill is ``u_solver.u_crossbar.lane_read_data[74]`` (-0.018 ns), another bit of the crossbar read that crosses the middle bank rows. Hold only gains. The comparison script then stopped with an error on a hold endpoint that the filled run does not list (``u_solver.g_bank[6].u_bank.u_macro/B_DIN[6]``), so the per-endpoint tables of hold were not written; the summary above was.
+
+So the flow's setup margin against sign-off on this layout is 145 ps, and the upper bound of the fill's cost is 163 ps: the margin does not cover the bound, by 18 ps on two endpoints. Floating fill costs less than grounded fill, by an amount that this extraction cannot give. This stays open: the next steps are a wider gap between the routing-direction fill rectangles and the wires of the crossbar read, or a setup target of the ECO at least the bound.
+
+7. The whole sign-off run
+-------------------------
+
+``signoff run signoff/harbor_eq.toml -j 8 --record`` on the third pass's final layout took 96 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN harbor_eq (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+   OPEN  drc   3 of 4 items passed: fail rule/TM2.c ... [open: tool: ...]
+   figures: setup_slack_ns=0.14533 hold_slack_ns=0.0475 power_mw=147.95 die_aspect_ratio=1.4929 cell_area_um2=2.874e+06
+
+Against the second whole run, setup went from -0.321 to +0.145 ns, the read-data load from 70.71 fF over its limit to no pin over any limit, and the stale rows are gone; IR at peak is 0.51% on VDD and 0.40% on VSS. ``make checklist`` then passed 41 of 41 items, after failing the faulty layout on its 34 planted faults. ``make correlate`` failed on 99 of 240 endpoints, all setup, with the flow worse by up to 104 ps, as section 1 explains.

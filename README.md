@@ -4,11 +4,11 @@ Harbor-EQ is the preamble-assisted MMSE equalizer of an SOQPSK-TG flight-test te
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. It runs from a clean checkout to a routed, filled GDS on the stated outline, and the second whole sign-off run, recorded in `runs/signoff.csv`, gave SIGNOFF FAIL. Its only real misses are one setup path of 0.321 ns and one macro output pin 6.7 fF over its load limit, besides the deck's global TopMetal2 density, which the specification leaves to the chip. The other failed items are the configuration's own: pending rows of misses that are now gone, and one unread-input entry whose name matched nothing. The RTL is frozen. Every open item is listed below and in `signoff/pending`.
+The design is **not signed off**: the whole sign-off run on the third full pass gave **SIGNOFF OPEN**, with 28 checks passed and one open item, the deck's global TopMetal2 density (`TM2.c`), which the specification leaves to the chip and which stands in `signoff/pending` as a 'tool:' row with the checklist's 'nothing on TopMetal2' as its stand-in. Setup, hold, electrical limits, equivalence, crossings, LVS, IR and every other DRC rule pass. Open besides that row: the metal fill's coupling is not in sign-off's extraction, and its measured upper bound (163 ps at slow) is larger than the layout's setup margin (145 ps); the release bars (`signoff run --release`) and a `make signoff` from a clean checkout of one commit have not been run. The RTL is frozen. Every open item is listed below.
 
 ## Targets and results
 
-Every figure below comes from the second full pass: the layout built with the flow files of commit `f582a4d` and the fill of `990f23e`, and the sign-off run `make signoff RECORD=--record` on it, on this machine on 2026-12-24. The pass is described in `runs/second_pass.rst`, and the run table is `runs/runs.csv`.
+Every figure below comes from the third full pass: the layout built with the flow files of commit `9d14fd2` on the netlist of the frozen RTL, and the whole sign-off run `signoff run signoff/harbor_eq.toml -j 8 --record` on it (96 minutes, on this machine on 2026-12-24), after which `make checklist correlate` ran. The make targets of the flow were run stage by stage, not as one `make signoff` from a clean checkout. The pass is described in `runs/closure.rst`, and the run table is `runs/runs.csv`.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
@@ -17,32 +17,38 @@ Every figure below comes from the second full pass: the layout built with the fl
 | Drain rate | 10.33 cycles a bit | 10.000 | met | sign-off bench |
 | Bench runs | all pass | 12 of 12, and gate simulation 24 of 24 | met | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | met | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | met | sign-off mutants |
-| Cells | about 75,000 planned at 3 lanes (the specification's 110,000 is for 8 lanes), 220,000 in the limits | 123,253 after synthesis, 153,936 routed without fill and decap | over plan, within the bar | `make cells`, `make checklist` |
-| Standard-cell area | about 2.0 mm2 planned | 2.16 mm2 after synthesis, 2.85 mm2 routed | over plan | same |
-| Outline | 1.5:1 at 66% | core 2,897.28 x 1,931.58 um, die 2,917.44 x 1,954.26 um (5,701,436 um2); routed utilization 67.0% | met | `make checklist` |
-| Setup, routed | 0 | flow +0.038 ns; sign-off -0.321 ns on 7 endpoints of lane 2's crossbar read | open | `make route`, sign-off slack |
-| Hold, routed | 0 | flow +0.053 ns at fast; sign-off passes every mode and corner | met | same |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors change no output (see `runs/closure.rst`) | met | sign-off mutants |
+| Cells | about 75,000 planned at 3 lanes (the specification's 110,000 is for 8 lanes), 220,000 in the limits | 123,253 after synthesis, 157,201 routed without fill and decap | over plan, within the bar | `make cells`, the final DEF |
+| Standard-cell area | about 2.0 mm2 planned | 2.16 mm2 after synthesis, 2.87 mm2 routed | over plan | same |
+| Outline | 1.5:1 at 66%; die at most 5,701,437 um2, aspect 1.49 to 1.51 | core 2,897.28 x 1,931.58 um, die 2,917.44 x 1,954.26 um (5,701,436 um2, aspect 1.493); utilization 67.5% | met | sign-off goals, `make checklist` |
+| Setup, routed | 0 | sign-off +0.145 ns; the flow's own extraction +0.028 ns | met | sign-off slack, `make eco` |
+| Hold, routed | 0 | sign-off +0.048 ns; the flow +0.051 ns at fast | met | same |
+| Flow against sign-off | within 20 ps on the 20 worst endpoints of each mode, corner and check | hold within 8.9 ps; setup up to 104 ps apart at slow and 93 ps at fast, the flow always the worse; 99 of 240 beyond 20 ps | open (extraction; the timer agrees within 12 ps on sign-off's SPEF) | `make correlate` |
 | Port budgets | as the interface gives | met in every mode and corner | met | sign-off slack |
-| Global-route overflow | none | every edge over its derated capacity has free tracks | met | `make route` |
-| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | met | `make route`, `make finish`, sign-off routing and antenna |
-| Equivalence | proved | routed DEF against the RTL proved by the equivalence checker; sign-off equiv and rtl pass (202 of 79,512 rtl points on random cycles) | met | `make equiv`, sign-off |
-| Clock-domain crossings | every crossing listed and of its scheme | all pass; two stale pending rows fail | met | sign-off crossings |
-| Electrical limits | Liberty and SDC | one macro output over its load (70.71 fF against 64 fF); test-enable slew, port buffers and the 300 fF net are mended | open | sign-off electrical |
-| Clock slew at typical | 150 ps | passes | met | sign-off clocks |
+| SRAM read-data load | 64 fF at slow; the project's margin 48 fF | at most 18.3 fF (buffer bank 2), every read register within 69 um of its pin | met | `make check-route` |
+| Global-route overflow | none | every edge over its derated capacity has free tracks | met | `make global_route` |
+| Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | met | `make eco`, `make finish`, sign-off routing and antenna |
+| Equivalence | proved | final DEF against the RTL proved (77 s); sign-off equiv and rtl pass (186 of 79,512 rtl points on random cycles) | met | `make equiv`, sign-off |
+| Clock-domain crossings | every crossing listed and of its scheme | 12 of 12 | met | sign-off crossings |
+| Electrical limits | Liberty and SDC, a buffer at each port | 28 of 28 | met | sign-off electrical |
+| Clocks | slew at typical 150 ps, port registers near the mean | 24 of 24 | met | sign-off clocks |
 | Scan shift through every chain | all 8 chains | pass on the final netlist | met | `make scan-sim` |
+| Memory BIST on the final netlist | every macro driven and compared | 16 of 16, done after 5,135 cycles, fail 0; a stuck bit in bank 5's model caught | met | `make mbist-sim` |
+| Two-port collisions | none | none in any bench run; the check fails on both faulty cases | met | sign-off bench, `make collision-sim` |
 | Control outputs known after reset | no X | pass on the RTL | met | `make xcheck` |
-| Macro clock lead at slow | 0.6 to 1.0 ns | 0.639 ns | met | `make checklist` |
-| Decap | at least 4%, no 50 um square without it | 15.9%, largest bare square 44 um | met | `make checklist` |
-| Spare cells | 1% of instances, 150 um pitch | 1.48%, 129.4 um | met | `make checklist` |
-| Fill density | every layer's rule | every layer within its rule; Metal2 to Metal4 at 38.7%, 39.2%, 45.2% | met | `make checklist` |
-| IR drop | 1.25% for the block at 1.25 times peak | 0.50% on VDD, 0.44% on VSS, scaled from 0.40% and 0.35% at peak (148.8 mW) | met | sign-off ir, power |
-| DRC, LVS | clean, no waiver | LVS clean; DRC one marker, `TM2.c` (global TopMetal2 density), every other rule and all fill density rules clean | TopMetal2 open as a tool row | sign-off drc, lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, electrical open; rtl, structure, crossings, drc, slack, clocks and record fail, all but slack's setup and drc's `TM2.c` on stale pending rows or the unread-input entry | open | `make signoff RECORD=--record` |
+| Macro clock lead at slow | 0.6 to 1.0 ns | 0.754 ns | met | `make checklist` |
+| Checklist | every item | 41 of 41 pass, after rejecting the faulty layout | met | `make checklist` |
+| Hand-off views | match the final database | LEF, Liberty at three corners, SPEF and SDC all match; port timing within 5.4 ps (10 ps allowed) | met | `make views` |
+| IR drop | 1.25% for the block at 1.25 times peak | 0.64% on VDD, 0.50% on VSS, scaled from 0.51% and 0.40% at peak (147.95 mW) | met | sign-off ir, power |
+| DRC, LVS | clean, no waiver | LVS clean; DRC one marker, `TM2.c` (global TopMetal2 density); every other rule and all fill density rules clean | TopMetal2 open as a tool row | sign-off drc, lvs |
+| Fill and timing | the fill costs no more than the setup margin | upper bound -163 ps at slow setup with the fill taken as grounded, against +145 ps of margin; hold only gains | open | `make fill-timing` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, drc open on the `TM2.c` tool row | open | the run above |
+
+Sign-off extracts the DEF, which holds no metal fill, so no sign-off timing figure includes the fill. `make fill-timing` puts the fill's shapes on a grounded net and extracts again: at slow, setup moves from +0.145 to -0.018 ns on two bits of the crossbar read, at fast by 4 ps, and hold gains 6 to 24 ps. Floating fill costs less than that bound.
 
 The planned cell count at 3 lanes comes from the budget by unit behind the specification's 110,000 cells at 8 lanes, which gives each lane 6,500 cells and the crossbar 6,000 and counts 3,000 hold delay cells that the layout inserts. Three lanes, three eighths of the crossbar and no hold delay cells make 74,750 synthesized cells. `doc/synthesis.rst` compares the netlist with it unit by unit.
 
-The IR limit is the block's 1.25% share of the specification's 2% per rail at 1.25 times peak power. The sign-off ir check applies the power of the workload's peak window (148.8 mW at the slow corner), not 1.25 times it, and measured 4.28 mV (0.40%) on VDD and 3.77 mV (0.35%) on VSS. Static drop scales with current, so these were scaled by 1.25 to 5.35 mV (0.50%) and 4.71 mV (0.44%), against 13.5 mV.
+The IR limit is the block's 1.25% share of the specification's 2% per rail at 1.25 times peak power. The sign-off ir check applies the power of the workload's peak window (147.95 mW at the slow corner), not 1.25 times it, and measured 5.51 mV (0.51%) on VDD and 4.31 mV (0.40%) on VSS. Static drop scales with current, so these were scaled by 1.25 to 6.89 mV (0.64%) and 5.39 mV (0.50%), against 13.5 mV.
 
 The level is flat, so its own timing is the flat timing.
 
@@ -52,9 +58,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-A clean clone of commit `2db30f8` passed it in 44 minutes on this machine, with an empty HOME. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack and floorplan checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing and slack, against `signoff/pending`); the equivalence proof of the routed netlist; and the scan shift and reset checks.
+A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. Each of the project's checks first rejects a faulty input from `tests/cases/`.
 
-`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks and then the whole sign-off run. It runs outside CI, in about two hours on 8 threads with 31 GB of memory at its peak. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with. `make views` builds the GDS, LEF, a Liberty file for each corner (each in its own session, from constraints without `set_driving_cell`), the netlist, the SPEF and the SDC.
+`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks, the whole sign-off run, and then the checklist and the comparison of the flow's timing with that run (`make correlate`). It runs outside CI: the flow takes about 75 minutes on 8 threads and the sign-off run about 105 minutes, with 31 GB of memory at its peak. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with.
+
+Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for each corner (each in its own session, from constraints without `set_driving_cell`), both netlists, the SPEF of each corner and the SDC of each mode, and compares them with the final database; `make fill-timing` measures what the metal fill costs in timing; `make run-images` draws the units and the congestion of the final layout; `make mbist-sim`, `make scan-sim` and `make collision-sim` run those simulations on a netlist or DEF given as `NETLIST`.
 
 `build/` holds every product and is never committed. Make it a link to a folder with room if you like.
 
@@ -85,13 +93,13 @@ The RTL is frozen at commit `5263b47`. From then on an RTL change needs a reason
 
 ## Open items
 
-Every item below stands in `signoff/pending` with its figure, except where it says otherwise. The records are `runs/second_pass.rst` and, for the first pass, `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
+The record of this pass is `runs/closure.rst`; earlier passes are in `runs/second_pass.rst`, `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
 
-- **Lane 2's crossbar read.** Sign-off finds -0.321 ns on 7 endpoints from `u_solver.g_lane[2].u_lane.w_q` to `u_solver.u_crossbar.lane_read_data`, a path that crosses the middle bank rows. The flow's own extraction reads +0.038 ns on the same layout, so the flow needs a setup margin there, or the crossbar read needs a register stage nearer the lane.
-- **Macro output load.** Matrix bank 2's `A_DOUT[10]` drives 70.71 fF at the slow corner against the macro's 64 fF. A buffer beside the pin would mend it.
-- **Routed repair.** The router's repair on extracted parasitics undoes each of its rounds on gaps of one and three sites that it cannot fill, so it makes no change. This layout met the flow's timing without it. `tools/README.rst` has the details.
-- **Configuration mistakes in the recorded run.** The run failed `structure`, because the unread-input entry named `reg_wdata[31:24]`, which matches nothing. It also failed `crossings`, `slack`, `clocks` and `rtl` on pending rows whose misses are gone. The entry now names the eight bits and the rows are removed. `signoff run --only structure` and `--only crossings` then passed (7 of 7 and 12 of 12 items). The other checks were not run again.
-- **TopMetal2 density.** The deck applies the chip's global TopMetal2 density (25%, `TM2.c`) to the block, which leaves that layer empty for the chip as the specification says. The row in `signoff/pending` starts with 'tool:', and the checklist's item 'nothing on TopMetal2' stands in for it.
-- **Checklist windows.** `scripts/checklist.py` steps its density windows on a 200 um grid and leaves out the deck's windows that end on the east and north edges, so it can miss a window that the deck catches. Sign-off's DRC judges the real windows.
-- **Fill coupling.** Sign-off extracts the DEF, which has no metal fill, so the fill's coupling capacitance (0.42 um from the wires) is left out of its timing.
-- **Names.** The scripted tree and delay cells share their names with their output nets, and the final stage renames 3,871 nets.
+- **TopMetal2 density.** The deck applies the chip's global TopMetal2 density (25%, `TM2.c`) to the block, which leaves that layer to the chip as the specification says. The row in `signoff/pending` starts with 'tool:'; the checklist's item 'nothing on TopMetal2' stands in for it. `doc/integration.rst` gives the density that the chip must reach over the block.
+- **Fill and timing.** The fill's coupling is in no sign-off timing figure. Its upper bound (grounded fill) is 163 ps at slow setup against 145 ps of margin, on two bits of the crossbar read. The comparison script stopped on a hold endpoint that the filled run does not list, so its per-endpoint hold tables were not written.
+- **Flow against sign-off.** The flow's own extraction reads setup up to 104 ps worse than sign-off's on short nets (7.7% more capacitance on the median net); the timer agrees within 12 ps when given sign-off's SPEF. `make correlate` therefore fails its 20 ps bound on 99 of 240 endpoints, all on the safe side.
+- **Clock skew by ECO.** 30 registers of the solver's gather path got clock buffers of their own in the ECO (29 buffers), because repair on the routed layout could not shorten a 25-gate path whose clock came 0.24 ns early.
+- **Release.** `signoff run --release` and one `make signoff` from a clean checkout of one commit were not run; the figures above come from stage-by-stage runs of the same flow files.
+- **Reset check on netlists.** `make xcheck-netlist` on the final netlist fails to set up its fault, because no flop drives `test_mbist_done` directly there; it passes on the synthesized netlist.
+- **Mutants 13 and 34** are taken as changing no output on a reading of the RTL and an evaluation of its table, not on a proof.
+- **Names.** The final stage renames 3,879 nets that share their names with instances.
