@@ -119,7 +119,7 @@ $(BE_DIR)/8_route.odb: $(BE_DIR)/7_global_route.odb flow/route.tcl $(BE_STAGE)
 $(BE_DIR)/8_eco.odb: $(BE_DIR)/8_route.odb flow/eco.tcl $(BE_STAGE)
 	set -o pipefail; $(BE_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(BE_DIR)/8_eco.log
 
-$(BE_DIR)/harbor_eq.gds: $(BE_DIR)/8_eco.odb flow/finish.tcl scripts/gds_merge.py scripts/gds_fill.py scripts/clock_report.tcl $(BE_STAGE)
+$(BE_DIR)/harbor_eq.gds: $(BE_DIR)/8_eco.odb flow/finish.tcl scripts/gds_merge.py scripts/gds_fill.py scripts/critical_wires.py scripts/clock_report.tcl $(BE_STAGE)
 	set -o pipefail; $(BE_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(BE_DIR)/9_finish.log
 
 # Hand-off views, which must reject a faulty copy before the real ones are compared with the final database

@@ -55,6 +55,29 @@ report_scenes final
 write_endpoints $report_dir/final_endpoints.tsv
 clock_report $report_dir/final_clocks.txt
 
+# The nets of every path that comes within fill_clear_ns of failing at setup, in any mode and corner
+# The metal fill keeps further from their wires than from others, because fill beside a wire adds to its capacitance
+# and sign-off's extraction, which reads the DEF, does not see it.
+set fill_clear_ns 0.35
+set critical [dict create]
+set critical_paths 0
+foreach scene $scenes {
+  foreach path_end [find_timing_paths -scene $scene -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+      -slack_max $fill_clear_ns] {
+    incr critical_paths
+    foreach pin [[$path_end path] pins] {
+      set net [$pin net]
+      if {$net ne "NULL" && $net ne ""} {
+        dict set critical [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+  }
+}
+set file [open $report_dir/fill_clear_nets.txt w]
+puts $file [join [lsort [dict keys $critical]] \n]
+close $file
+puts "finish: [dict size $critical] nets on $critical_paths paths within $fill_clear_ns ns of failing at setup"
+
 # Merge the cells' layouts into the GDS and fill every layer
 set gds_dir $platform_dir/gds
 set merge [list $::env(PYTHON_EXE) scripts/gds_merge.py --def $be_dir/9_final.def --map $platform_dir/sg13g2.map \
@@ -67,6 +90,10 @@ foreach macro [list $buffer_macro $matrix_macro] {
   lappend merge --gds $sram_dir/gds/$macro.gds
 }
 exec {*}$merge >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) scripts/critical_wires.py --def $be_dir/9_final.def --map $platform_dir/sg13g2.map \
+  --lef $tech_lef --lef $cell_lef {*}[concat {*}[lmap lef $macro_lefs {list --lef $lef}]] \
+  --nets $report_dir/fill_clear_nets.txt --out $be_dir/fill_clear_wires.gds >@ stdout 2>@ stderr
 exec $::env(PYTHON_EXE) scripts/gds_fill.py --gds $be_dir/9_final_unfilled.gds --out $be_dir/harbor_eq.gds \
-  --macro $buffer_macro --macro $matrix_macro --jobs $threads >@ stdout 2>@ stderr
+  --macro $buffer_macro --macro $matrix_macro --keep-clear $be_dir/fill_clear_wires.gds --jobs $threads \
+  >@ stdout 2>@ stderr
 puts "finish: wrote $be_dir/harbor_eq.gds"

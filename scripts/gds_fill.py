@@ -45,6 +45,12 @@ MACRO_LAYERS = {1, 5, 8, 10, 30, 50}
 PIN_DATATYPE = 2
 GRID_UM = 0.005
 
+# Metal layers in their order up the stack, and the room that fill leaves round the wires of the nets on the slowest
+# paths: CLEAR_SAME_UM on the wire's own layer, CLEAR_ADJACENT_UM on the layers above and below it
+STACK = [8, 10, 30, 50, 67, 126]
+CLEAR_SAME_UM = 1.5
+CLEAR_ADJACENT_UM = 0.42
+
 
 def um(value, dbu):
     return int(round(value / dbu))
@@ -119,11 +125,28 @@ def strips(free, box, space, vertical, dbu):
 
 def fill_group(job):
     """Fill the layers of one group and write the fill alone to a GDS of its own."""
-    gds, names, macro_names, tile_um, out = job
+    gds, names, macro_names, tile_um, clear_gds, out = job
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
     dbu = layout.dbu
+
+    # The wires that fill keeps its distance from: their layout, and its layer indexes by layer number
+    wires = db.Layout()
+    clear = {}
+    if clear_gds:
+        wires.read(clear_gds)
+        if abs(wires.dbu - dbu) > 1e-9:
+            raise SystemExit(f"gds fill: {clear_gds} has {wires.dbu} um per unit, the block {dbu}")
+        for layer_index in wires.layer_indexes():
+            clear.setdefault(wires.get_info(layer_index).layer, []).append(layer_index)
+
+    def near(number, window):
+        region = db.Region()
+        for layer_index in clear.get(number, []):
+            region += db.Region(db.RecursiveShapeIterator(wires, wires.top_cell(), layer_index, window, False))
+        return region
+
     boundary_layer = layout.find_layer(*BOUNDARY)
     die = db.Region(top.shapes(boundary_layer)).bbox() if boundary_layer is not None else top.bbox()
 
@@ -183,6 +206,13 @@ def fill_group(job):
                     blocked += (macros & db.Region(window)).sized(keep)
                 if spec.get("outside_cells"):
                     blocked += (cells & db.Region(window)).sized(keep)
+                if spec["layer"] in STACK:
+                    level = STACK.index(spec["layer"])
+                    for number, distance in ([(spec["layer"], CLEAR_SAME_UM)] +
+                                             [(STACK[other], CLEAR_ADJACENT_UM) for other in (level - 1, level + 1)
+                                              if 0 <= other < len(STACK)]):
+                        if number in clear:
+                            blocked += near(number, window).sized(um(distance, dbu))
                 free = db.Region(box.enlarged(-space // 2, -space // 2)) - blocked
 
                 # Fill the large squares first and the small ones into what is left, spaced to reach the target
@@ -237,13 +267,16 @@ if __name__ == "__main__":
     parser.add_argument("--tile", type=float, default=50.0, help="tile side in um")
     parser.add_argument("--macro", action="append", default=[], help="names of macro cells, whose lower layers get no fill")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--keep-clear", default="",
+                        help="GDS of wires that fill keeps clear of, by the distances of CLEAR_SAME_UM and CLEAR_ADJACENT_UM")
     args = parser.parse_args()
     started = time.time()
 
     # Fill the front end in one job, since GatPoly keeps clear of the Activ fill, and each metal in its own
     groups = [["Activ", "GatPoly"]] + [[spec["name"]] for spec in LAYERS if spec["layer"] not in (1, 5)]
     folder = tempfile.mkdtemp(prefix="gds_fill_", dir=os.path.dirname(os.path.abspath(args.out)))
-    jobs = [(args.gds, names, args.macro, args.tile, os.path.join(folder, f"{names[0]}.gds")) for names in groups]
+    jobs = [(args.gds, names, args.macro, args.tile, args.keep_clear, os.path.join(folder, f"{names[0]}.gds"))
+            for names in groups]
     with multiprocessing.Pool(min(args.jobs, len(jobs))) as pool:
         for lines in pool.imap(fill_group, jobs):
             for line in lines:
@@ -253,8 +286,8 @@ if __name__ == "__main__":
     layout = db.Layout()
     layout.read(args.gds)
     for job in jobs:
-        layout.read(job[4])
-        os.remove(job[4])
+        layout.read(job[5])
+        os.remove(job[5])
     os.rmdir(folder)
     layout.write(args.out)
     print(f"gds fill: wrote {args.out} in {time.time() - started:.0f} s")
