@@ -103,17 +103,22 @@ if __name__ == "__main__":
                 before = runs["unfilled", mode, corner][1][check]
                 after = runs["filled", mode, corner][1][check]
                 worst = list(before)[:WORST]
-                missing = [end for end in worst if end not in after]
-                if missing:
-                    sys.exit(f"fill timing: {mode} {corner} {check}: {missing[0]} has no slack with fill")
-                changes = [1e3 * (after[end] - before[end]) for end in worst]
+                # An endpoint that the filled run does not list has a slack above every one that it lists, so its
+                # slack with fill is taken as the highest listed, and its change is marked as a lower bound
+                highest = max(after.values())
+                bounded = {end for end in worst if end not in after}
+                filled = {end: after.get(end, highest) for end in worst}
+                changes = [1e3 * (filled[end] - before[end]) for end in worst]
+                note = f"  ({len(bounded)} not listed with fill, gains taken as at least)" if bounded else ""
                 print(f"{mode:<11}{corner:<7}{check:<7}{statistics.mean(changes):8.1f}{min(changes):9.1f}"
-                      f"{before[worst[0]]:9.3f}{after[worst[0]]:9.3f}  {worst[0]}")
+                      f"{before[worst[0]]:9.3f}{filled[worst[0]]:9.3f}  {worst[0]}{note}")
                 for end, change in zip(worst, changes):
-                    rows.append((mode, corner, check, end, before[end], after[end], change))
-    print(f"\nEvery one of the {WORST} worst endpoints, slack in ns")
-    for mode, corner, check, end, before, after, change in rows:
-        print(f"{mode:<11}{corner:<7}{check:<7}{before:9.3f}{after:9.3f}{change:8.1f} ps  {end}")
+                    rows.append((mode, corner, check, end, before[end], filled[end], change, end in bounded))
+    print(f"\nEvery one of the {WORST} worst endpoints, slack in ns; '>=' marks an endpoint that the filled run does "
+          f"not list, whose slack with fill is at least the highest that it lists")
+    for mode, corner, check, end, before, after, change, bound in rows:
+        mark = ">=" if bound else "  "
+        print(f"{mode:<11}{corner:<7}{check:<7}{before:9.3f}{mark}{after:7.3f}{change:8.1f} ps  {end}")
 
     # Compare the loads of the worst paths' nets
     print(f"\nLoad in fF (pins and wire) of the nets on the {WORST} worst paths without fill, largest increase first")
