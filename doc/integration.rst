@@ -3,12 +3,12 @@ Harbor-EQ integration
 
 Harbor-EQ is hardened once, as the level ``harbor_eq``, and the chip places it twice, one instance for each diversity channel. The block has its own power grid up to TopMetal1 and takes its supply from your TopMetal2 at six points per rail. Its ports and registers are specified in the interface page, and its own floorplan and budgets in the plan.
 
-The figures on this page come from the second full pass, which is the layout built from the flow files of commit ``f582a4d`` with the fill of commit ``990f23e`` (marked *pass 2*), and from the whole sign-off run on that layout (marked *sign-off 2*). ``runs/second_pass.rst`` records both. The figures will change with the closing run, and the report behind each one is named beside it.
+The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record (section 8) records both. The report behind each figure is named beside it.
 
 Views
 -----
 
-``make views`` builds every view from the final database in ``build/be/``. It runs the finishing stage first if needed, which places the fillers, writes ``9_final.odb`` and ``9_final.def``, merges the cell and macro layouts into the GDS and fills every layer. The views are then written by one session for each corner, so that no corner's figures leak into another's model. The corner-free views come from the slow session.
+``make views`` builds every view from the final database in ``build/be/``. It runs the finishing stage first if needed, which places the fillers, writes ``9_final.odb`` and ``9_final.def``, merges the cell and macro layouts into the GDS and fills every layer. The metal fill keeps 1.5 um from the wires of the nets on every path that comes within 0.35 ns of failing at setup (1,257 nets in the closing build), and 0.42 um from them on the layers above and below, because sign-off extracts the DEF and does not see the fill. The views are then written by one session for each corner, so that no corner's figures leak into another's model. The corner-free views come from the slow session.
 
 .. list-table::
    :header-rows: 1
@@ -18,31 +18,31 @@ Views
      - Corner
      - Contents
    * - GDS
-     - ``harbor_eq.gds``
+     - ``views/harbor_eq.gds``
      - none
-     - The filled layout, with Metal1 to TopMetal1 and nothing on TopVia2 or TopMetal2.
+     - A copy of ``harbor_eq.gds``, the filled layout, with Metal1 to TopMetal1 and nothing on TopVia2 or TopMetal2.
    * - LEF
      - ``views/harbor_eq.lef``
      - none
-     - The outline, the signal pins, the three TopMetal1 straps of each supply net as its pin, and obstructions over the whole outline on Metal1 to TopMetal1.
+     - The outline, the signal pins, obstructions over the whole outline on Metal1 to TopMetal1, and each supply net's six feed points (see Supply) as its pins.
    * - Liberty
      - ``views/harbor_eq_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
-     - A timing model of the functional mode with propagated clocks. The fast model uses the SRAMs' -55 C tables, the nearest that the kit has.
+     - A timing model of the functional mode with propagated clocks, timed on the corner's own SPEF below, with the die's area as the cell's area. The fast model uses the SRAMs' -55 C tables, the nearest that the kit has.
    * - Netlist
      - ``views/harbor_eq.v``, ``views/harbor_eq_power.v``
      - none
      - The final Verilog netlist, with the scan chains stitched and the SRAMs as instances. The second file also connects the supply pins.
    * - SPEF
      - ``views/harbor_eq_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - one extraction
-     - Parasitics of the routed wires. The kit has one set of extraction rules, so the three files differ only in rounding.
+     - slow, typical, fast
+     - Parasitics of the routed wires, extracted in each corner's session with the kit's rules and sign-off's via resistances. Each file carries its corner's capacitance unit, 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast, so every capacitance reads 12% above the extracted value at slow and 12% below it at fast, as in sign-off's own corner files. Resistances are not scaled.
    * - SDC
-     - ``views/harbor_eq.sdc``
+     - ``views/harbor_eq_func.sdc``, ``_scan_shift.sdc``, ``_mbist.sdc``
      - none
-     - The functional constraints as the views applied them. The constraints of every mode are in ``constraints/``.
+     - The constraints of each mode as the layout was closed to them, with the input drivers, the output loads and propagated clocks. Their sources are in ``constraints/``.
 
-The Liberty models are made from the constraints without ``set_driving_cell``, so that your own drivers are timed at the top and not counted twice. The timing model leaves out path exceptions with ``-through`` or ``-to``, so it can be tighter than the block's own constraints on the crossings between the two clocks. Scan shift and BIST are not modelled. The views are not kept in the repository.
+The Liberty models are made from the constraints without ``set_driving_cell``, so that your own drivers are timed at the top and not counted twice. The timing model leaves out path exceptions with ``-through`` or ``-to``, so it can be tighter than the block's own constraints on the crossings between the two clocks. Scan shift and BIST are not modelled. ``make views`` then compares the views with ``9_final.def`` and the sign-off configuration, after the same check has rejected a faulty copy: the outline, pins and layers of the LEF, the supply pins at the feed points, each model's pins and area, its port timing within 10 ps of the extracted layout's, and each SPEF file's capacitance unit. On the closing build every comparison passed (22 of 22), with port timing within 5.4 ps of the extracted layout at slow, 2.1 ps at typical and 1.4 ps at fast. The views are not kept in the repository.
 
 Outline and placement
 ---------------------
@@ -55,14 +55,14 @@ Outline and placement
      - Run
    * - Outline (die)
      - 2,917.44 x 1,954.26 um, 5,701,436 um2, origin at the south-west corner
-     - pass 2
+     - closing build
    * - Core
      - 2,897.28 x 1,931.58 um, inset 10.08 um from the west and east edges and 11.34 um from the south and north ones
-     - pass 2
+     - closing build
 
 Place each instance in R0, MX, MY or R180, never turned by 90 degrees. The pins leave the block on Metal2 through the south edge and on Metal3 through the west and east edges, along each layer's routing direction, and the block's TopMetal1 straps run north to south, across your TopMetal2 straps. A turn by 90 degrees would put the pins across their layers' direction and the straps parallel to yours. In MY and R180 the sample stream is on the east side and the VDD strap of each pair lies east of its VSS strap. MX maps the feed points onto themselves within 0.01 um, because they stand at one quarter and three quarters of the height.
 
-The LEF obstructs Metal1 to TopMetal1 over the whole outline, so route nothing of your own over the block below TopMetal2. The block's pins touch its outline, and its wires and fill on Metal1 to Metal5 come within 0.21 to 0.38 um of it, so your shapes and your fill on those layers must keep their own spacing rules from the outline, as a router does from an obstruction. The block's rows, wells and diffusion stand at least 9.8 um inside the outline, and its Activ and GatPoly fill at least 2.6 um, so the block needs no further halo. The edge has not been checked with a chip's shapes beside it.
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so route nothing of your own over the block below TopMetal2. The block's pins touch its outline, and its wires and fill on Metal1 to Metal5 come within 0.21 to 0.42 um of it, so your shapes and your fill on those layers must keep their own spacing rules from the outline, as a router does from an obstruction. The block's rows, wells and diffusion stand at least 9.8 um inside the outline and its Activ fill at least 4.0 um. Its GatPoly fill comes within 0.84 um of the outline, so your GatPoly and its fill must keep their spacing rules from the outline too. These distances were read from ``build/be/harbor_eq.gds`` (closing build). The edge has not been checked with a chip's shapes beside it.
 
 Pins
 ----
@@ -103,12 +103,12 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the outline, at a pitch of abo
      - Metal2
      - x 1,633.44 to 1,729.44
 
-The positions come from ``build/be/9_final.def`` (pass 2), and the LEF gives every pin's exact shape.
+The positions come from ``build/be/9_final.def`` (closing build), and the LEF gives every pin's exact shape.
 
 Supply
 ------
 
-The block has two supply nets, ``VDD`` and ``VSS``, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside. Each net has three TopMetal1 straps, 30 um wide, from the south edge of the core to its north edge, and the LEF gives them as the net's pin. Run one TopMetal2 strap of each rail across the block at one quarter and one at three quarters of its height, and drop each strap onto the block's strap of its net at the three points below. Make no other connection to the block's supply.
+The block has two supply nets, ``VDD`` and ``VSS``, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to them inside. Each net has three TopMetal1 straps, 30 um wide, from the south edge of the core to its north edge. The LEF gives each net six pins, one at each of its feed points below, each as wide as the strap and 20 um long on it. Run one TopMetal2 strap of each rail across the block at one quarter and one at three quarters of its height, and drop each strap onto the block's strap of its net at the three points below. Make no other connection to the block's supply.
 
 Sign-off fed each point as a 30 x 30 um square of the TopMetal1 strap, centred on the point, and the block's IR figures below hold for via arrays within those squares. The VDD and VSS points of a pair share their y, so both of your straps at that height must fit side by side within the 30 um band.
 
@@ -123,50 +123,50 @@ Sign-off fed each point as a 30 x 30 um square of the TopMetal1 strap, centred o
    * - West, south
      - 472.96, 488.56
      - 512.96, 488.56
-     - 12.6, 15.7
-     - 13.5, 16.9
+     - 12.3, 15.3
+     - 13.3, 16.6
    * - West, north
      - 472.96, 1,465.69
      - 512.96, 1,465.69
-     - 15.7, 19.6
-     - 15.3, 19.1
+     - 15.1, 18.9
+     - 14.6, 18.3
    * - Middle, south
      - 1,438.72, 488.56
      - 1,478.72, 488.56
-     - 26.2, 32.7
-     - 28.1, 35.1
+     - 25.5, 31.9
+     - 27.5, 34.4
    * - Middle, north
      - 1,438.72, 1,465.69
      - 1,478.72, 1,465.69
-     - 29.2, 36.5
-     - 31.4, 39.2
+     - 27.0, 33.8
+     - 29.3, 36.6
    * - East, south
      - 2,404.48, 488.56
      - 2,444.48, 488.56
-     - 27.1, 33.9
-     - 24.9, 31.2
+     - 27.6, 34.5
+     - 25.3, 31.7
    * - East, north
      - 2,404.48, 1,465.69
      - 2,444.48, 1,465.69
-     - 27.1, 33.9
-     - 24.6, 30.7
+     - 28.6, 35.7
+     - 25.9, 32.4
    * - South strap, three points
      -
      -
-     - 65.8, 82.3
-     - 66.5, 83.2
+     - 65.4, 81.7
+     - 66.1, 82.6
    * - North strap, three points
      -
      -
-     - 72.0, 90.0
-     - 71.2, 89.1
+     - 70.7, 88.4
+     - 69.9, 87.3
    * - Whole rail
      -
      -
-     - 137.8, 172.2
-     - 137.8, 172.2
+     - 136.1, 170.1
+     - 135.9, 169.9
 
-The points are those of ``signoff/harbor_eq.toml``. The currents come from sign-off 2. They were summed from the segment currents that its IR check writes (``build/signoff/ir/VDD.current.csv`` and ``VSS.current.csv``) across the edge of each square, at the power of the workload's peak window (148.8 mW at the slow corner), and scaled by 1.25 for the second figure. Each rail's six currents add up to the peak power over 1.08 V. The two instances receive the same packets on their two channels, so expect them to reach their peak together.
+The points are those of ``signoff/harbor_eq.toml``. The currents come from the closing sign-off. They were summed from the segment currents that its IR check writes (``build/signoff/ir/VDD.current.csv`` and ``VSS.current.csv``) across the edge of each square, at the power of the workload's peak window (147.95 mW at the slow corner), and scaled by 1.25 for the second figure. The peak power over 1.08 V is 137.0 mA, and each rail's six currents add up to 0.6% (VDD) and 0.8% (VSS) less, because the cells inside the squares draw their current without crossing an edge. The two instances receive the same packets on their two channels, so expect them to reach their peak together.
 
 Static IR drop may be at most 2% of the supply at 1.25 times peak power, from your supply to the cells. The drops of your grid and of the block add, so the budget is shared.
 
@@ -184,14 +184,14 @@ Static IR drop may be at most 2% of the supply at 1.25 times peak power, from yo
    * - Block, from the points to the cells
      - 1.25%, 13.5 mV
      - 1.0%, 10.8 mV
-     - VDD 4.28 mV (0.40%) and VSS 3.77 mV (0.35%) at peak, so 5.35 mV (0.50%) and 4.71 mV (0.44%) at 1.25 times peak (sign-off 2)
+     - VDD 5.51 mV (0.51%) and VSS 4.31 mV (0.40%) at peak, so 6.89 mV (0.64%) and 5.39 mV (0.50%) at 1.25 times peak (closing sign-off)
 
 The IR check ran at the peak power itself, and the figures at 1.25 times peak are scaled from it, because static drop is proportional to current.
 
 TopMetal2
 ~~~~~~~~~
 
-TopMetal2 and TopVia2 belong to the chip, and the block has nothing on them (pass 2, checklist item 'nothing on TopMetal2'). You may route over the block on TopMetal2, with no TopVia2 except at the twelve points. The kit's density deck checks TopMetal2 only over the whole chip, from 25% (``TM2.c``) to 70% (``TM2.d``) of its area. The block brings none, so each instance lowers your chip's figure unless your straps and fill cover at least 25% of its outline with TopMetal2, which is 1.43 mm2 per instance. The block's own sign-off DRC reports ``TM2.c`` for this reason, and it stands in ``signoff/pending``.
+TopMetal2 and TopVia2 belong to the chip, and the block has nothing on them (closing build, ``build/be/harbor_eq.gds`` read layer by layer). You may route over the block on TopMetal2, with no TopVia2 except at the twelve points. The kit's density deck checks TopMetal2 only over the whole chip, from 25% (``TM2.c``) to 70% (``TM2.d``) of its area. The block brings none, so each instance lowers your chip's figure unless your straps and fill cover at least 25% of its outline with TopMetal2, which is 1.43 mm2 per instance (25% of the 5,701,436 um2 die of ``9_final.def``). The block's own sign-off DRC reports ``TM2.c`` for this reason, and it stands in ``signoff/pending`` as a fault of the deck, on a row whose reason begins with ``tool:``. It is the only DRC item that failed in the closing sign-off, whose verdict is OPEN on that row alone.
 
 Clocks and resets
 -----------------
@@ -221,54 +221,54 @@ The insertion delay from each clock port to its sinks is:
      - Run
    * - slow
      - ``core_clk`` registers (24,818)
-     - 2.42
-     - 2.62
-     - 2.84
-     - sign-off 2
+     - 2.09
+     - 2.26
+     - 2.76
+     - closing sign-off
    * - slow
      - ``core_clk`` macro clock pins (48)
-     - 1.65
-     - 1.77
-     - 1.90
-     - pass 2
+     - 1.41
+     - 1.51
+     - 1.76
+     - closing build
    * - slow
      - ``reg_clk`` registers (78)
-     - 0.74
-     - 0.77
-     - 0.89
-     - sign-off 2
+     - 0.83
+     - 0.87
+     - 1.03
+     - closing sign-off
    * - typical
      - ``core_clk`` registers
-     - 1.58
-     - 1.68
-     - 1.83
-     - sign-off 2
+     - 1.34
+     - 1.45
+     - 1.75
+     - closing sign-off
    * - typical
      - ``reg_clk`` registers
-     - 0.48
-     - 0.49
-     - 0.58
-     - sign-off 2
+     - 0.51
+     - 0.54
+     - 0.68
+     - closing sign-off
    * - fast
      - ``core_clk`` registers
-     - 1.08
-     - 1.16
-     - 1.28
-     - sign-off 2
+     - 0.92
+     - 1.00
+     - 1.23
+     - closing sign-off
    * - fast
      - ``core_clk`` macro clock pins
-     - 0.74
-     - 0.78
-     - 0.86
-     - pass 2
+     - 0.63
+     - 0.69
+     - 0.85
+     - closing build
    * - fast
      - ``reg_clk`` registers
-     - 0.33
      - 0.34
-     - 0.41
-     - sign-off 2
+     - 0.36
+     - 0.47
+     - closing sign-off
 
-The register figures are those of the sign-off timing (``build/signoff/timing/func/*/sta.tsv``). The macro figures come from the flow's own report (``build/be/reports/final_clocks.txt``), whose extraction gives the registers 0.21 ns less at slow (mean 2.41 ns) and 0.10 ns less at fast (mean 1.06 ns). By that report the macro clock pins lead the ``core_clk`` registers by 0.64 ns at slow and 0.28 ns at fast. This early macro clock is internal to the block. The Liberty models carry the clock trees as minimum and maximum clock tree path arcs.
+The register figures are those of the sign-off timing (``build/signoff/timing/func/*/sta.tsv``). The macro figures come from the flow's own report (``build/be/reports/final_clocks.txt``), which extracts with sign-off's via resistances and corner factors and gives the registers the same mean as sign-off to within 1 ps, 2.261 ns at slow and 1.000 ns at fast. By that report the macro clock pins lead the ``core_clk`` registers by 0.754 ns at slow and 0.307 ns at fast. This early macro clock is internal to the block. The Liberty models carry the clock trees as minimum and maximum clock tree path arcs.
 
 The stream ports leave you 2.6 ns of each ``core_clk`` cycle on ``s_axis_`` and 2.9 ns on ``m_axis_``, and the register port 22 ns of each ``reg_clk`` cycle, in each direction. The block counts these budgets from the mean clock arrival at its registers, so your clock tree must allow for the insertion delay above. The Liberty arcs include it at each corner.
 
@@ -334,12 +334,12 @@ Each instance has eight chains of mux-D flops, each on one clock only. A load of
      -
      - 24,576
 
-The lengths are pass 2, from ``build/be/reports/scan_chains.txt``, and the scan shift simulation passed through every chain of the final netlist.
+The lengths are those of the closing build, from ``build/be/reports/scan_chains.txt``. The scan shift simulation (``make scan-sim``) passed through every chain of the closing build's final netlist.
 
 Memory BIST
 ~~~~~~~~~~~
 
-With ``test_mode`` at 0 and ``core_clk`` running at 155 MHz, raise ``test_mbist_en`` and hold it. The block synchronizes it through two flops, holds its functional logic in reset, waits one idle cycle and raises every macro's ``BIST_EN`` from a register. It then runs March C- on the eight matrix banks together and on the eight buffer banks after them. ``test_mbist_done`` rose 5,135 ``core_clk`` cycles after ``test_mbist_en`` in the testbench, on the RTL and on the final netlist (sign-off 2), and the interface page bounds it at 8,000. ``test_mbist_fail`` is valid with it, and both hold until ``test_mbist_en`` falls. Dropping ``test_mbist_en`` lowers ``BIST_EN``, and one idle cycle later clears both outputs. The block then needs a ``core_rst_n`` pulse before functional use, because the buffer and matrix contents are lost. The two instances have their own test ports and can be tested together or one at a time.
+With ``test_mode`` at 0 and ``core_clk`` running at 155 MHz, raise ``test_mbist_en`` and hold it. The block synchronizes it through two flops, holds its functional logic in reset, waits one idle cycle and raises every macro's ``BIST_EN`` from a register. It then runs March C- on the eight matrix banks together and on the eight buffer banks after them. ``test_mbist_done`` rose 5,135 ``core_clk`` cycles after ``test_mbist_en`` in the testbench, on the RTL and on the final netlist (closing sign-off), and the interface page bounds it at 8,000. ``test_mbist_fail`` is valid with it, and both hold until ``test_mbist_en`` falls. Dropping ``test_mbist_en`` lowers ``BIST_EN``, and one idle cycle later clears both outputs. The block then needs a ``core_rst_n`` pulse before functional use, because the buffer and matrix contents are lost. The two instances have their own test ports and can be tested together or one at a time.
 
 Spare cells
 -----------
@@ -354,12 +354,12 @@ Spare clusters are spread over the core for a later metal-only change. Each clus
      - Run
    * - Clusters
      - 320, on a 130 um grid, with more added where grid points fell on macros
-     - pass 2
+     - closing build
    * - Spare instances
-     - 2,880, 1.48% of 194,651 instances without fill
-     - pass 2
+     - 2,880, 1.46% of 197,233 instances without fill
+     - closing build
    * - Pitch
-     - 129.4 um, from the farthest point of the rows, which lies 91.5 um from a cluster
-     - pass 2
+     - 128.5 um, from the farthest point of the rows, which lies 90.8 um from a cluster
+     - closing build
 
-The figures come from the checklist of the final database (``build/be/reports/checklist.txt``). The pitch is that of a square grid whose farthest point lies as far from a cluster.
+The clusters and instances were counted in ``build/be/9_final.def`` (closing build), on the instances named ``spare_*``. The pitch comes from the checklist of the final database (``build/be/reports/checklist.txt``). The pitch is that of a square grid whose farthest point lies as far from a cluster.
