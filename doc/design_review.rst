@@ -68,7 +68,7 @@ Plan
 
 Lanes. ``tests/run_lanes.sh 8`` builds a copy of the RTL with ``SOLVER_LANES`` at 8 and runs the bench's ``workload`` case on it. On the RTL of the closing build it passed, every output matching the model, with ``FIGURE solve_cycles`` 8,548 and ``FIGURE solver_lanes`` 8. Only the workload case was run at eight lanes; the other eleven bench runs were run at three.
 
-The results above are those of the closing build and its whole sign-off run, recorded in ``runs/closure.rst``.
+The results above are those of the closing build and its whole sign-off run, as the closure run record gives them in its section "The closing build".
 
 Cases found sound include the macro areas and the outline, the buffer capacity (31,744 cycles of arrivals), the drain rate (1.55 times arrival), the bank map (bank 3 exactly full, 170 spare words in banks 4 to 7), the solve at three lanes (about 15,500 cycles against 18,000), the port budgets, the pin counts per edge, and the decap and spare counts.
 

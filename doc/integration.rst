@@ -3,7 +3,7 @@ Harbor-EQ integration
 
 Harbor-EQ is hardened once, as the level ``harbor_eq``, and the chip places it twice, one instance for each diversity channel. The block has its own power grid up to TopMetal1 and takes its supply from your TopMetal2 at six points per rail. Its ports and registers are specified in the interface page, and its own floorplan and budgets in the plan.
 
-The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record (section 8) records both. The report behind each figure is named beside it.
+The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record, in its section "The closing build", records both. The report behind each figure is named beside it.
 
 Views
 -----

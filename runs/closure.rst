@@ -32,6 +32,8 @@ All three comparisons were made on the second pass's final layout, with the endp
 
 So the timer agrees with sign-off once the parasitics agree, and what is left is the extraction. The router's extraction gives the same capacitance on large nets (median ratio 0.998 over the 2,000 largest) and 7.7% more on the median net (148,177 nets compared), so on paths of many short nets it reads slow setup 15 to 70 ps worse than sign-off, and never better. Derates, annotation coverage and clock latency showed no difference once the SPEF was shared. The flow keeps its own extraction with the corner factors at every stage after routing, which errs on the safe side at slow, and reads fast hold within 15 ps. Estimates at placement and on the global routes take the same factors on the platform's per-layer values and 20 ohm vias.
 
+The cause of that 7.7% was found on the closing build (section 8). The closing ``9_final.def`` was read from the DEF into the router and into OpenROAD, and each extracted it with the same rules file and via resistances and nothing else. OpenROAD's SPEF, written with the slow corner's 1.12 pF unit, equals sign-off's slow SPEF on every one of 155,638 nets. The router's SPEF of the same DEF equals its SPEF of its own final database on every net, so nothing in the database explains it. Against OpenROAD's, the router's extraction gives 2.9% more capacitance in total, 7.8% more on the median net, 13% more on the median net under 3 fF, and at most 2.23 times as much. The difference therefore lies in the router's extractor, not in the flow's settings, and ``make correlate`` keeps failing its 20 ps bound on the safe side until the flow extracts with OpenROAD. The router and OpenROAD cannot read each other's databases (their schemas differ), so that change needs a DEF written and read back in every ECO round. It was not made in this pass.
+
 2. Setup on lane 2's crossbar read
 ----------------------------------
 
@@ -152,6 +154,25 @@ The worst endpoint with grounded fill is ``u_solver.u_crossbar.lane_read_data[74
 
 So the flow's setup margin against sign-off on this layout is 145 ps, and the upper bound of the fill's cost is 163 ps: the margin does not cover the bound, by 18 ps on two endpoints. Floating fill costs less than grounded fill, by an amount that this extraction cannot give. This stays open: the next steps are a wider gap between the routing-direction fill rectangles and the wires of the crossbar read, or a setup target of the ECO at least the bound.
 
+The closing build (section 8) keeps the fill away from the wires that matter. The finishing stage lists the nets of every path that comes within 0.35 ns of failing at setup in any mode and corner by the flow's own timing: 1,257 nets on 239 paths, the clock roots among them. ``scripts/critical_wires.py`` writes their routed wires from ``9_final.def`` to a GDS of their own (12,071 shapes on Metal2 to Metal5, about 17,000 um2). ``scripts/gds_fill.py`` then keeps its fill 1.5 um from those wires on their own layer, against 0.42 um from other wires, and 0.42 um clear of them on the layers above and below. Paths beyond 0.35 ns keep the dense fill, because the bound on their loss (at most 0.19 ns so far, on the worst path of the second pass) leaves them positive once the flow's pessimism of up to 0.1 ns is counted. ``make fill-timing`` on the closing build (with ``make -j2``):
+
+.. code-block:: text
+
+   mode       corner check        WNS   filled   change        TNS     filled  failing  filled
+   func       slow   setup      0.145    0.102   -0.043      0.000      0.000        0       0
+   func       slow   hold       0.173    0.168   -0.005      0.000      0.000        0       0
+   func       fast   setup      0.726    0.724   -0.002      0.000      0.000        0       0
+   func       fast   hold       0.048    0.054    0.006      0.000      0.000        0       0
+   scan_shift slow   setup      1.477    1.417   -0.059      0.000      0.000        0       0
+   scan_shift fast   hold       0.047    0.054    0.006      0.000      0.000        0       0
+   mbist      slow   setup      0.145    0.102   -0.043      0.000      0.000        0       0
+
+   func slow setup, 20 worst endpoints without fill: mean -9.2 ps, largest loss -49.6 ps
+     0.152 -> 0.102 ns  u_solver.u_crossbar.lane_read_data[74]   (was 0.145 -> -0.018 ns on the third pass's fill)
+   all 155,638 nets at slow: 1,663.30 pF without fill, 1,795.50 pF with it (+7.9%)
+
+The upper bound of the fill's cost at slow setup fell from 163 to 43 ps, against a sign-off margin of 145 ps, so grounded fill still leaves +0.102 ns. Hold at fast gains 6 ps on its worst endpoint; at slow, hold loses up to 14 ps on endpoints with at least 0.17 ns of slack. The comparison script no longer stops on an endpoint that the filled run does not list: it counts it at the highest slack listed and marks the change as a lower bound. The fill still passes every density rule of the deck and of the checklist (Metal2 38.0%, Metal3 39.0%, Metal4 44.2% of the die; lowest 800 um windows 34.8%, 34.7% and 39.0%).
+
 7. The whole sign-off run
 -------------------------
 
@@ -164,3 +185,50 @@ So the flow's setup margin against sign-off on this layout is 145 ps, and the up
    figures: setup_slack_ns=0.14533 hold_slack_ns=0.0475 power_mw=147.95 die_aspect_ratio=1.4929 cell_area_um2=2.874e+06
 
 Against the second whole run, setup went from -0.321 to +0.145 ns, the read-data load from 70.71 fF over its limit to no pin over any limit, and the stale rows are gone; IR at peak is 0.51% on VDD and 0.40% on VSS. ``make checklist`` then passed 41 of 41 items, after failing the faulty layout on its 34 planted faults. ``make correlate`` failed on 99 of 240 endpoints, all setup, with the flow worse by up to 104 ps, as section 1 explains.
+
+8. The closing build
+--------------------
+
+The closing build was made in an empty build folder on this machine with 8 threads (``make finish THREADS=8``), from the frozen RTL and the flow files of commit ``edce2d3``, which differs from the third pass's ``9d14fd2`` only in the fill of section 5. Every stage up to the ECO repeated the third pass exactly: placement +0.354 ns, routing -0.182 ns, and the ECO's three rounds to +0.038 ns setup and +0.051 ns hold at fast with 0 router violations. Synthesis to the ECO took about 100 minutes, the finishing stage 30, of which 27 were the fill.
+
+On that build, one target at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make check-route``
+     - pass: no router violation, no unrouted net, every read-data net within its margin
+   * - ``make views``
+     - pass, 22 of 22 comparisons after rejecting the faulty views; port timing within 5.4 ps (slow), 2.1 ps (typical) and 1.4 ps (fast) of the extracted layout
+   * - ``make xcheck``, ``make scan-sim``, ``make collision-sim``
+     - pass; all 8 chains shifted on the final netlist
+   * - ``make mbist-sim`` on ``9_final.def``
+     - pass, 16 of 16 macros, ``test_mbist_done`` after 5,135 cycles, ``test_mbist_fail`` 0; the faulty copy fails on matrix bank 5 alone
+   * - ``make equiv`` on ``9_final.def``
+     - proved equal to the RTL in 58 s
+   * - ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``
+     - SIGNOFF OPEN, below
+   * - ``make checklist``
+     - 41 of 41 pass, after the faulty layout failed on its 34 planted faults
+   * - ``make correlate``
+     - fails: 99 of 240 endpoints beyond 20 ps, all slow setup, the flow worse by up to 103.9 ps (section 1)
+   * - ``make fill-timing``
+     - upper bound of the fill's cost 43 ps at slow setup (section 5)
+   * - ``tests/run_lanes.sh 8``
+     - the workload at eight lanes passes, ``FIGURE solve_cycles`` 8,548
+
+These are the steps of ``make signoff``, run as separate commands on one build; ``make signoff`` itself was not run as one command from a clean checkout.
+
+The whole sign-off run took 121 minutes, most of it in drc (119 minutes, the extra rules included):
+
+.. code-block:: text
+
+   signoff 1.6d, verdict OPEN: 28 passed, 5 not applicable (frozen, rebuilt, levels, faults, record), 1 open
+   OPEN  drc   rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1458.72, 977.13)
+   setup_slack_ns 0.145335 (func and mbist, slow)   hold_slack_ns 0.0475 (scan_shift, fast)
+   power_mw 147.95   ir_drop_pct 0.510 (5.511 mV)   die_aspect_ratio 1.4929   cell_area_um2 2,873,993
+   router_violations 0
+
+``TM2.c`` was judged again with sign-off 1.6d and still fails: the deck applies the chip's global TopMetal2 density to a block that leaves TopMetal2 to the chip. It stays the one row of ``signoff/pending``, whose reason starts with 'tool:', and the checklist's item 'nothing on TopMetal2' (0.0 um2) stands in for it. ``runs/signoff.csv`` was written again by ``--record`` with the same figures as the third pass.

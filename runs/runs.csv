@@ -22,3 +22,6 @@ gr_third_pass_try1,three lanes (91009d8 flow),global route,-1.403,-25.35,0.066,e
 gr_third_pass,three lanes (4ea9b97 flow),global route,-0.369,-7.84,0.100,every edge with free tracks,,,,runs/closure.rst
 route_third_pass,three lanes (4ea9b97 flow),route,-0.182,-2.38,0.050,every edge with free tracks,0,,,runs/closure.rst
 eco_third_pass,three lanes (9d14fd2 flow),eco,0.038,0.00,0.051,every edge with free tracks,0,2873993,67.5,runs/closure.rst
+eco_closing,three lanes (edce2d3 flow),eco,0.038,0.00,0.051,every edge with free tracks,0,2873993,67.5,runs/closure.rst
+signoff_closing,three lanes (edce2d3 flow),signoff,0.145,0.00,0.048,every edge with free tracks,1 (deck; TM2.c tool row),2873993,67.5,runs/closure.rst
+fill_bound_closing,three lanes (edce2d3 flow),signoff extraction with grounded fill,0.102,0.00,0.054,,,2873993,67.5,runs/closure.rst
