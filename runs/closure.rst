@@ -232,3 +232,15 @@ The whole sign-off run took 121 minutes, most of it in drc (119 minutes, the ext
    router_violations 0
 
 ``TM2.c`` was judged again with sign-off 1.6d and still fails: the deck applies the chip's global TopMetal2 density to a block that leaves TopMetal2 to the chip. It stays the one row of ``signoff/pending``, whose reason starts with 'tool:', and the checklist's item 'nothing on TopMetal2' (0.0 um2) stands in for it. ``runs/signoff.csv`` was written again by ``--record`` with the same figures as the third pass.
+
+The release bars were run once on the same build, ``signoff run signoff/harbor_eq.toml --release -j 8 --out build/release`` (66 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL harbor_eq (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+   FAIL  drc   3 of 4 items passed: fail rule/TM2.c, 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1458.72, 977.13)
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record  22 of 22 items passed
+   figures: setup_slack_ns=0.14533 hold_slack_ns=0.0475 power_mw=147.95 die_aspect_ratio=1.4929
+
+A release lets no item stand as pending, so the 'tool:' row fails it. Every other check passed, with the same figures as the whole run.

@@ -4,16 +4,24 @@ Harbor-EQ is the preamble-assisted MMSE equalizer of an SOQPSK-TG flight-test te
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**: the whole sign-off run on the third full pass gave **SIGNOFF OPEN**, with 28 checks passed and one open item, the deck's global TopMetal2 density (`TM2.c`), which the specification leaves to the chip and which stands in `signoff/pending` as a 'tool:' row with the checklist's 'nothing on TopMetal2' as its stand-in. Setup, hold, electrical limits, equivalence, crossings, LVS, IR and every other DRC rule pass. Open besides that row: the metal fill's coupling is not in sign-off's extraction, and its measured upper bound (163 ps at slow) is larger than the layout's setup margin (145 ps); the release bars (`signoff run --release`) and a `make signoff` from a clean checkout of one commit have not been run. The RTL is frozen. Every open item is listed below.
+The design is **not signed off**. The whole sign-off run on the closing build gave **SIGNOFF OPEN**: 28 checks passed and one item is open, the deck's global TopMetal2 density (`TM2.c`). The specification leaves TopMetal2 to the chip, so this item stands in `signoff/pending` as a 'tool:' row, with the checklist's 'nothing on TopMetal2' as its stand-in. Setup, hold, electrical limits, equivalence, crossings, LVS, IR and every other DRC rule pass, and so do the project's own checks, the checklist and the hand-off views. The metal fill now keeps clear of the slowest paths' wires, and its measured upper bound (43 ps at slow setup) is within the 145 ps setup margin.
+
+Open items:
+- `TM2.c` (tool row).
+- `make correlate`: the flow's own extraction reads setup up to 104 ps worse than sign-off's. The cause is the router's extractor.
+- The release bars fail on `TM2.c` alone, because a release allows no open item.
+- `make signoff` has not been run as one command from a clean checkout. Its steps were run one by one on one build.
+
+Each item is detailed under Open items below.
 
 ## Targets and results
 
-Every figure below comes from the third full pass: the layout built with the flow files of commit `9d14fd2` on the netlist of the frozen RTL, and the whole sign-off run `signoff run signoff/harbor_eq.toml -j 8 --record` on it (96 minutes, on this machine on 2026-12-24), after which `make checklist correlate` ran. The make targets of the flow were run stage by stage, not as one `make signoff` from a clean checkout. The pass is described in `runs/closure.rst`, and the run table is `runs/runs.csv`.
+Every figure below comes from the closing build. That build is the layout built in an empty build folder from the flow files of commit `edce2d3` on the netlist of the frozen RTL, with the whole sign-off run `signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record` on it (121 minutes, on this machine on 2026-12-24). The other steps of `make signoff` were then run on the same build as separate targets: check-route, views, xcheck, scan-sim, collision-sim, mbist-sim, equiv, checklist and correlate. Commits after `edce2d3` change only documents, records and the fill comparison script. The build is described in section 8 of `runs/closure.rst`, and the run table is `runs/runs.csv`.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
 | Tap latency at 3 lanes | 18,000 cycles | 17,187 cycles (`FIGURE solve_cycles`) | met | sign-off bench |
-| Lane count | 3 to 10 | 3 | met | sign-off bench |
+| Lane count | 3 to 10 | 3; the workload also passes at 8 lanes (8,548 cycles) | met | sign-off bench, `tests/run_lanes.sh 8` |
 | Drain rate | 10.33 cycles a bit | 10.000 | met | sign-off bench |
 | Bench runs | all pass | 12 of 12, and gate simulation 24 of 24 | met | sign-off bench, gatesim |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches | met | sign-off coverage |
@@ -23,12 +31,12 @@ Every figure below comes from the third full pass: the layout built with the flo
 | Outline | 1.5:1 at 66%; die at most 5,701,437 um2, aspect 1.49 to 1.51 | core 2,897.28 x 1,931.58 um, die 2,917.44 x 1,954.26 um (5,701,436 um2, aspect 1.493); utilization 67.5% | met | sign-off goals, `make checklist` |
 | Setup, routed | 0 | sign-off +0.145 ns; the flow's own extraction +0.028 ns | met | sign-off slack, `make eco` |
 | Hold, routed | 0 | sign-off +0.048 ns; the flow +0.051 ns at fast | met | same |
-| Flow against sign-off | within 20 ps on the 20 worst endpoints of each mode, corner and check | hold within 8.9 ps; setup up to 104 ps apart at slow and 93 ps at fast, the flow always the worse; 99 of 240 beyond 20 ps | open (extraction; the timer agrees within 12 ps on sign-off's SPEF) | `make correlate` |
+| Flow against sign-off | within 20 ps on the 20 worst endpoints of each mode, corner and check | setup up to 103.9 ps apart at slow, the flow always the worse; 99 of 240 beyond 20 ps | open: the router's extractor gives 7.8% more capacitance on the median net than OpenROAD's, which equals sign-off's, on the same DEF | `make correlate` |
 | Port budgets | as the interface gives | met in every mode and corner | met | sign-off slack |
 | SRAM read-data load | 64 fF at slow; the project's margin 48 fF | at most 18.3 fF (buffer bank 2), every read register within 69 um of its pin | met | `make check-route` |
 | Global-route overflow | none | every edge over its derated capacity has free tracks | met | `make global_route` |
 | Router violations, unrouted nets, antennas | 0 | 0, 0, 0 | met | `make eco`, `make finish`, sign-off routing and antenna |
-| Equivalence | proved | final DEF against the RTL proved (77 s); sign-off equiv and rtl pass (186 of 79,512 rtl points on random cycles) | met | `make equiv`, sign-off |
+| Equivalence | proved | final DEF against the RTL proved (58 s); sign-off equiv and rtl pass | met | `make equiv`, sign-off |
 | Clock-domain crossings | every crossing listed and of its scheme | 12 of 12 | met | sign-off crossings |
 | Electrical limits | Liberty and SDC, a buffer at each port | 28 of 28 | met | sign-off electrical |
 | Clocks | slew at typical 150 ps, port registers near the mean | 24 of 24 | met | sign-off clocks |
@@ -38,13 +46,14 @@ Every figure below comes from the third full pass: the layout built with the flo
 | Control outputs known after reset | no X | pass on the RTL | met | `make xcheck` |
 | Macro clock lead at slow | 0.6 to 1.0 ns | 0.754 ns | met | `make checklist` |
 | Checklist | every item | 41 of 41 pass, after rejecting the faulty layout | met | `make checklist` |
-| Hand-off views | match the final database | LEF, Liberty at three corners, SPEF and SDC all match; port timing within 5.4 ps (10 ps allowed) | met | `make views` |
+| Hand-off views | match the final database | LEF, Liberty at three corners, SPEF and SDC all match (22 of 22); port timing within 5.4 ps (10 ps allowed) | met | `make views` |
 | IR drop | 1.25% for the block at 1.25 times peak | 0.64% on VDD, 0.50% on VSS, scaled from 0.51% and 0.40% at peak (147.95 mW) | met | sign-off ir, power |
 | DRC, LVS | clean, no waiver | LVS clean; DRC one marker, `TM2.c` (global TopMetal2 density); every other rule and all fill density rules clean | TopMetal2 open as a tool row | sign-off drc, lvs |
-| Fill and timing | the fill costs no more than the setup margin | upper bound -163 ps at slow setup with the fill taken as grounded, against +145 ps of margin; hold only gains | open | `make fill-timing` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, drc open on the `TM2.c` tool row | open | the run above |
+| Fill and timing | the fill costs no more than the setup margin | upper bound 43 ps at slow setup with the fill taken as grounded (worst +0.102 ns), against +145 ps of margin; fast hold gains 6 ps | met | `make fill-timing` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, drc open on the `TM2.c` tool row | open (tool row) | the run above |
+| Release bars | nothing open | SIGNOFF FAIL: 29 passed, drc fails on `TM2.c` alone | open (tool row) | `signoff run --release` |
 
-Sign-off extracts the DEF, which holds no metal fill, so no sign-off timing figure includes the fill. `make fill-timing` puts the fill's shapes on a grounded net and extracts again: at slow, setup moves from +0.145 to -0.018 ns on two bits of the crossbar read, at fast by 4 ps, and hold gains 6 to 24 ps. Floating fill costs less than that bound.
+Sign-off extracts the DEF, which holds no metal fill, so no sign-off timing figure includes the fill. The fill keeps 1.5 um from the wires of the 1,257 nets on paths within 0.35 ns of failing at setup, and 0.42 um from other wires. `make fill-timing` puts the fill's shapes on a grounded net and extracts again. At slow, setup then moves from +0.145 to +0.102 ns (the crossbar read bit `lane_read_data[74]`), against -0.018 ns with the third pass's fill. At fast, setup moves by 2 ps and hold gains 6 ps, and slow hold loses up to 14 ps on endpoints with at least 0.17 ns of slack. Floating fill costs less than that bound.
 
 The planned cell count at 3 lanes comes from the budget by unit behind the specification's 110,000 cells at 8 lanes, which gives each lane 6,500 cells and the crossbar 6,000 and counts 3,000 hold delay cells that the layout inserts. Three lanes, three eighths of the crossbar and no hold delay cells make 74,750 synthesized cells. `doc/synthesis.rst` compares the netlist with it unit by unit.
 
@@ -60,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. Each of the project's checks first rejects a faulty input from `tests/cases/`.
 
-`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks, the whole sign-off run, and then the checklist and the comparison of the flow's timing with that run (`make correlate`). It runs outside CI: the flow takes about 75 minutes on 8 threads and the sign-off run about 105 minutes, with 31 GB of memory at its peak. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with.
+`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks, the whole sign-off run, and then the checklist and the comparison of the flow's timing with that run (`make correlate`). It runs outside CI. On the closing build the flow took about 130 minutes on 8 threads to the filled GDS, the fill alone 27 of them, and the sign-off run 121 minutes, with 31 GB of memory at its peak. While `make correlate` fails (see Open items), `make signoff` ends with an error after the sign-off run has given its verdict. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with.
 
 Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for each corner (each in its own session, from constraints without `set_driving_cell`), both netlists, the SPEF of each corner and the SDC of each mode, and compares them with the final database; `make fill-timing` measures what the metal fill costs in timing; `make run-images` draws the units and the congestion of the final layout; `make mbist-sim`, `make scan-sim` and `make collision-sim` run those simulations on a netlist or DEF given as `NETLIST`.
 
@@ -87,19 +96,32 @@ Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for
 | `signoff/` | sign-off configuration, limits and open items |
 | `runs/` | the run table and the records of runs that decided something |
 
+## Release
+
+Release 1.0 has not been made, and no commit is marked as a release.
+
+`signoff run signoff/harbor_eq.toml --release -j 8 --out build/release` ran once, on the closing build (66 minutes, 2026-12-24). It gave **SIGNOFF FAIL**: 29 checks passed, and 4 were not applicable. drc failed on `TM2.c` alone, the same marker as the whole run, because a release allows no open item. The release leaves out the kit's extra DRC rules for a block of over 10,000 cells, and the whole run had passed them. The release's record check compared all 22 figures of `runs/signoff.csv` and passed.
+
+A release also needs `make signoff` to run as one command from a clean checkout of the release commit. That has not been done.
+
 ## RTL freeze
 
 The RTL is frozen at commit `5263b47`. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change has been made since: the reset synchronizers' scan bypass is the kit's multiplexer cell, which synthesis keeps, because the first whole sign-off run failed the `core_rst_n` crossing and the `core_rst_n` to `s_axis_tready` budget where synthesis had built the bypass with a consensus term.
 
 ## Open items
 
-The record of this pass is `runs/closure.rst`; earlier passes are in `runs/second_pass.rst`, `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
+The record of the closing build and the third pass is `runs/closure.rst`; earlier passes are in `runs/second_pass.rst`, `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
 
 - **TopMetal2 density.** The deck applies the chip's global TopMetal2 density (25%, `TM2.c`) to the block, which leaves that layer to the chip as the specification says. The row in `signoff/pending` starts with 'tool:'; the checklist's item 'nothing on TopMetal2' stands in for it. `doc/integration.rst` gives the density that the chip must reach over the block.
-- **Fill and timing.** The fill's coupling is in no sign-off timing figure. Its upper bound (grounded fill) is 163 ps at slow setup against 145 ps of margin, on two bits of the crossbar read. The comparison script stopped on a hold endpoint that the filled run does not list, so its per-endpoint hold tables were not written.
-- **Flow against sign-off.** The flow's own extraction reads setup up to 104 ps worse than sign-off's on short nets (7.7% more capacitance on the median net); the timer agrees within 12 ps when given sign-off's SPEF. `make correlate` therefore fails its 20 ps bound on 99 of 240 endpoints, all on the safe side.
+- **Fill and timing.** The fill's coupling is in no sign-off timing figure. Its upper bound (grounded fill) is 43 ps at slow setup against 145 ps of margin, now that the fill keeps clear of the slowest paths' wires. Floating fill was not modelled. The extraction lumps a floating piece's coupling to ground.
+- **Flow against sign-off.** The flow's own extraction reads setup up to 104 ps worse than sign-off's on short nets. The timer agrees within 12 ps when given sign-off's SPEF. `make correlate` therefore fails its 20 ps bound on 99 of 240 endpoints, all on the safe side, and `make signoff` ends with an error after its sign-off run for this reason.
+  - The closing build located the difference in the router's extractor. The same DEF, rules file and via resistances give 7.8% more capacitance on the median net in the router's extraction than in OpenROAD's, and OpenROAD's equals sign-off's net by net.
+  - Extracting with OpenROAD in the flow would need a DEF written and read back in each ECO round, since the two tools read different database schemas. That change has not been made.
 - **Clock skew by ECO.** 30 registers of the solver's gather path got clock buffers of their own in the ECO (29 buffers), because repair on the routed layout could not shorten a 25-gate path whose clock came 0.24 ns early.
-- **Release.** `signoff run --release` and one `make signoff` from a clean checkout of one commit were not run; the figures above come from stage-by-stage runs of the same flow files.
+- **Release.**
+  - The release bars fail on `TM2.c`, which `--release` does not let stand as pending.
+  - `make signoff` has not been run as one command from a clean checkout.
+  - Release 1.0 is not marked.
 - **Reset check on netlists.** `make xcheck-netlist` on the final netlist fails to set up its fault, because no flop drives `test_mbist_done` directly there; it passes on the synthesized netlist.
 - **Mutants 13 and 34** are taken as changing no output on a reading of the RTL and an evaluation of its table, not on a proof.
 - **Names.** The final stage renames 3,879 nets that share their names with instances.
