@@ -239,6 +239,8 @@ ci: model-test function
 
 # Sign-off: the level from a clean build to GDS and views, the project's own scripts, the whole sign-off run, and then
 # the checklist and the comparison of the flow's timing, which take figures from that run
+# The fill comparison and the workload at 8 lanes run one after the other beside the sign-off run, whose DRC
+# takes most of its two hours; their output goes to $(BUILD)/signoff_side.log, and either failing fails the target.
 # RECORD=--record renews runs/signoff.csv, the figures that the record check compares with.
 .PHONY: signoff
 signoff:
@@ -253,7 +255,11 @@ signoff:
 	$(MAKE) collision-sim
 	$(MAKE) mbist-sim NETLIST=$(BE_DIR)/9_final.def
 	$(MAKE) equiv NETLIST=$(BE_DIR)/9_final.def THREADS=8
-	status=0; signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff $(RECORD) || status=$$?; \
+	status=0; \
+	  { $(MAKE) fill-timing THREADS=4 && tests/run_lanes.sh 8; } > $(BUILD)/signoff_side.log 2>&1 & side=$$!; \
+	  signoff run $(CONFIG) -j 8 --out $(BUILD)/signoff $(RECORD) || status=$$?; \
+	  wait $$side || { echo "signoff: fill-timing or the 8-lane workload failed, see $(BUILD)/signoff_side.log"; status=1; }; \
+	  tail -n 25 $(BUILD)/signoff_side.log; \
 	  $(MAKE) checklist correlate || status=1; exit $$status
 
 # Equivalence of a netlist or DEF with the RTL
