@@ -3,7 +3,7 @@ Harbor-EQ integration
 
 Harbor-EQ is hardened once, as the level ``harbor_eq``, and the chip places it twice, one instance for each diversity channel. The block has its own power grid up to TopMetal1 and takes its supply from your TopMetal2 at six points per rail. Its ports and registers are specified in the interface page, and its own floorplan and budgets in the plan.
 
-The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record, in its section "The closing build", records both. The report behind each figure is named beside it.
+The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record, in its section "The closing build", records both. The report behind each figure is named beside it. Release 1.0 was then built by ``make signoff`` from a clean checkout, and its netlist, DEF and views came out byte for byte as the closing build's, its GDS differing only in its date fields, with the same sign-off figures (the closure run record, section "The release run"), so these figures hold for release 1.0.
 
 Views
 -----
@@ -24,7 +24,7 @@ Views
    * - LEF
      - ``views/harbor_eq.lef``
      - none
-     - The outline, the signal pins, obstructions over the whole outline on Metal1 to TopMetal1, and each supply net's six feed points (see Supply) as its pins.
+     - The outline, the signal pins, obstructions over the whole outline on Metal1 to TopMetal1, and each supply net's six feed points (see Supply) as its pins. Each signal pin carries the antenna areas of the wire inside the block, each input that drives a gate its gate area, and each output its diffusion area, so that your router's antenna check sees nets that cross the edge. The eight unread inputs ``reg_wdata[31:24]`` have no gate area. These were counted in the closing build's LEF; how far your router uses them was not tried.
    * - Liberty
      - ``views/harbor_eq_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
