@@ -1,5 +1,5 @@
 Closure: the flow timed as sign-off times, the routed ECO, and the third full pass
-==============================================================================
+==================================================================================
 
 This record takes the misses of the second whole sign-off run (setup -0.321 ns on lane 2's crossbar read, matrix bank 2's ``A_DOUT[10]`` at 70.71 fF against 64 fF, and ``TM2.c``) class by class. Every run below used 8 threads. The third full pass was built from commit ``4ea9b97`` of the flow files on the unchanged netlist of the frozen RTL (123,253 cells).
 
@@ -213,7 +213,7 @@ On that build, one target at a time:
    * - ``make checklist``
      - 41 of 41 pass, after the faulty layout failed on its 34 planted faults
    * - ``make correlate``
-     - fails: 99 of 240 endpoints beyond 20 ps, all slow setup, the flow worse by up to 103.9 ps (section 1)
+     - fails: 99 of 240 endpoints beyond 20 ps, all setup (59 at slow, 40 at fast), the flow worse by up to 103.9 ps (section 1)
    * - ``make fill-timing``
      - upper bound of the fill's cost 43 ps at slow setup (section 5)
    * - ``tests/run_lanes.sh 8``
@@ -244,3 +244,71 @@ The release bars were run once on the same build, ``signoff run signoff/harbor_e
    figures: setup_slack_ns=0.14533 hold_slack_ns=0.0475 power_mw=147.95 die_aspect_ratio=1.4929
 
 A release lets no item stand as pending, so the 'tool:' row fails it. Every other check passed, with the same figures as the whole run.
+
+9. The release run
+------------------
+
+``make signoff`` was run as one command on this machine, from a clean clone of commit ``5eb76ee`` with an empty build folder, and took 208 minutes (started 19:30, ended 22:58 on 2026-12-24, 8 threads for every layout stage). ``5eb76ee`` differs from the closing build's files only in the ``signoff`` target, which now runs ``make fill-timing`` and ``tests/run_lanes.sh 8`` one after the other beside the sign-off run, with their output in ``build/signoff_side.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Result
+   * - synthesis and cell count
+     - 3
+     - 123,253 cells, netlist identical to the closing build's
+   * - placement to the routed ECO
+     - 33
+     - every DEF from ``4_scan.def`` to ``8_eco.def`` identical to the closing build's
+   * - finishing stage and fill
+     - 29
+     - ``9_final.def`` identical; ``harbor_eq.gds`` identical except the date fields of its library and structure headers (12,583 records)
+   * - ``make check-route``, ``make views``
+     - 9
+     - pass; views 22 of 22, port timing within 5.4, 2.1 and 1.4 ps at slow, typical and fast; LEF, Liberty and netlist identical to the closing build's
+   * - xcheck, scan-sim, collision-sim, mbist-sim, equiv
+     - 2
+     - pass; BIST 16 of 16 macros after 5,135 cycles with the faulty copy failing on bank 5; the final DEF proved equal to the RTL
+   * - ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff``
+     - 121
+     - SIGNOFF OPEN, below
+   * - beside it: ``make fill-timing``, ``tests/run_lanes.sh 8``
+     - within the sign-off run
+     - fill bound 43 ps at slow setup, summary identical to the closing build's; the workload at 8 lanes passes with ``FIGURE solve_cycles`` 8548
+   * - ``make checklist``, ``make correlate``
+     - 10
+     - checklist 41 of 41 after the faulty layout failed, report identical to the closing build's; correlate fails on 99 of 240 endpoints, as in section 8
+
+The command ended with ``make: *** [Makefile:258: signoff] Error 1`` because ``make correlate`` failed, after the sign-off verdict:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 7265 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1458.72, 977.13) in harbor_eq [open: tool: ...]
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN harbor_eq (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+   setup_slack_ns=0.14533 hold_slack_ns=0.0475 power_mw=147.95 die_aspect_ratio=1.4929 cell_area_um2=2.874e+06
+
+   correlate: func_slow        setup 20 endpoints, largest difference 103.9 ps, 20 off
+   correlate: func_fast        setup 20 endpoints, largest difference  92.8 ps, 20 off
+   correlate: scan_shift_slow  setup 20 endpoints, largest difference  58.5 ps, 19 off
+   correlate: 240 endpoints, 99 beyond 20 ps or missing
+
+Of the 113 figures in the sign-off report, all but one equal the closing build's; the one that differs is the RTL simulation's run time (19.73 s against 19.77 s). The record check, which the closing run had written with ``--record``, compared all 22 recorded figures and passed, which is why this run counts 29 passed checks against 28 in section 8. The correlation table is identical to the closing build's; its 99 misses are all setup, 59 at slow and 40 at fast in the functional and BIST modes, where section 8 said slow alone.
+
+The release bars were then run once on this build:
+
+.. code-block:: text
+
+   signoff run signoff/harbor_eq.toml --release -j 8 --out build/release        (60 minutes, ended 23:55)
+   FAIL  drc          3 of 4 items passed, 3194 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1458.72, 977.13) in harbor_eq [open: tool: ...]
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL harbor_eq (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+The result is that of the release bars on the closing build in section 8: every check but drc passed, and drc failed on ``TM2.c`` alone, since a release lets no item stand as pending. ``TM2.c`` was judged again in both runs of this section with sign-off 1.6d and still fails; it stays the one 'tool:' row of ``signoff/pending``, with the checklist's item 'nothing on TopMetal2' standing in.
+

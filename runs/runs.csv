@@ -25,3 +25,4 @@ eco_third_pass,three lanes (9d14fd2 flow),eco,0.038,0.00,0.051,every edge with f
 eco_closing,three lanes (edce2d3 flow),eco,0.038,0.00,0.051,every edge with free tracks,0,2873993,67.5,runs/closure.rst
 signoff_closing,three lanes (edce2d3 flow),signoff,0.145,0.00,0.048,every edge with free tracks,1 (deck; TM2.c tool row),2873993,67.5,runs/closure.rst
 fill_bound_closing,three lanes (edce2d3 flow),signoff extraction with grounded fill,0.102,0.00,0.054,,,2873993,67.5,runs/closure.rst
+signoff_release,three lanes (5eb76ee; make signoff from a clean clone),signoff,0.145,0.00,0.048,every edge with free tracks,1 (deck; TM2.c tool row),2873993,67.5,runs/closure.rst

@@ -4,19 +4,18 @@ Harbor-EQ is the preamble-assisted MMSE equalizer of an SOQPSK-TG flight-test te
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The whole sign-off run on the closing build gave **SIGNOFF OPEN**: 28 checks passed and one item is open, the deck's global TopMetal2 density (`TM2.c`). The specification leaves TopMetal2 to the chip, so this item stands in `signoff/pending` as a 'tool:' row, with the checklist's 'nothing on TopMetal2' as its stand-in. Setup, hold, electrical limits, equivalence, crossings, LVS, IR and every other DRC rule pass, and so do the project's own checks, the checklist and the hand-off views. The metal fill now keeps clear of the slowest paths' wires, and its measured upper bound (43 ps at slow setup) is within the 145 ps setup margin.
+The design is **not signed off**. Release 1.0 is made (see Release): `make signoff`, run as one command from a clean checkout of commit `5eb76ee` in an empty build folder, rebuilt the closing build byte for byte (the GDS up to its date fields) and gave **SIGNOFF OPEN** in its whole sign-off run: 29 checks passed, 4 had nothing to judge, and one item is open, the deck's global TopMetal2 density (`TM2.c`). The specification leaves TopMetal2 to the chip, so this item stands in `signoff/pending` as a 'tool:' row, with the checklist's 'nothing on TopMetal2' as its stand-in. Setup, hold, electrical limits, equivalence, crossings, LVS, IR and every other DRC rule pass, and so do the project's own checks, the checklist and the hand-off views. The metal fill keeps clear of the slowest paths' wires, and its measured upper bound (43 ps at slow setup) is within the 145 ps setup margin.
 
 Open items:
 - `TM2.c` (tool row).
-- `make correlate`: the flow's own extraction reads setup up to 104 ps worse than sign-off's. The cause is the router's extractor.
-- The release bars fail on `TM2.c` alone, because a release allows no open item.
-- `make signoff` has not been run as one command from a clean checkout. Its steps were run one by one on one build.
+- The release bars (`signoff run --release`) fail on `TM2.c` alone, because a release allows no open item.
+- `make correlate`: the flow's own extraction reads setup up to 104 ps worse than sign-off's, so `make signoff` exits with an error after its verdict. The cause is the router's extractor.
 
 Each item is detailed under Open items below.
 
 ## Targets and results
 
-Every figure below comes from the closing build. That build is the layout built in an empty build folder from the flow files of commit `edce2d3` on the netlist of the frozen RTL, with the whole sign-off run `signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record` on it (121 minutes, on this machine on 2026-12-24). The other steps of `make signoff` were then run on the same build as separate targets: check-route, views, xcheck, scan-sim, collision-sim, mbist-sim, equiv, checklist and correlate. Commits after `edce2d3` change only documents, records and the fill comparison script. The build is described in section 8 of `runs/closure.rst`, and the run table is `runs/runs.csv`.
+Every figure below comes from the release run: `make signoff` run as one command on this machine on 2026-12-24, from a clean checkout of commit `5eb76ee` with an empty build folder. It made the netlist, the layout, the filled GDS and the views, ran the project's own checks, the whole sign-off run `signoff run signoff/harbor_eq.toml -j 8 --out build/signoff`, and beside it the fill comparison and the workload at 8 lanes, and then the checklist and `make correlate`. Its netlist, every stage's DEF and the views came out byte for byte as those of the closing build, and its GDS differs only in the date fields. The release run is described in section 9 of `runs/closure.rst`, and the run table is `runs/runs.csv`. Commits after `5eb76ee` change only documents and records.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
@@ -31,7 +30,7 @@ Every figure below comes from the closing build. That build is the layout built 
 | Outline | 1.5:1 at 66%; die at most 5,701,437 um2, aspect 1.49 to 1.51 | core 2,897.28 x 1,931.58 um, die 2,917.44 x 1,954.26 um (5,701,436 um2, aspect 1.493); utilization 67.5% | met | sign-off goals, `make checklist` |
 | Setup, routed | 0 | sign-off +0.145 ns; the flow's own extraction +0.028 ns | met | sign-off slack, `make eco` |
 | Hold, routed | 0 | sign-off +0.048 ns; the flow +0.051 ns at fast | met | same |
-| Flow against sign-off | within 20 ps on the 20 worst endpoints of each mode, corner and check | setup up to 103.9 ps apart at slow, the flow always the worse; 99 of 240 beyond 20 ps | open: the router's extractor gives 7.8% more capacitance on the median net than OpenROAD's, which equals sign-off's, on the same DEF | `make correlate` |
+| Flow against sign-off | within 20 ps on the 20 worst endpoints of each mode, corner and check | 99 of 240 beyond 20 ps, all setup: 59 at slow (up to 103.9 ps) and 40 at fast in func and mbist (up to 92.8 ps), the flow always the worse; hold within 8.9 ps | open: the router's extractor gives 7.8% more capacitance on the median net than OpenROAD's, which equals sign-off's, on the same DEF | `make correlate` |
 | Port budgets | as the interface gives | met in every mode and corner | met | sign-off slack |
 | SRAM read-data load | 64 fF at slow; the project's margin 48 fF | at most 18.3 fF (buffer bank 2), every read register within 69 um of its pin | met | `make check-route` |
 | Global-route overflow | none | every edge over its derated capacity has free tracks | met | `make global_route` |
@@ -50,8 +49,8 @@ Every figure below comes from the closing build. That build is the layout built 
 | IR drop | 1.25% for the block at 1.25 times peak | 0.64% on VDD, 0.50% on VSS, scaled from 0.51% and 0.40% at peak (147.95 mW) | met | sign-off ir, power |
 | DRC, LVS | clean, no waiver | LVS clean; DRC one marker, `TM2.c` (global TopMetal2 density); every other rule and all fill density rules clean | TopMetal2 open as a tool row | sign-off drc, lvs |
 | Fill and timing | the fill costs no more than the setup margin | upper bound 43 ps at slow setup with the fill taken as grounded (worst +0.102 ns), against +145 ps of margin; fast hold gains 6 ps | met | `make fill-timing` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, drc open on the `TM2.c` tool row | open (tool row) | the run above |
-| Release bars | nothing open | SIGNOFF FAIL: 29 passed, drc fails on `TM2.c` alone | open (tool row) | `signoff run --release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, 4 not applicable, drc open on the `TM2.c` tool row; the record check matched all 22 figures of `runs/signoff.csv` | open (tool row) | the release run |
+| Release bars | nothing open | SIGNOFF FAIL: 29 passed, drc fails on `TM2.c` alone | open (tool row) | `signoff run --release` on the release run's build |
 
 Sign-off extracts the DEF, which holds no metal fill, so no sign-off timing figure includes the fill. The fill keeps 1.5 um from the wires of the 1,257 nets on paths within 0.35 ns of failing at setup, and 0.42 um from other wires. `make fill-timing` puts the fill's shapes on a grounded net and extracts again. At slow, setup then moves from +0.145 to +0.102 ns (the crossbar read bit `lane_read_data[74]`), against -0.018 ns with the third pass's fill. At fast, setup moves by 2 ps and hold gains 6 ps, and slow hold loses up to 14 ps on endpoints with at least 0.17 ns of slack. Floating fill costs less than that bound.
 
@@ -67,9 +66,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. Each of the project's checks first rejects a faulty input from `tests/cases/`.
+A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME, and CI passed it on commit `645f6de` in 53 minutes (3,183 s). Since then only the Makefile's `signoff` target has changed, which `make ci` does not run. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. Each of the project's checks first rejects a faulty input from `tests/cases/`.
 
-`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks, the whole sign-off run, and then the checklist and the comparison of the flow's timing with that run (`make correlate`). It runs outside CI. On the closing build the flow took about 130 minutes on 8 threads to the filled GDS, the fill alone 27 of them, and the sign-off run 121 minutes, with 31 GB of memory at its peak. While `make correlate` fails (see Open items), `make signoff` ends with an error after the sign-off run has given its verdict. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with.
+`make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks, the whole sign-off run, and beside that run the fill comparison (`make fill-timing`) and the workload at 8 lanes (`tests/run_lanes.sh 8`), whose output goes to `build/signoff_side.log`. It then runs the checklist and the comparison of the flow's timing with the sign-off run (`make correlate`). It runs outside CI. In the release run it took 208 minutes on this machine with 8 threads: synthesis 3, placement to the routed ECO 33, the finishing stage with the fill 29, the views 9, the simulations and the equivalence proof 2, the sign-off run 121 with up to 39 GB of memory in use, and the checklist and comparison 10. While `make correlate` fails (see Open items), `make signoff` ends with an error after the sign-off run has given its verdict. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with.
 
 Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for each corner (each in its own session, from constraints without `set_driving_cell`), both netlists, the SPEF of each corner and the SDC of each mode, and compares them with the final database; `make fill-timing` measures what the metal fill costs in timing; `make run-images` draws the units and the congestion of the final layout; `make mbist-sim`, `make scan-sim` and `make collision-sim` run those simulations on a netlist or DEF given as `NETLIST`.
 
@@ -98,11 +97,11 @@ Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for
 
 ## Release
 
-Release 1.0 has not been made, and no commit is marked as a release.
+**Release 1.0 is commit `5eb76ee`.** Its design, constraint, flow and check files are the release's; the commits after it, up to the one that brings this section, change only documents and records. It is not signed off: the sign-off verdict is OPEN on the `TM2.c` tool row, and the release bars fail on that row.
 
-`signoff run signoff/harbor_eq.toml --release -j 8 --out build/release` ran once, on the closing build (66 minutes, 2026-12-24). It gave **SIGNOFF FAIL**: 29 checks passed, and 4 were not applicable. drc failed on `TM2.c` alone, the same marker as the whole run, because a release allows no open item. The release leaves out the kit's extra DRC rules for a block of over 10,000 cells, and the whole run had passed them. The release's record check compared all 22 figures of `runs/signoff.csv` and passed.
+From a clean checkout of `5eb76ee`, `make signoff` ran to its verdict, SIGNOFF OPEN, and every figure in the table above is from that run. The command exited with an error afterwards, because `make correlate` fails (see Open items).
 
-A release also needs `make signoff` to run as one command from a clean checkout of the release commit. That has not been done.
+`signoff run signoff/harbor_eq.toml --release -j 8 --out build/release` then ran once on the release run's build (60 minutes, 2026-12-24, ended 23:55). It gave **SIGNOFF FAIL**: 29 checks passed, and 4 were not applicable. drc failed on `TM2.c` alone, the same marker as the whole run, because a release allows no open item. The release leaves out the kit's extra DRC rules for a block of over 10,000 cells, which the whole run had run and passed. The release's record check compared all 22 figures of `runs/signoff.csv` and passed. An earlier run of the release bars on the closing build, whose layout is the same, gave the same result.
 
 ## RTL freeze
 
@@ -110,18 +109,15 @@ The RTL is frozen at commit `5263b47`. From then on an RTL change needs a reason
 
 ## Open items
 
-The record of the closing build and the third pass is `runs/closure.rst`; earlier passes are in `runs/second_pass.rst`, `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
+The record of the release run, the closing build and the third pass is `runs/closure.rst`; earlier passes are in `runs/second_pass.rst`, `runs/route_first_pass.rst` and `runs/signoff_first_pass.rst`.
 
 - **TopMetal2 density.** The deck applies the chip's global TopMetal2 density (25%, `TM2.c`) to the block, which leaves that layer to the chip as the specification says. The row in `signoff/pending` starts with 'tool:'; the checklist's item 'nothing on TopMetal2' stands in for it. `doc/integration.rst` gives the density that the chip must reach over the block.
 - **Fill and timing.** The fill's coupling is in no sign-off timing figure. Its upper bound (grounded fill) is 43 ps at slow setup against 145 ps of margin, now that the fill keeps clear of the slowest paths' wires. Floating fill was not modelled. The extraction lumps a floating piece's coupling to ground.
-- **Flow against sign-off.** The flow's own extraction reads setup up to 104 ps worse than sign-off's on short nets. The timer agrees within 12 ps when given sign-off's SPEF. `make correlate` therefore fails its 20 ps bound on 99 of 240 endpoints, all on the safe side, and `make signoff` ends with an error after its sign-off run for this reason.
+- **Flow against sign-off.** The flow's own extraction reads setup up to 104 ps worse than sign-off's on short nets. The timer agrees within 12 ps when given sign-off's SPEF. `make correlate` therefore fails its 20 ps bound on 99 of 240 endpoints, all setup endpoints (59 at slow, 40 at fast) and all on the safe side, and `make signoff` ends with an error after its sign-off run for this reason.
   - The closing build located the difference in the router's extractor. The same DEF, rules file and via resistances give 7.8% more capacitance on the median net in the router's extraction than in OpenROAD's, and OpenROAD's equals sign-off's net by net.
   - Extracting with OpenROAD in the flow would need a DEF written and read back in each ECO round, since the two tools read different database schemas. That change has not been made.
 - **Clock skew by ECO.** 30 registers of the solver's gather path got clock buffers of their own in the ECO (29 buffers), because repair on the routed layout could not shorten a 25-gate path whose clock came 0.24 ns early.
-- **Release.**
-  - The release bars fail on `TM2.c`, which `--release` does not let stand as pending.
-  - `make signoff` has not been run as one command from a clean checkout.
-  - Release 1.0 is not marked.
+- **Release.** The release bars fail on `TM2.c`, which `--release` does not let stand as pending. Release 1.0 is marked with that failure stated. Passing them needs either TopMetal2 in the block, which the specification leaves to the chip, or a deck that checks TopMetal2's global density only at the chip.
 - **Reset check on netlists.** `make xcheck-netlist` on the final netlist fails to set up its fault, because no flop drives `test_mbist_done` directly there; it passes on the synthesized netlist.
 - **Mutants 13 and 34** are taken as changing no output on a reading of the RTL and an evaluation of its table, not on a proof.
 - **Names.** The final stage renames 3,879 nets that share their names with instances.
