@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME, and CI passed it on commit `645f6de` in 53 minutes (3,183 s). Since then only the Makefile's `signoff` target has changed, which `make ci` does not run. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. Each of the project's checks first rejects a faulty input from `tests/cases/`.
+A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME, and CI passed it on commit `645f6de` in 53 minutes (3,183 s). A clean clone of `488239b` passed it again in 52 minutes on this machine, with an empty HOME, after the release changes. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. Each of the project's checks first rejects a faulty input from `tests/cases/`.
 
 `make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks, the whole sign-off run, and beside that run the fill comparison (`make fill-timing`) and the workload at 8 lanes (`tests/run_lanes.sh 8`), whose output goes to `build/signoff_side.log`. It then runs the checklist and the comparison of the flow's timing with the sign-off run (`make correlate`). It runs outside CI. In the release run it took 208 minutes on this machine with 8 threads: synthesis 3, placement to the routed ECO 33, the finishing stage with the fill 29, the views 9, the simulations and the equivalence proof 2, the sign-off run 121 with up to 39 GB of memory in use, and the checklist and comparison 10. While `make correlate` fails (see Open items), `make signoff` ends with an error after the sign-off run has given its verdict. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with.
 
