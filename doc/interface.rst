@@ -1,7 +1,7 @@
 Harbor-EQ interface
 ===================
 
-Harbor-EQ takes the complex samples of one diversity channel from frame sync, equalizes each packet with taps solved from its own preamble, and sends one equalized sample per bit to the trellis detector. This page gives what you see at the ports and registers of ``harbor_eq``, fully enough to verify the block from outside. The arithmetic behind the output values is in the plan (Numerical format).
+Harbor-EQ takes the complex samples of one diversity channel from frame sync, equalizes each packet with taps solved from its own preamble, and sends one equalized sample per bit to the trellis detector. This page gives what you see at the ports and registers of ``harbor_eq``, fully enough to verify the block from outside. The arithmetic behind the output values is in the plan (Numerical format). The page describes revision 1 of the block. Revision 0, which is release 1.0, differs only in three register fields, and Revisions says how software tells the two apart.
 
 Clocks and resets
 -----------------
@@ -32,6 +32,7 @@ A core reset alone does the following:
 * The sample stream stops. ``s_axis_tready`` is 0 while the core is in reset and for the two ``core_clk`` cycles of synchronizer release.
 * ``m_axis_tvalid`` is 0 while the core is in reset. Output words that had not been transferred are lost.
 * Buffer, packet queue, estimator, solver, both tap sets and every register return to their reset values. Both tap sets become zero.
+* ``reg_irq`` falls on the second or third ``reg_clk`` edge after ``core_rst_n`` falls, because ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. It stays 0 until you enable a bit again.
 * After reset, ingress accepts and discards samples until the first sample with ``s_axis_tuser`` set. That sample starts a new packet.
 * ``reg_ack`` is held low while the core is in reset. A request that is held high through the core reset is executed once, and acknowledged, after the core leaves reset.
 
@@ -39,7 +40,8 @@ A register reset alone does the following:
 
 * ``reg_ack`` falls at once and stays low until the reset is released.
 * The registered request is cleared, and the core's copy of it is cleared two ``core_clk`` cycles later. A transfer that the core had not yet executed is either executed whole, from the held address and data, or not at all. A transfer that the core had already executed keeps its effect, but is not acknowledged.
-* Traffic on both streams goes on, and no register value changes.
+* Traffic on both streams goes on, and no register value changes. Events during the reset still set their bits of ``IRQ_STATUS``.
+* ``reg_irq`` falls at once and is 0 until the fourth or fifth ``reg_clk`` edge after ``reg_rst_n`` rises. From that edge on it shows the interrupt again.
 
 Sample stream (west edge)
 -------------------------
@@ -124,9 +126,11 @@ A four-phase request and acknowledge port on ``reg_clk``. Every register is 32 b
      - Read data, valid while ``reg_ack`` is 1 after a read. It is captured in ``reg_clk`` flops on the edge at which ``reg_ack`` rises, and held until the next read is acknowledged.
    * - ``reg_irq``
      - out
-     - Interrupt, on ``reg_clk``. 1 while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set.
+     - Interrupt, on ``reg_clk``. 1 while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set, with the delay given below.
 
 The block registers ``reg_req`` on ``reg_clk`` and, on the same edge, holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` in flops of its own for the rest of the transfer. The request and the acknowledge each cross through a two-flop synchronizer. A transfer takes about four ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and about three from the fall of ``reg_req`` to the fall of ``reg_ack``. The core executes a transfer in the ``core_clk`` cycle in which it first sees the synchronized request, and a read returns the register's value in that cycle.
+
+The interrupt is formed in a ``core_clk`` flop and reaches ``reg_irq`` through a two-flop synchronizer on ``reg_clk``. When a bit of ``IRQ_STATUS`` or ``IRQ_ENABLE`` changes on a ``core_clk`` edge, the flop follows on the next ``core_clk`` edge, and ``reg_irq`` on the second or third ``reg_clk`` edge after that. The delay is the same for every bit. When you clear the last enabled bit, by a write to ``IRQ_STATUS`` or to ``IRQ_ENABLE``, ``reg_irq`` has fallen at the latest on the ``reg_clk`` edge at which ``reg_ack`` of that write rises, so an interrupt handler that returns after the acknowledge does not see the same interrupt twice.
 
 Registers
 ---------
@@ -156,22 +160,22 @@ Addresses that the table does not list read as zero and ignore writes. RW fields
      - Writing 1 ends the packet that is being received, as a new packet start would. Reads as 0. It has no effect when no packet is open.
    * - 0x02
      - ``STATUS``
-     - 0 ``IDLE``, 1 ``SOLVER_BUSY``, 2 ``ESTIMATE_HELD``, 3 ``SHADOW_FULL``, 4 ``BUFFER_EMPTY``, 5 ``BUFFER_FULL``, 11:8 ``QUEUE_COUNT``, 15:12 ``SOLVER_LANES``
+     - 0 ``IDLE``, 1 ``SOLVER_BUSY``, 2 ``ESTIMATE_HELD``, 3 ``SHADOW_FULL``, 4 ``BUFFER_EMPTY``, 5 ``BUFFER_FULL``, 11:8 ``QUEUE_COUNT``, 15:12 ``SOLVER_LANES``, 19:16 ``REVISION``
      - RO
      - 
-     - ``IDLE`` is 1 when the buffer and the packet queue are empty and the estimator, solver and equalizer have nothing in progress. ``SOLVER_LANES`` gives the lane count of this build.
+     - ``IDLE`` is 1 when the buffer and the packet queue are empty and the estimator, solver and equalizer have nothing in progress. ``SOLVER_LANES`` gives the lane count of this build. ``REVISION`` reads 1. Revision 0 reads 0 there (Revisions).
    * - 0x03
      - ``IRQ_STATUS``
-     - 0 ``TAPS_READY``, 1 ``PIVOT_CLAMPED``, 2 ``ESTIMATE_DROPPED``, 3 ``BUFFER_FULL``
+     - 0 ``TAPS_READY``, 1 ``PIVOT_CLAMPED``, 2 ``ESTIMATE_DROPPED``, 3 ``BUFFER_FULL``, 4 ``PACKET_DONE``
      - W1C
      - 0
-     - ``TAPS_READY`` is set when a solution has been written to the shadow tap set. ``PIVOT_CLAMPED`` when a pivot was clamped. ``ESTIMATE_DROPPED`` when a packet was given the current taps because its preamble was cut short or its estimate could not be held. ``BUFFER_FULL`` when the buffer held off a sample.
+     - ``TAPS_READY`` is set when a solution has been written to the shadow tap set. ``PIVOT_CLAMPED`` when a pivot was clamped. ``ESTIMATE_DROPPED`` when a packet was given the current taps because its preamble was cut short or its estimate could not be held. ``BUFFER_FULL`` when the buffer held off a sample. ``PACKET_DONE`` when a packet's last output has been sent. It is set one ``core_clk`` cycle after the transfer of that output, in the cycle in which ``PACKET_COUNT`` counts the packet. The bit only says that a packet has been counted since you last cleared it, and ``PACKET_COUNT`` gives the number. In revision 0 bit 4 reads 0 and ignores writes.
    * - 0x04
      - ``IRQ_ENABLE``
-     - 3:0
+     - 4:0
      - RW
      - 0
-     - One enable for each bit of ``IRQ_STATUS``.
+     - One enable for each bit of ``IRQ_STATUS``. In revision 0 bit 4 reads 0 and ignores writes.
    * - 0x05
      - ``PREAMBLE``
      - 3:0 ``PERIODS``
@@ -233,11 +237,39 @@ Addresses that the table does not list read as zero and ignore writes. RW fields
      - 0
      - Correlation coefficient n of the preamble period, two's complement. The estimator correlates the averaged period with the conjugate of these 32 values.
 
+Revisions
+---------
+
+Revision 1 is made from release 1.0 by a change of the metal layers alone. It adds an interrupt at the end of every packet, so that you can read the packet counters without polling, and a field that gives the revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Made as
+     - ``STATUS.REVISION``
+     - Contents
+   * - 0
+     - Release 1.0
+     - 0
+     - Everything on this page except the three fields that revision 1 adds. Their bits read 0 and ignore writes.
+   * - 1
+     - Metal-only change of release 1.0
+     - 1
+     - Revision 0 with ``PACKET_DONE`` (``IRQ_STATUS`` bit 4), its enable (``IRQ_ENABLE`` bit 4) and ``REVISION`` (``STATUS`` bits 19:16).
+
+Nothing else differs at the ports or in the registers, and ``ID`` reads 0x48455131 in both. To tell the revisions apart, read ``STATUS`` and take bits 19:16. These bits read 0 in release 1.0, so the same read works on both. On revision 0 you learn of a finished packet only by polling ``PACKET_COUNT``.
+
 Where requests meet
 -------------------
 
 * A register write and a hardware event that sets a bit of ``IRQ_STATUS`` in the same cycle: the bit is set afterwards, whatever was written.
 * A clearing write to a counter and an increment in the same cycle: the counter is 1 afterwards.
+* A packet counted and a write of 1 to ``IRQ_STATUS`` bit 4 in the same cycle: ``PACKET_DONE`` is set afterwards, as for the other bits. If bit 4 is enabled and was already set, ``reg_irq`` stays 1 without a low pulse.
+* A clearing write to ``PACKET_COUNT`` in the cycle in which it counts a packet: ``PACKET_COUNT`` is 1 afterwards, and the same packet sets ``PACKET_DONE``. The write does not change ``IRQ_STATUS``.
+* A packet counted while ``PACKET_DONE`` is already set: the bit stays set and ``reg_irq`` shows no new edge. ``PACKET_COUNT`` counts the packet as usual.
+* A core reset alone, also in mid-traffic with ``PACKET_DONE`` set: ``PACKET_DONE``, ``IRQ_ENABLE`` bit 4 and ``PACKET_COUNT`` are cleared with the other registers, and ``reg_irq`` falls as for any core reset (Clocks and resets). A packet whose last output had not been sent when the reset came is neither counted nor signalled.
+* A register reset alone: ``PACKET_DONE`` and ``IRQ_ENABLE`` bit 4 keep their values, and packets counted during the reset still set ``PACKET_DONE``. ``reg_irq`` is 0 during the reset as for every bit, and shows ``PACKET_DONE`` again after it (Clocks and resets).
 * ``PREAMBLE`` and ``OUT_SHIFT`` are captured at each accepted packet start, and a write takes effect from the next packet start.
 * ``SEQUENCE``, ``NOISE_GAIN`` and ``LOAD_FLOOR`` are read while a packet's estimate is formed and solved. Change them only while ``STATUS.IDLE`` is 1. A change while a preamble or a solve is in progress gives that packet an unspecified mix of old and new values. Every other packet is unaffected.
 * ``CTRL.FLUSH`` and an accepted sample with ``s_axis_tuser`` set in the same cycle: the packet start wins and the flush has no further effect.

@@ -475,3 +475,80 @@ def accuracy(result, symbols, config):
 def check_accuracy(result, symbols, config, margin_db=0.5):
     figures = accuracy(result, symbols, config)
     return figures["excess_db"] <= margin_db, figures
+
+
+# Register view
+
+REVISIONS = (0, 1)
+BLOCK_ID = 0x48455131
+ADDR_ID = 0x00
+ADDR_STATUS = 0x02
+ADDR_IRQ_STATUS = 0x03
+ADDR_IRQ_ENABLE = 0x04
+ADDR_PACKET_COUNT = 0x0B
+STATUS_KNOWN = 0x000FF000
+IRQ_BITS = {"TAPS_READY": 0, "PIVOT_CLAMPED": 1, "ESTIMATE_DROPPED": 2, "BUFFER_FULL": 3, "PACKET_DONE": 4}
+
+
+class RegisterView:
+    """ID, STATUS.SOLVER_LANES and STATUS.REVISION, the interrupt registers and PACKET_COUNT, one core_clk cycle at a time.
+
+    Events are named by their IRQ_STATUS bit. PACKET_DONE stands for a packet counted, which revision 0 also counts
+    in PACKET_COUNT without a bit of its own. irq is the core_clk flop that reg_irq follows through its synchronizer."""
+
+    def __init__(self, revision=0, lanes=3):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+        self.revision = revision
+        self.lanes = lanes
+        self.irq_mask = 0x1F if revision >= 1 else 0x0F
+        self.core_reset()
+
+    def core_reset(self):
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.packet_count = 0
+        self.irq = 0
+
+    def read(self, address):
+        """What a read executed in this cycle returns, in the bits of mask(address)."""
+        if address == ADDR_ID:
+            return BLOCK_ID
+        if address == ADDR_STATUS:
+            return (self.revision << 16) | ((self.lanes & 0xF) << 12)
+        if address == ADDR_IRQ_STATUS:
+            return self.irq_status
+        if address == ADDR_IRQ_ENABLE:
+            return self.irq_enable
+        if address == ADDR_PACKET_COUNT:
+            return self.packet_count
+        raise KeyError(f"address {address:#04x} is not in the register view")
+
+    @staticmethod
+    def mask(address):
+        return STATUS_KNOWN if address == ADDR_STATUS else 0xFFFFFFFF
+
+    def cycle(self, events=(), write=None):
+        """Close one core_clk cycle with the events named and at most one register write, given as (address, data)."""
+        unknown = set(events) - set(IRQ_BITS)
+        if unknown:
+            raise ValueError(f"unknown events {sorted(unknown)}")
+        pulses = sum(1 << IRQ_BITS[name] for name in set(events)) & self.irq_mask
+        counted = "PACKET_DONE" in events
+        address, data = write if write is not None else (None, 0)
+
+        # take the interrupt from the values before this edge
+        self.irq = int(self.irq_status & self.irq_enable != 0)
+
+        # set bits win over a clearing write
+        cleared = self.irq_status & ~data if address == ADDR_IRQ_STATUS else self.irq_status
+        self.irq_status = (cleared | pulses) & self.irq_mask
+
+        if address == ADDR_IRQ_ENABLE:
+            self.irq_enable = data & self.irq_mask
+
+        # a clearing write beside a count leaves 1
+        if address == ADDR_PACKET_COUNT:
+            self.packet_count = int(counted)
+        elif counted:
+            self.packet_count = (self.packet_count + 1) & 0xFFFF

@@ -357,6 +357,168 @@ def test_regeneration_is_exact():
         shutil.rmtree(folder)
 
 
+# Register view
+
+PACKET_DONE_BIT = 1 << model.IRQ_BITS["PACKET_DONE"]
+
+
+class ClearWins(model.RegisterView):
+    def cycle(self, events=(), write=None):
+        super().cycle(events, write)
+        if write is not None and write[0] == model.ADDR_IRQ_STATUS:
+            self.irq_status &= ~write[1]
+
+
+class EnableIgnored(model.RegisterView):
+    def cycle(self, events=(), write=None):
+        irq = int(self.irq_status != 0)
+        super().cycle(events, write)
+        self.irq = irq
+
+
+class RevisionZeroField(model.RegisterView):
+    def read(self, address):
+        value = super().read(address)
+        return value & ~0xF0000 if address == model.ADDR_STATUS else value
+
+
+def revision_reads(view_type):
+    return [view_type(revision=r).read(model.ADDR_STATUS) >> 16 & 0xF for r in model.REVISIONS]
+
+
+def set_wins_holds(view_type):
+    view = view_type(revision=1)
+    view.cycle(write=(model.ADDR_IRQ_ENABLE, PACKET_DONE_BIT))
+    view.cycle(events=["PACKET_DONE"])
+    view.cycle(events=["PACKET_DONE"], write=(model.ADDR_IRQ_STATUS, PACKET_DONE_BIT))
+    held = view.read(model.ADDR_IRQ_STATUS) == PACKET_DONE_BIT
+    levels = []
+    for _ in range(3):
+        view.cycle()
+        levels.append(view.irq)
+    return held and levels == [1, 1, 1]
+
+
+def enable_gates_irq(view_type):
+    view = view_type(revision=1)
+    view.cycle(events=["PACKET_DONE"])
+    view.cycle()
+    if view.irq:
+        return False
+    view.cycle(write=(model.ADDR_IRQ_ENABLE, PACKET_DONE_BIT))
+    first = view.irq
+    view.cycle()
+    return first == 0 and view.irq == 1
+
+
+def test_register_revisions():
+    for revision in model.REVISIONS:
+        view = model.RegisterView(revision=revision)
+        status = view.read(model.ADDR_STATUS) & view.mask(model.ADDR_STATUS)
+        assert status == (revision << 16) | (3 << 12), hex(status)
+        assert view.read(model.ADDR_ID) == 0x48455131
+        print(f"    revision {revision}: STATUS reads {status:#010x} under {view.mask(model.ADDR_STATUS):#010x}")
+    assert revision_reads(model.RegisterView) == [0, 1]
+    assert revision_reads(RevisionZeroField) == [0, 0]
+    try:
+        model.RegisterView(revision=2)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("revision 2 was accepted")
+    print("    a view that reads REVISION as 0 in revision 1 is caught")
+
+
+def test_packet_done_set_and_clear():
+    view = model.RegisterView(revision=1)
+    view.cycle()
+    assert view.read(model.ADDR_IRQ_STATUS) == 0
+    view.cycle(events=["PACKET_DONE"])
+    assert view.read(model.ADDR_IRQ_STATUS) == PACKET_DONE_BIT
+    assert view.read(model.ADDR_PACKET_COUNT) == 1
+    view.cycle(write=(model.ADDR_IRQ_STATUS, 0x0F))
+    assert view.read(model.ADDR_IRQ_STATUS) == PACKET_DONE_BIT
+    view.cycle(write=(model.ADDR_IRQ_STATUS, PACKET_DONE_BIT))
+    assert view.read(model.ADDR_IRQ_STATUS) == 0
+    assert view.read(model.ADDR_PACKET_COUNT) == 1
+
+    # revision 0 counts the packet but has no bit for it
+    view = model.RegisterView(revision=0)
+    view.cycle(events=["PACKET_DONE", "TAPS_READY"])
+    assert view.read(model.ADDR_IRQ_STATUS) == 0x01
+    assert view.read(model.ADDR_PACKET_COUNT) == 1
+    view.cycle(write=(model.ADDR_IRQ_ENABLE, 0x1F))
+    assert view.read(model.ADDR_IRQ_ENABLE) == 0x0F
+    print("    revision 1 sets and clears bit 4, revision 0 reads it as 0")
+
+
+def test_packet_done_set_wins():
+    assert set_wins_holds(model.RegisterView)
+    view = model.RegisterView(revision=1)
+    view.cycle(events=["TAPS_READY", "PACKET_DONE"])
+    view.cycle(events=["TAPS_READY"], write=(model.ADDR_IRQ_STATUS, 0x11))
+    assert view.read(model.ADDR_IRQ_STATUS) == 0x01
+    assert not set_wins_holds(ClearWins)
+    print("    the event wins and reg_irq's flop stays 1, a view where the write wins is caught")
+
+
+def test_packet_done_enable():
+    assert enable_gates_irq(model.RegisterView)
+    view = model.RegisterView(revision=1)
+    view.cycle(write=(model.ADDR_IRQ_ENABLE, 0x1F))
+    assert view.read(model.ADDR_IRQ_ENABLE) == 0x1F
+    view.cycle(events=["PACKET_DONE"])
+    view.cycle(write=(model.ADDR_IRQ_STATUS, PACKET_DONE_BIT))
+    assert view.irq == 1
+    view.cycle()
+    assert view.irq == 0
+
+    # revision 0 never raises the interrupt for a counted packet
+    view = model.RegisterView(revision=0)
+    view.cycle(write=(model.ADDR_IRQ_ENABLE, 0x1F))
+    for _ in range(3):
+        view.cycle(events=["PACKET_DONE"])
+    assert view.irq == 0 and view.read(model.ADDR_PACKET_COUNT) == 3
+    assert not enable_gates_irq(EnableIgnored)
+    print("    the interrupt follows the enable one cycle later, a view that ignores the enable is caught")
+
+
+def test_packet_count_meets_clear():
+    for revision in model.REVISIONS:
+        view = model.RegisterView(revision=revision)
+        for _ in range(3):
+            view.cycle(events=["PACKET_DONE"])
+        view.cycle(write=(model.ADDR_IRQ_STATUS, PACKET_DONE_BIT))
+        view.cycle(events=["PACKET_DONE"], write=(model.ADDR_PACKET_COUNT, 0))
+        assert view.read(model.ADDR_PACKET_COUNT) == 1
+        assert view.read(model.ADDR_IRQ_STATUS) == (PACKET_DONE_BIT if revision else 0)
+        view.cycle(write=(model.ADDR_PACKET_COUNT, 0xFFFF))
+        assert view.read(model.ADDR_PACKET_COUNT) == 0
+
+    view = model.RegisterView(revision=1)
+    for _ in range(1 << 16):
+        view.cycle(events=["PACKET_DONE"])
+    assert view.read(model.ADDR_PACKET_COUNT) == 0
+    print("    a clear beside a count leaves 1 in both revisions, and the count wraps")
+
+
+def test_core_reset_clears_packet_done():
+    view = model.RegisterView(revision=1)
+    view.cycle(write=(model.ADDR_IRQ_ENABLE, 0x1F))
+    view.cycle(events=list(model.IRQ_BITS))
+    view.cycle()
+    assert view.irq == 1 and view.read(model.ADDR_IRQ_STATUS) == 0x1F
+    view.core_reset()
+    assert view.read(model.ADDR_IRQ_STATUS) == 0
+    assert view.read(model.ADDR_IRQ_ENABLE) == 0
+    assert view.read(model.ADDR_PACKET_COUNT) == 0
+    assert view.irq == 0
+    assert view.read(model.ADDR_STATUS) >> 16 & 0xF == 1
+    view.cycle(events=["PACKET_DONE"])
+    view.cycle()
+    assert view.read(model.ADDR_IRQ_STATUS) == PACKET_DONE_BIT and view.irq == 0
+
+
 TESTS = [
     test_rounding,
     test_rsqrt,
@@ -371,6 +533,12 @@ TESTS = [
     test_alternatives_hold_expected,
     test_alternative_rule,
     test_regeneration_is_exact,
+    test_register_revisions,
+    test_packet_done_set_and_clear,
+    test_packet_done_set_wins,
+    test_packet_done_enable,
+    test_packet_count_meets_clear,
+    test_core_reset_clears_packet_done,
 ]
 
 
