@@ -27,6 +27,10 @@ FANOUT_LIMIT = 8
 MACRO_LEAD_NS = (0.6, 1.0)
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SUPPLY_LAYERS = SIGNAL_LAYERS | {"TopMetal1"}
+SPARE_TYPES = ["sg13g2_nand2_2", "sg13g2_nor2_2", "sg13g2_inv_4", "sg13g2_buf_4", "sg13g2_a21oi_2", "sg13g2_mux2_2",
+               "sg13g2_dfrbpq_1"]
+SPARE_TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+SPARE_CLOCK = "core_clk"
 PIN_SIDES = [("s_axis_", "west", "Metal3"), ("m_axis_", "east", "Metal3"), ("", "south", "Metal2")]
 MACRO_ORIENTATIONS = {"N": "R0", "FS": "MX"}
 
@@ -283,21 +287,27 @@ def check_rows(design, masters):
     check("cells inside keep-outs", not inside.any(), f"{int(inside.sum())} of {len(cells)} cells overlap the {len(macros)} macros "
           f"or the {len(design['blockages'])} placement blockages", "0")
 
-    # Spare clusters: pitch over the rows and share of the instances
-    clusters = {}
-    spares = 0
-    for name, component in design["components"].items():
-        found = re.match(r"spare_(\d+)_", name)
-        if found:
-            spares += 1
-            clusters.setdefault(found.group(1), []).append((component["x"] / units, component["y"] / units))
-    instances = sum(1 for component in design["components"].values() if kind(component["master"]) != "fill")
-    check("spare share of instances", instances and spares / instances >= SPARE_SHARE,
-          f"{spares} of {instances}, {100 * spares / max(instances, 1):.2f}%", f">= {100 * SPARE_SHARE:.0f}%")
-    if not clusters:
-        check("spare pitch", False, "no spare clusters", f"<= {SPARE_PITCH_UM:.0f} um")
-        return
-    centres = np.array([[sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells)] for cells in clusters.values()])
+
+# Spare clusters: a spare is free while its inputs stay on its own cluster's tie nets and its outputs are open
+# The flop's clock stays on the tree, so a clock pin that reaches the clock port counts as free. A tie cell is free
+# while its net reaches nothing outside its cluster.
+def spare_free(netlist, masters, name, ties):
+    pins = masters[netlist.master(name)]["pins"]
+    for pin, direction in pins.items():
+        net = netlist.net_of.get((name, pin))
+        if direction == "OUTPUT":
+            if net is not None and any(other != (name, pin) for other in netlist.nets[net]["pins"]):
+                return False
+        elif direction == "INPUT":
+            if net in ties:
+                continue
+            if pin == "CLK" and net is not None and netlist.clock_root(name, pin) == SPARE_CLOCK:
+                continue
+            return False
+    return True
+
+
+def farthest_row_point(design, sites):
     sample = 10.0
     rows10, _ = rows_mask(design, sample, [])
     lines, columns = np.nonzero(rows10)
@@ -305,11 +315,68 @@ def check_rows(design, masters):
     farthest = 0.0
     for start in range(0, len(points), 4096):
         part = points[start:start + 4096]
-        distance = np.sqrt(((part[:, None, :] - centres[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
+        distance = np.sqrt(((part[:, None, :] - sites[None, :, :]) ** 2).sum(axis=2)).min(axis=1)
         farthest = max(farthest, float(distance.max()))
-    pitch = farthest * math.sqrt(2)
-    check("spare pitch", pitch <= SPARE_PITCH_UM, f"{pitch:.1f} um from {len(clusters)} clusters, farthest row point {farthest:.1f} um",
-          f"<= {SPARE_PITCH_UM:.0f} um")
+    return farthest
+
+
+def check_spares(design, masters):
+    units = design["units"]
+    netlist = Netlist(design, masters)
+
+    # Sort the spares by cluster and find each cluster's tie nets
+    clusters = {}
+    for name in design["components"]:
+        found = re.match(r"spare_(\d+)_", name)
+        if found:
+            clusters.setdefault(found.group(1), []).append(name)
+    spares = []
+    for cluster, names in clusters.items():
+        ties = {netlist.net_of.get((name, SPARE_TIES[netlist.master(name)])) for name in names if netlist.master(name) in SPARE_TIES}
+        ties.discard(None)
+        prefix = f"spare_{cluster}_"
+        for name in names:
+            component = design["components"][name]
+            master = netlist.master(name)
+            if master in SPARE_TIES:
+                net = netlist.net_of.get((name, SPARE_TIES[master]))
+                free = net is None or all(inst.startswith(prefix) for inst, _ in netlist.nets[net]["pins"])
+            else:
+                free = spare_free(netlist, masters, name, ties)
+            spares.append({"name": name, "cluster": cluster, "master": master, "free": free,
+                           "place": (component["x"] / units, component["y"] / units)})
+
+    # Share of the instances and pitch of the clusters that keep a free gate or flop
+    instances = sum(1 for component in design["components"].values() if kind(component["master"]) != "fill")
+    free = [spare for spare in spares if spare["free"]]
+    used = len(spares) - len(free)
+    check("spare share of instances", instances and len(free) / instances >= SPARE_SHARE,
+          f"{len(free)} free of {instances}, {100 * len(free) / max(instances, 1):.2f}%, {used} used", f">= {100 * SPARE_SHARE:.0f}%")
+    open_clusters = {spare["cluster"] for spare in free if spare["master"] not in SPARE_TIES}
+    centres = []
+    for cluster in sorted(open_clusters):
+        places = [spare["place"] for spare in free if spare["cluster"] == cluster]
+        centres.append([sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places)])
+    if not centres:
+        check("spare pitch", False, f"no cluster with a free gate or flop among {len(clusters)}", f"<= {SPARE_PITCH_UM:.0f} um")
+    else:
+        farthest = farthest_row_point(design, np.array(centres))
+        pitch = farthest * math.sqrt(2)
+        check("spare pitch", pitch <= SPARE_PITCH_UM, f"{pitch:.1f} um from {len(centres)} clusters with a free gate or flop, "
+              f"farthest row point {farthest:.1f} um", f"<= {SPARE_PITCH_UM:.0f} um")
+
+    # Count, share and pitch of each cell type
+    for master in SPARE_TYPES:
+        places = [spare["place"] for spare in free if spare["master"] == master]
+        taken = sum(1 for spare in spares if spare["master"] == master and not spare["free"])
+        value = f"{len(places)} free, {taken} used, {100 * len(places) / max(instances, 1):.3f}% of instances"
+        if not places:
+            check(f"spare {master} pitch", False, value + ", no free spare", f"<= {SPARE_PITCH_UM:.0f} um")
+            continue
+        farthest = farthest_row_point(design, np.array(places))
+        pitch = farthest * math.sqrt(2)
+        check(f"spare {master} pitch", pitch <= SPARE_PITCH_UM, value + f", {pitch:.1f} um, farthest row point {farthest:.1f} um",
+              f"<= {SPARE_PITCH_UM:.0f} um")
 
 
 # Pin sides and layers, macro orientation and the macros' own keep-outs
@@ -679,6 +746,7 @@ def main():
 
     steps = [
         ("rows", lambda: check_rows(design, masters)),
+        ("spares", lambda: check_spares(design, masters)),
         ("floorplan", lambda: check_floorplan(design, masters, read_settings(args.settings))),
         ("scan", lambda: check_scan(design, masters)),
         ("layers", lambda: check_layers(design)),

@@ -24,7 +24,7 @@ ROW ROW_16 CoreSite 10080 70560 FS DO 583 BY 1 STEP 480 0 ;
 ROW ROW_17 CoreSite 10080 74340 N DO 583 BY 1 STEP 480 0 ;
 ROW ROW_18 CoreSite 10080 78120 FS DO 583 BY 1 STEP 480 0 ;
 ROW ROW_19 CoreSite 10080 81900 N DO 583 BY 1 STEP 480 0 ;
-COMPONENTS 10 ;
+COMPONENTS 16 ;
     - u_core.data_q sg13g2_sdfrbpq_1 + PLACED ( 20160 10080 ) FS ;
     - u_reg_port.u_request_sync.stage sg13g2_sdfrbpq_1 + PLACED ( 60000 10080 ) FS ;
     - scan_in_buf_0 sg13g2_buf_2 + PLACED ( 12000 13860 ) N ;
@@ -33,6 +33,12 @@ COMPONENTS 10 ;
     - spare_0_tie_low sg13g2_tielo + PLACED ( 240000 70560 ) FS ;
     - spare_0_nand2_2 sg13g2_nand2_2 + PLACED ( 243360 70560 ) FS ;
     - spare_0_flop sg13g2_dfrbpq_1 + PLACED ( 248160 70560 ) FS ;
+    - spare_0_tie_high sg13g2_tiehi + PLACED ( 240000 74340 ) N ;
+    - spare_1_tie_low sg13g2_tielo + PLACED ( 90240 40320 ) FS ;
+    - spare_1_tie_high sg13g2_tiehi + PLACED ( 92160 40320 ) FS ;
+    - spare_1_nand2_2 sg13g2_nand2_2 + PLACED ( 94080 40320 ) FS ;
+    - spare_1_flop sg13g2_dfrbpq_1 + PLACED ( 98880 40320 ) FS ;
+    - spare_1_inv_4 sg13g2_inv_4 + PLACED ( 112320 40320 ) FS ;
     - u_buffer.u_macro RM_IHPSG13_1P_256x48_c2_bm_bist + FIXED ( 1000000 1000000 ) E ;
     - u_core.stray_buf sg13g2_buf_2 + PLACED ( 1050000 1200000 ) N ;
 END COMPONENTS
@@ -108,16 +114,21 @@ FILLS 2 ;
       RECT ( 2600000 800000 ) ( 2654000 1600000 )
       RECT ( 2800000 800000 ) ( 2854000 1600000 ) ;
 END FILLS
-NETS 9 ;
+NETS 12 ;
     - core_clk ( PIN core_clk ) ( clock_buf A ) + USE CLOCK ;
-    - clock_leaf ( clock_buf X ) ( u_core.data_q CLK ) ( u_reg_port.u_request_sync.stage CLK ) ( spare_0_flop CLK ) + USE CLOCK ;
+    - clock_leaf ( clock_buf X ) ( u_core.data_q CLK ) ( u_reg_port.u_request_sync.stage CLK ) ( spare_0_flop CLK ) ( spare_1_flop CLK ) + USE CLOCK ;
     - test_scan_en ( PIN test_scan_en ) ( u_core.data_q SCE ) ( u_reg_port.u_request_sync.stage SCE ) + USE SIGNAL ;
     - test_scan_in[0] ( PIN test_scan_in[0] ) ( scan_in_buf_0 A ) + USE SIGNAL ;
     - scan_in_0 ( scan_in_buf_0 X ) ( u_core.data_q SCD ) + USE SIGNAL
       + ROUTED TopMetal1 ( 12000 20000 ) ( 20000 20000 ) ;
-    - data_q ( u_core.data_q Q ) ( u_reg_port.u_request_sync.stage SCD ) ( u_reg_port.u_request_sync.stage D ) + USE SIGNAL ;
-    - stage_q ( u_reg_port.u_request_sync.stage Q ) ( scan_out_buf_0 A ) + USE SIGNAL ;
+    - data_q ( u_core.data_q Q ) ( u_reg_port.u_request_sync.stage SCD ) ( u_reg_port.u_request_sync.stage D ) ( spare_1_flop D )
+      + USE SIGNAL ;
+    - stage_q ( u_reg_port.u_request_sync.stage Q ) ( scan_out_buf_0 A ) ( spare_1_nand2_2 B ) + USE SIGNAL ;
     - test_scan_out[0] ( PIN test_scan_out[0] ) ( scan_out_buf_0 X ) + USE SIGNAL ;
     - spare_0_low ( spare_0_tie_low L_LO ) ( spare_0_nand2_2 A ) ( spare_0_nand2_2 B ) ( spare_0_flop D ) + USE SIGNAL ;
+    - spare_0_high ( spare_0_tie_high L_HI ) ( spare_0_flop RESET_B ) + USE SIGNAL ;
+    - spare_1_low ( spare_1_tie_low L_LO ) ( spare_1_nand2_2 A ) ( spare_1_inv_4 A ) + USE SIGNAL ;
+    - spare_1_high ( spare_1_tie_high L_HI ) ( spare_1_flop RESET_B ) + USE SIGNAL ;
+    - spare_1_inv_y ( spare_1_inv_4 Y ) ( u_core.stray_buf A ) + USE SIGNAL ;
 END NETS
 END DESIGN
