@@ -51,13 +51,14 @@ scan-sim:
 	  status=$$?; echo "scan-sim: exit $$status in $$((SECONDS - start)) s"; exit $$status
 	grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
 
-# Known control outputs after reset, on the RTL and on a netlist (NETLIST, by default the synthesized one)
+# Known control outputs after reset, on the RTL and on a netlist or DEF (NETLIST, by default the synthesized netlist)
 XCHECK_DIR = $(SIM_DIR)/xcheck
 XCHECK_MODELS = tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_mux2_1.sv $(SIM_MACROS)
 XCHECK_RTL_FAULT = tests/cases/xcheck/rtl_fault.txt
 XCHECK_NETLIST_FAULT = tests/cases/xcheck/netlist_fault.txt
 XCHECK_RTL_SIM = $(SIM_RUN) $(SIM_DEFINES) --top reset_x_tb -f $(1)/files.f
 XCHECK_NETLIST_SIM = $(SIM_GATES) --top reset_x_tb -f $(1)/files.f
+XCHECK_VERILOG = $(if $(filter %.def,$(NETLIST)),$(XCHECK_DIR)/netlist/netlist.v,$(NETLIST))
 
 # Require a failing run that names the fault's output as unknown: directory, fault file
 define XCHECK_CAUGHT
@@ -81,16 +82,21 @@ xcheck:
 
 xcheck-netlist:
 	@test -f $(NETLIST) || { echo "xcheck-netlist: no netlist $(NETLIST)"; exit 1; }
-	mkdir -p $(XCHECK_DIR)/netlist_fault
+	mkdir -p $(XCHECK_DIR)/netlist_fault $(XCHECK_DIR)/netlist
+	if [[ $(NETLIST) == *.def ]]; then $(call DEF_NETLIST,$(NETLIST),$(XCHECK_VERILOG),$(XCHECK_DIR)/netlist/def_netlist.log); fi
 	@echo "xcheck-netlist: $(NETLIST) with the fault of $(XCHECK_NETLIST_FAULT) must fail"
-	python3 scripts/drop_reset.py --fault $(XCHECK_NETLIST_FAULT) --netlist $(NETLIST) --out $(XCHECK_DIR)/netlist_fault
+	python3 scripts/output_flop.py --netlist $(XCHECK_VERILOG) --fault $(XCHECK_NETLIST_FAULT) \
+	  --out $(XCHECK_DIR)/netlist_fault/flop.txt
+	python3 scripts/drop_reset.py --fault $(XCHECK_DIR)/netlist_fault/flop.txt --netlist $(XCHECK_VERILOG) \
+	  --out $(XCHECK_DIR)/netlist_fault
 	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(XCHECK_DIR)/netlist_fault/netlist.v tb/reset_x_tb.sv > $(XCHECK_DIR)/netlist_fault/files.f
-	$(call XCHECK_NETLIST_SIM,$(XCHECK_DIR)/netlist_fault) > $(XCHECK_DIR)/netlist_fault/sim.log 2>&1; \
-	  $(call XCHECK_CAUGHT,$(XCHECK_DIR)/netlist_fault,$(XCHECK_NETLIST_FAULT))
+	start=$$SECONDS; $(call XCHECK_NETLIST_SIM,$(XCHECK_DIR)/netlist_fault) > $(XCHECK_DIR)/netlist_fault/sim.log 2>&1; \
+	  $(call XCHECK_CAUGHT,$(XCHECK_DIR)/netlist_fault,$(XCHECK_NETLIST_FAULT)); \
+	  echo "xcheck-netlist: faulty run took $$((SECONDS - start)) s"
 	@echo "xcheck-netlist: $(NETLIST)"
-	mkdir -p $(XCHECK_DIR)/netlist
-	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(NETLIST) tb/reset_x_tb.sv > $(XCHECK_DIR)/netlist/files.f
-	set -o pipefail; $(call XCHECK_NETLIST_SIM,$(XCHECK_DIR)/netlist) 2>&1 | tee $(XCHECK_DIR)/netlist/sim.log | grep -v ': warning: '
+	printf '%s\n' $(SIM_CELLS) $(SIM_MACROS) $(XCHECK_VERILOG) tb/reset_x_tb.sv > $(XCHECK_DIR)/netlist/files.f
+	set -o pipefail; start=$$SECONDS; $(call XCHECK_NETLIST_SIM,$(XCHECK_DIR)/netlist) 2>&1 | tee $(XCHECK_DIR)/netlist/sim.log \
+	  | grep -v ': warning: '; status=$$?; echo "xcheck-netlist: exit $$status in $$((SECONDS - start)) s"; exit $$status
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist/sim.log
 
 # Collision check of the two-port macro model: legal traffic must pass, and each run of the fault file, a read

@@ -41,3 +41,58 @@ start=$$SECONDS; cd "$$(realpath $(BUILD)/equiv)" || exit 1; \
   status=$${PIPESTATUS[0]}; echo "equiv: $(NETLIST) exit $$status in $$((SECONDS - start)) s" | tee $(EQUIV_NAME)/result.txt; \
   exit $$status
 endef
+
+# Mutant proofs: each patch of MUTANT_LIST is applied to a copy of the RTL, synthesized and proved against the
+# unchanged RTL as the equivalence check does, and must end as the list says: equivalent (exit 0) or different (exit 1)
+MUTANT_LIST = tests/cases/mutants/proofs.txt
+MUTANT_DIR ?= $(BUILD)/mutants
+MUTANT_WALL ?= 600
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	mkdir -p $(MUTANT_DIR)/equiv
+	@echo "mutant-proofs: reference from the unchanged RTL"
+	gatesyn ref --top $(EQUIV_TOP) \
+	  $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) --threads $(THREADS) \
+	  --findings $(MUTANT_DIR)/findings.txt -o $(MUTANT_DIR)/reference.v $(RTL) > $(MUTANT_DIR)/reference.log 2>&1 \
+	  || { tail -5 $(MUTANT_DIR)/reference.log; exit 1; }
+	awk 'NF && !/^#/ {print $$1, $$2}' $(MUTANT_LIST) | { failed=0; while read patch verdict; do \
+	  name=$${patch%.patch}; work=$(MUTANT_DIR)/$$name; run=$(MUTANT_DIR)/equiv/$$name; \
+	  echo "mutant-proofs: $$name must be $$verdict"; \
+	  case $$verdict in \
+	    equivalent) expected="exit 0"; message="Verdict: EQUIVALENT";; \
+	    different) expected="exit 1"; message="Verdict: NOT-EQUIVALENT";; \
+	    *) echo "mutant-proofs: bad verdict $$verdict"; exit 1;; \
+	  esac; \
+	  rm -rf $$work $$run; mkdir -p $$work/src $$work/synth $$run; cp -r rtl $$work/src/; \
+	  patch -d $$work/src -p1 --forward --no-backup-if-mismatch < tests/cases/mutants/$$patch || exit 1; \
+	  diff -rq rtl $$work/src/rtl > /dev/null && { echo "mutant-proofs: $$patch changes nothing"; exit 1; }; \
+	  start=$$SECONDS; $(SYNTH) $$work/synth/harbor_eq.v constraints/func.sdc $(addprefix $$work/src/,$(RTL)) \
+	    > $$work/synth.log 2>&1 || { tail -5 $$work/synth.log; exit 1; }; \
+	  echo "mutant-proofs: $$name synthesized in $$((SECONDS - start)) s"; \
+	  cp $(MUTANT_DIR)/reference.v $(MUTANT_DIR)/reference.v.boxes $$run/; \
+	  python3 tools/equiv_job.py --design design.json --netlist $$work/synth/harbor_eq.v --run $$run \
+	    $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --lef ,$(EQUIV_LEFS)) $(addprefix --remove-output ,$(EQUIV_SCAN_OUTPUTS)) \
+	    $(addprefix --hold ,$(EQUIV_HOLDS)) --hints $$work/synth/stages --wall $(MUTANT_WALL) --threads $(THREADS) || exit 1; \
+	  start=$$SECONDS; ( cd "$$(realpath $(MUTANT_DIR)/equiv)" && $(EQUIV) $$name/job.yaml > $$name/run.log 2>&1 ); \
+	  status=$$?; grep "Verdict\|Found difference for PO" $$run/run.log; \
+	  echo "mutant-proofs: $$name exit $$status in $$((SECONDS - start)) s" | tee $$run/result.txt; \
+	  if [ "exit $$status" != "$$expected" ] || ! grep -q "$$message" $$run/run.log; then \
+	    echo "mutant-proofs: $$name is not proved $$verdict"; \
+	    [ $$verdict = different ] && exit 1; failed=1; \
+	  fi; \
+	done; exit $$failed; }
+
+# A proof that must fail: NETLIST against the RTL, with its first difference at one of the outputs in EQUIV_EXPECT
+EQUIV_EXPECT ?=
+
+.PHONY: equiv-differs
+equiv-differs:
+	mkdir -p $(BUILD)/equiv
+	@echo "equiv-differs: $(NETLIST) must differ from the RTL, first at one of: $(EQUIV_EXPECT)"
+	$(MAKE) equiv > $(BUILD)/equiv/$(EQUIV_NAME).txt 2>&1; status=$$?; tail -2 $(BUILD)/equiv/$(EQUIV_NAME).txt; \
+	  test $$status != 0 || { echo "equiv-differs: the proof passed"; exit 1; }
+	grep -q "Verdict: NOT-EQUIVALENT" $(EQUIV_RUN)/run.log || { echo "equiv-differs: the proof ended without a difference"; exit 1; }
+	output=$$(grep -o "Found difference for PO: [^ ]*" $(EQUIV_RUN)/run.log | head -1 | awk '{print $$NF}'); \
+	  echo "equiv-differs: first difference at $$output"; \
+	  case " $(EQUIV_EXPECT) " in *" $${output%%[*} "*) ;; *) echo "equiv-differs: $$output is not expected"; exit 1;; esac
