@@ -487,6 +487,22 @@ class Netlist:
             net = self.net_of.get((driver, source))
         return None
 
+    def mux_scan_flops(self, enable_nets):
+        """Flops without a scan input whose D comes from a mux2 selected by the scan enable: {mux: flop}."""
+        flops = {}
+        for inst, component in self.components.items():
+            if not component["master"].startswith("sg13g2_mux2") or self.net_of.get((inst, "S")) not in enable_nets:
+                continue
+            loads = self.loads(self.net_of.get((inst, "X")))
+            if len(loads) != 1 or loads[0][0] == "PIN" or loads[0][1] != "D":
+                continue
+            flop = loads[0][0]
+            pins = self.masters[self.master(flop)]["pins"]
+            if "Q" in pins and "SCD" not in pins:
+                flops[inst] = flop
+        self.scan_muxes = flops
+        return flops
+
     def scan_next(self, net_name):
         """Scan inputs and output ports reached from a net through buffers: [(inst or PIN, pin, inversion)]."""
         found = []
@@ -504,6 +520,9 @@ class Netlist:
                 if pin == "SCD":
                     found.append((inst, pin, parity))
                     continue
+                if pin == "A1" and inst in getattr(self, "scan_muxes", {}):
+                    found.append((self.scan_muxes[inst], "D", parity))
+                    continue
                 output, flip = self.pass_output(inst, pin)
                 if output and (inst, output) in self.net_of:
                     queue.append((self.net_of[(inst, output)], parity ^ flip))
@@ -513,6 +532,24 @@ class Netlist:
 def check_scan(design, masters):
     netlist = Netlist(design, masters)
     scan_flops = {name for name, component in design["components"].items() if "SCD" in masters[component["master"]]["pins"]}
+
+    # Nets of the scan enable tree, through buffers and inverters
+    enable_nets = set()
+    nets = [design["pins"]["test_scan_en"]]
+    while nets:
+        net = nets.pop()
+        if net is None or net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for inst, pin in netlist.loads(net):
+            if inst != "PIN":
+                output, _ = netlist.pass_output(inst, pin)
+                if output:
+                    nets.append(netlist.net_of.get((inst, output)))
+
+    # A flop without a scan input joins the chains through a scan multiplexer on its D
+    scan_muxes = netlist.mux_scan_flops(enable_nets)
+    scan_flops |= set(scan_muxes.values())
     chained = set()
     chains = 0
     for index in range(CHAIN_COUNT):
@@ -565,7 +602,7 @@ def check_scan(design, masters):
         for inst, pin in loads:
             if inst == "PIN":
                 continue
-            if pin == "SCE":
+            if pin == "SCE" or (pin == "S" and inst in scan_muxes):
                 sinks += 1
                 continue
             output, flip = netlist.pass_output(inst, pin)

@@ -24,12 +24,16 @@ ROW ROW_16 CoreSite 10080 70560 FS DO 583 BY 1 STEP 480 0 ;
 ROW ROW_17 CoreSite 10080 74340 N DO 583 BY 1 STEP 480 0 ;
 ROW ROW_18 CoreSite 10080 78120 FS DO 583 BY 1 STEP 480 0 ;
 ROW ROW_19 CoreSite 10080 81900 N DO 583 BY 1 STEP 480 0 ;
-COMPONENTS 16 ;
+COMPONENTS 20 ;
     - u_core.data_q sg13g2_sdfrbpq_1 + PLACED ( 20160 10080 ) FS ;
     - u_reg_port.u_request_sync.stage sg13g2_sdfrbpq_1 + PLACED ( 60000 10080 ) FS ;
     - scan_in_buf_0 sg13g2_buf_2 + PLACED ( 12000 13860 ) N ;
     - scan_out_buf_0 sg13g2_buf_2 + PLACED ( 80160 13860 ) N ;
     - clock_buf sg13g2_buf_8 + PLACED ( 40320 13860 ) N ;
+    - u_core.scan_mux sg13g2_mux2_1 + PLACED ( 120000 10080 ) FS ;
+    - u_core.held_q sg13g2_dfrbpq_1 + PLACED ( 125760 10080 ) FS ;
+    - u_core.hold_mux sg13g2_mux2_1 + PLACED ( 134400 10080 ) FS ;
+    - u_core.hold_q sg13g2_dfrbpq_1 + PLACED ( 140160 10080 ) FS ;
     - spare_0_tie_low sg13g2_tielo + PLACED ( 240000 70560 ) FS ;
     - spare_0_nand2_2 sg13g2_nand2_2 + PLACED ( 243360 70560 ) FS ;
     - spare_0_flop sg13g2_dfrbpq_1 + PLACED ( 248160 70560 ) FS ;
@@ -42,7 +46,7 @@ COMPONENTS 16 ;
     - u_buffer.u_macro RM_IHPSG13_1P_256x48_c2_bm_bist + FIXED ( 1000000 1000000 ) E ;
     - u_core.stray_buf sg13g2_buf_2 + PLACED ( 1050000 1200000 ) N ;
 END COMPONENTS
-PINS 6 ;
+PINS 8 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + LAYER Metal2 ( -130 0 ) ( 130 520 )
       + PLACED ( 20000 0 ) N ;
@@ -55,6 +59,12 @@ PINS 6 ;
     - test_scan_out[0] + NET test_scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + LAYER Metal2 ( -130 0 ) ( 130 520 )
       + PLACED ( 90000 0 ) N ;
+    - test_scan_in[1] + NET test_scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 520 )
+      + PLACED ( 120000 0 ) N ;
+    - test_scan_out[1] + NET test_scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 520 )
+      + PLACED ( 160000 0 ) N ;
     - s_axis_tvalid + NET s_axis_tvalid + DIRECTION INPUT + USE SIGNAL
       + LAYER Metal3 ( -360 -100 ) ( 360 100 )
       + PLACED ( 2899640 500000 ) N ;
@@ -114,16 +124,21 @@ FILLS 2 ;
       RECT ( 2600000 800000 ) ( 2654000 1600000 )
       RECT ( 2800000 800000 ) ( 2854000 1600000 ) ;
 END FILLS
-NETS 12 ;
+NETS 17 ;
     - core_clk ( PIN core_clk ) ( clock_buf A ) + USE CLOCK ;
-    - clock_leaf ( clock_buf X ) ( u_core.data_q CLK ) ( u_reg_port.u_request_sync.stage CLK ) ( spare_0_flop CLK ) ( spare_1_flop CLK ) + USE CLOCK ;
-    - test_scan_en ( PIN test_scan_en ) ( u_core.data_q SCE ) ( u_reg_port.u_request_sync.stage SCE ) + USE SIGNAL ;
+    - clock_leaf ( clock_buf X ) ( u_core.data_q CLK ) ( u_reg_port.u_request_sync.stage CLK ) ( spare_0_flop CLK ) ( spare_1_flop CLK ) ( u_core.held_q CLK ) ( u_core.hold_q CLK ) + USE CLOCK ;
+    - test_scan_en ( PIN test_scan_en ) ( u_core.data_q SCE ) ( u_reg_port.u_request_sync.stage SCE ) ( u_core.scan_mux S ) + USE SIGNAL ;
     - test_scan_in[0] ( PIN test_scan_in[0] ) ( scan_in_buf_0 A ) + USE SIGNAL ;
     - scan_in_0 ( scan_in_buf_0 X ) ( u_core.data_q SCD ) + USE SIGNAL
       + ROUTED TopMetal1 ( 12000 20000 ) ( 20000 20000 ) ;
-    - data_q ( u_core.data_q Q ) ( u_reg_port.u_request_sync.stage SCD ) ( u_reg_port.u_request_sync.stage D ) ( spare_1_flop D )
+    - data_q ( u_core.data_q Q ) ( u_reg_port.u_request_sync.stage SCD ) ( u_reg_port.u_request_sync.stage D ) ( spare_1_flop D ) ( u_core.scan_mux A0 ) ( u_core.hold_mux A0 )
       + USE SIGNAL ;
-    - stage_q ( u_reg_port.u_request_sync.stage Q ) ( scan_out_buf_0 A ) ( spare_1_nand2_2 B ) + USE SIGNAL ;
+    - stage_q ( u_reg_port.u_request_sync.stage Q ) ( scan_out_buf_0 A ) ( spare_1_nand2_2 B ) ( u_core.hold_mux S ) + USE SIGNAL ;
+    - test_scan_in[1] ( PIN test_scan_in[1] ) ( u_core.scan_mux A1 ) + USE SIGNAL ;
+    - held_d ( u_core.scan_mux X ) ( u_core.held_q D ) + USE SIGNAL ;
+    - held_q ( u_core.held_q Q ) ( u_core.hold_mux A1 ) + USE SIGNAL ;
+    - hold_d ( u_core.hold_mux X ) ( u_core.hold_q D ) + USE SIGNAL ;
+    - test_scan_out[1] ( PIN test_scan_out[1] ) ( u_core.hold_q Q ) + USE SIGNAL ;
     - test_scan_out[0] ( PIN test_scan_out[0] ) ( scan_out_buf_0 X ) + USE SIGNAL ;
     - spare_0_low ( spare_0_tie_low L_LO ) ( spare_0_nand2_2 A ) ( spare_0_nand2_2 B ) ( spare_0_flop D ) + USE SIGNAL ;
     - spare_0_high ( spare_0_tie_high L_HI ) ( spare_0_flop RESET_B ) + USE SIGNAL ;
