@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 CONFIG := signoff/harbor_eq.toml
 THREADS ?= 4
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -123,8 +124,9 @@ $(BE_DIR)/harbor_eq.gds: $(BE_DIR)/8_eco.odb flow/finish.tcl scripts/gds_merge.p
 	set -o pipefail; $(BE_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(BE_DIR)/9_finish.log
 
 # Hand-off views, which must reject a faulty copy before the real ones are compared with the final database
-VIEW_DIR := $(BE_DIR)/views
-VIEW_CHECK = $(BE_PYTHON) scripts/check_views.py --def $(BE_DIR)/9_final.def --config $(CONFIG)
+VIEW_BE ?= $(BE_DIR)
+VIEW_DIR := $(VIEW_BE)/views
+VIEW_CHECK = $(BE_PYTHON) scripts/check_views.py --def $(VIEW_BE)/9_final.def --config $(CONFIG)
 
 views: $(VIEW_DIR)/harbor_eq_slow.lib $(VIEW_DIR)/harbor_eq_typ.lib $(VIEW_DIR)/harbor_eq_fast.lib $(VIEW_DIR)/harbor_eq.gds
 	@echo "views: the faulty views must be rejected"
@@ -137,14 +139,15 @@ views: $(VIEW_DIR)/harbor_eq_slow.lib $(VIEW_DIR)/harbor_eq_typ.lib $(VIEW_DIR)/
 	done
 	set -o pipefail; $(VIEW_CHECK) --views $(VIEW_DIR) | tee $(VIEW_DIR)/check.txt
 
-$(VIEW_DIR)/harbor_eq.gds: $(BE_DIR)/harbor_eq.gds
+$(VIEW_DIR)/harbor_eq.gds: $(VIEW_BE)/harbor_eq.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/harbor_eq_%.lib: $(BE_DIR)/harbor_eq.gds flow/views.tcl flow/settings.tcl flow/parasitics.tcl $(CONFIG) \
+$(VIEW_DIR)/harbor_eq_%.lib: $(VIEW_BE)/harbor_eq.gds flow/views.tcl flow/settings.tcl flow/parasitics.tcl $(CONFIG) \
   $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEW_DIR)
-	set -o pipefail; $(BE_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_CONFIG=$(CONFIG) $(PNR) flow/views.tcl 2>&1 \
+	set -o pipefail; $(BE_ENV) BE_BUILD_DIR=$(VIEW_BE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_CONFIG=$(CONFIG) \
+	  $(PNR) flow/views.tcl 2>&1 \
 	  | tee $(VIEW_DIR)/$*.log
 
 # Load the final database in one session at a time
@@ -153,27 +156,35 @@ $(VIEW_DIR)/harbor_eq_fast.lib: | $(VIEW_DIR)/harbor_eq_typ.lib
 
 # The checklist must reject the faulty layout before it judges the real one
 CHECKLIST_SRAM_LEF := $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+CHECKLIST_SIGNOFF ?= $(BUILD)/signoff/report.json
+CHECKLIST_BE ?= $(BE_DIR)
 
-checklist: $(BE_DIR)/harbor_eq.gds
+checklist: $(CHECKLIST_BE)/harbor_eq.gds
 	@echo "checklist: the faulty layout must be rejected"
-	mkdir -p $(BE_DIR)/checklist_faults
+	mkdir -p $(CHECKLIST_BE)/checklist_faults
 	$(BE_PYTHON) scripts/gds_merge.py --def tests/cases/checklist/faults.def --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(CHECKLIST_SRAM_LEF) \
 	  --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --allow-empty RM_IHPSG13_1P_256x48_c2_bm_bist \
-	  --out $(BE_DIR)/checklist_faults/faults.gds
+	  --out $(CHECKLIST_BE)/checklist_faults/faults.gds
 	! $(BE_PYTHON) scripts/checklist.py --def tests/cases/checklist/faults.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  --lef $(CHECKLIST_SRAM_LEF) --database-gds $(BE_DIR)/checklist_faults/faults.gds --gds $(BE_DIR)/checklist_faults/faults.gds \
+	  --lef $(CHECKLIST_SRAM_LEF) --database-gds $(CHECKLIST_BE)/checklist_faults/faults.gds --gds $(CHECKLIST_BE)/checklist_faults/faults.gds \
 	  --clocks tests/cases/checklist/faults_clocks.txt --signoff-report tests/cases/checklist/faults_signoff.json \
-	  --report $(BE_DIR)/checklist_faults/checklist.txt
+	  --report $(CHECKLIST_BE)/checklist_faults/checklist.txt
 	for fault in "decap share" "largest square of rows without decap" "spare pitch" "scan chain 0" "signal layers" \
 	  "macro clock lead" "density Metal1" "density windows Metal3" "density windows Metal4" "cells inside keep-outs" \
-	  "macro keep-outs" "macro orientation" "pin sides" "pin layers" "sign-off antennas" "sign-off DRC" "sign-off LVS"; do \
-	  grep -q "^FAIL	$$fault" $(BE_DIR)/checklist_faults/checklist.txt || { echo "checklist: $$fault not caught"; exit 1; }; \
+	  "macro keep-outs" "macro orientation" "pin sides" "pin layers" "sign-off antennas" "sign-off DRC" "sign-off LVS" \
+	  "spare sg13g2_nand2_2 pitch" "spare sg13g2_dfrbpq_1 pitch" "spare sg13g2_inv_4 pitch"; do \
+	  grep -q "^FAIL	$$fault" $(CHECKLIST_BE)/checklist_faults/checklist.txt || { echo "checklist: $$fault not caught"; exit 1; }; \
 	done
-	$(BE_PYTHON) scripts/checklist.py --def $(BE_DIR)/9_final.def $(addprefix --lef ,$(CELL_LEFS)) \
-	  --database-gds $(BE_DIR)/9_final_unfilled.gds --gds $(BE_DIR)/harbor_eq.gds \
-	  --clocks $(BE_DIR)/reports/final_clocks.txt --signoff-report $(BUILD)/signoff/report.json \
-	  --report $(BE_DIR)/reports/checklist.txt --pending signoff/pending
+	grep -q "^FAIL	scan chain 1	1 flops on core_clk, last u_core.held_q, a scan net reaches 0 scan inputs" \
+	  $(CHECKLIST_BE)/checklist_faults/checklist.txt || { echo "checklist: the scan multiplexer off the scan enable not caught"; exit 1; }
+	for used in "sg13g2_nand2_2 pitch	1 free, 1 used" "sg13g2_dfrbpq_1 pitch	1 free, 1 used" "sg13g2_inv_4 pitch	0 free, 1 used"; do \
+	  grep -q "^FAIL	spare $$used," $(CHECKLIST_BE)/checklist_faults/checklist.txt || { echo "checklist: used spare $$used not counted"; exit 1; }; \
+	done
+	$(BE_PYTHON) scripts/checklist.py --def $(CHECKLIST_BE)/9_final.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --database-gds $(CHECKLIST_BE)/9_final_unfilled.gds --gds $(CHECKLIST_BE)/harbor_eq.gds \
+	  --clocks $(CHECKLIST_BE)/reports/final_clocks.txt --signoff-report $(CHECKLIST_SIGNOFF) \
+	  --report $(CHECKLIST_BE)/reports/checklist.txt --pending signoff/pending
 
 # Gate of the routed stage: router violations, unrouted nets, macros, supplies, constraints, the slack after
 # the ECO and the load of the SRAM read-data nets
@@ -235,7 +246,9 @@ ci: model-test function
 	$(MAKE) scan-sim NETLIST=$(BE_DIR)/8_eco.def
 	$(MAKE) collision-sim
 	$(MAKE) mbist-sim NETLIST=$(BE_DIR)/8_eco.def
-	@echo "ci: 13 passed, 0 failed"
+	$(MAKE) finish THREADS=8
+	$(MAKE) eco-ci
+	@echo "ci: 20 passed, 0 failed"
 
 # Sign-off: the level from a clean build to GDS and views, the project's own scripts, the whole sign-off run, and then
 # the checklist and the comparison of the flow's timing, which take figures from that run
@@ -318,3 +331,6 @@ $(FILL_DIR)/%.tsv: $(FILL_DIR)/unfilled_fast.spef $(FILL_DIR)/filled_fast.spef $
 	BE_BUILD_DIR=$(BE_DIR) FILL_BUILD_DIR=$(FILL_DIR) FILL_STEP=time FILL_RUN=$* $(OPENROAD) flow/fill_timing.tcl \
 	  > $(FILL_DIR)/$*.log 2>&1 || { tail -5 $(FILL_DIR)/$*.log; exit 1; }
 	grep "fill timing:" $(FILL_DIR)/$*.log
+
+# Revision 1
+include eco/eco.mk
