@@ -6,11 +6,9 @@ import re
 import sys
 from pathlib import Path
 
-STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+from scan_faults import MAX_REPEATERS, PIN, REPEATER, STATEMENT
+
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-REPEATER = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$")
-MAX_REPEATERS = 16
 
 
 def say(text):
