@@ -225,3 +225,9 @@ eco-ci: eco-src
 	$(MAKE) eco-synth THREADS=8
 	$(MAKE) eco-equiv eco-equiv-release THREADS=8
 	$(MAKE) scan-sim NETLIST=$(ECO_BE)/9_final.def CHAINS=$(ECO_BE)/reports/scan_chains.txt SIM_DIR=$(ECO_DIR)/sim
+
+# Picture of the changed wiring for the run record, which runs/images/eco_revision1.png is a copy of
+.PHONY: eco-image
+eco-image: $(ECO_BE)/9_final.def scripts/eco_image.py
+	python3 scripts/eco_image.py --def $< --nets $(ECO_BE)/reports/eco_nets.txt --clusters 10,52,73,74,75,96 \
+	  --window 350,0,1650,900 --scale 1.5 $(addprefix --lef ,$(filter $(SRAM_DIR)/%,$(CELL_LEFS))) --png $(ECO_BE)/eco_wiring.png
