@@ -21,10 +21,11 @@ def read_scene(path):
     by_endpoint = {}
     for line in open(path):
         fields = line.rstrip('\n').split('\t')
-        if fields[0] != 'slack' or len(fields) < 6:
+        if fields[0] == 'worst' and len(fields) == 3:
+            worst[{'max': 'setup', 'min': 'hold'}[fields[1]]] = float(fields[2])
+        if fields[0] != 'slack' or len(fields) < 6 or fields[2] not in ('setup', 'hold'):
             continue
         side, slack, endpoint = fields[2], float(fields[4]), fields[5]
-        worst[side] = min(worst.get(side, slack), slack)
         key = (endpoint, side)
         by_endpoint[key] = min(by_endpoint.get(key, slack), slack)
     return worst, by_endpoint
