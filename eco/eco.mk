@@ -33,8 +33,15 @@ $(ECO_DIR)/synth/harbor_eq.v: $(ECO_SRC)/design.json constraints/func.sdc tools/
 	$(SYNTH) $@ constraints/func.sdc $(ECO_RTL)
 
 # Connections of the spare cells on release 1.0's final DEF, which its GDS rule makes; the changed nets lose their wiring
-$(ECO_BE)/eco_connected.def: $(BE_DIR)/harbor_eq.gds eco/connections.txt scripts/eco_connect.py
-	mkdir -p $(ECO_BE)/reports
+$(ECO_BE)/eco_connected.def: $(BE_DIR)/harbor_eq.gds eco/connections.txt scripts/eco_connect.py tests/cases/eco/faults.txt
+	mkdir -p $(ECO_BE)/reports $(ECO_BE)/faults
+	@echo "eco-connect: the faulty changes must be refused"
+	! python3 scripts/eco_connect.py --def $(BE_DIR)/9_final.def --changes tests/cases/eco/faults.txt \
+	  --chains $(BE_DIR)/reports/scan_chains.txt --out $(ECO_BE)/faults/connected.def \
+	  --nets $(ECO_BE)/faults/eco_nets.txt --out-chains $(ECO_BE)/faults/scan_chains.txt > $(ECO_BE)/faults/connect.txt
+	grep -q "FAIL spare_75_nor2_2/A is on spare_75_low, not on spare_74_low" $(ECO_BE)/faults/connect.txt
+	grep -q "FAIL no instance spare_9999_nor2_2" $(ECO_BE)/faults/connect.txt
+	test ! -f $(ECO_BE)/faults/connected.def
 	python3 scripts/eco_connect.py --def $(BE_DIR)/9_final.def --changes eco/connections.txt \
 	  --chains $(BE_DIR)/reports/scan_chains.txt --out $@ --nets $(ECO_BE)/reports/eco_nets.txt \
 	  --out-chains $(ECO_BE)/reports/scan_chains.txt
