@@ -111,3 +111,45 @@ A later pass worked five cases through the specification as it now stands. The t
      - fixed in the specification
      - ``high_snr`` with no clamp, ``edge`` with 60 clamps on the all-zero packet, and ``high_snr`` again with ``LOAD_FLOOR`` 15 and ``NOISE_GAIN`` 0, whose clamped taps must match the model bit-exactly.
      - Pass in the ``high_snr`` run (``CLAMP_COUNT`` 0), the ``edge`` run (60 clamps) and the ``limits`` run, whose ``breakdown`` case clamps 48 pivots at the smallest loading floor, each matching the model bit-exactly. The bench has no run of ``high_snr`` with ``LOAD_FLOOR`` 15 and ``NOISE_GAIN`` 0; ``breakdown`` stands in for it.
+
+Revision 1
+----------
+
+The plan of revision 1, a packet-done interrupt and a revision field made with spare cells on release 1.0's masks, was worked through against the released interface, the register unit, the constraints, the spare clusters and the sign-off configuration before the change was made. The interface specification (Revisions, and Where requests meet) gives the change, and the run record of revision 1 gives every figure below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 27 21 21
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - The spare flops have no scan input. Left off the chains, they take functional data while the chains shift, and the captured ``irq`` and read-data bit 4 become unknown, so faults in the new logic escape production test.
+     - high
+     - Each new flop takes its D through its cluster's ``mux2_2``, selected by a branch of the ``test_scan_en`` tree, and is stitched into a ``core_clk`` chain: ``IRQ_ENABLE`` bit 4 into chain 0 and ``PACKET_DONE`` into chain 3, the two chains of 3,499 flops, so every ``core_clk`` chain now has 3,500.
+     - Scan shift through every chain of the changed netlist, and the checklist's chain trace, which follows a scan multiplexer on a flop's D.
+     - Pass. Chains 0 and 3 have 3,500 flops, as every other ``core_clk`` chain. Scan shift passes through every chain of the changed netlist, and the checklist traces all eight chains with 24,578 scan enables.
+   * - Hold on the new paths. A spare flop can sit on a clock leaf 0.3 ns earlier than the flops that it feeds, and the clusters hold no delay cell.
+     - high
+     - Clusters 73 and 75 were chosen by their flop's fast-corner clock arrival in release 1.0's sign-off timing (0.973 and 1.010 ns), against ``irq`` at 0.971 ns and ``read_hold[4]`` at 0.973 ns, so neither new flop launches ahead of the flop it feeds. Hold was timed on the planned connections before routing.
+     - Hold slack of the changed endpoints in every mode and corner, before routing on placement estimates and after it in the whole sign-off run.
+     - Pass. The smallest hold slack on a changed endpoint was +0.216 ns at fast on placement estimates, and +0.258 ns on the flow's extraction of the routed change. The whole sign-off run of the change gives +0.257 ns at fast at the least on a changed endpoint, and +0.047 ns over the die (release 1.0: +0.048 ns).
+   * - The checklist counts every ``spare_*`` instance, so after the change it would report release 1.0's spare share and pitch, while the pitch around the used clusters passes 150 um.
+     - medium
+     - A spare counts as free only while its inputs are on its cluster's tie nets and no output is connected. The checklist gives free and used counts and the pitch for each cell type, and a pitch over 150 um stays in ``signoff/pending`` with its figure.
+     - The checklist on the changed database, after its faulty layout with a used gate, a used flop and a driven output is rejected.
+     - Open, as planned. 20 spares are used and 2,860 stay free (1.45% of the instances). The overall pitch is 181.2 um and each type's pitch 175 to 224 um, all listed in ``signoff/pending``. The faulty layout is rejected first.
+   * - The project's antenna repair inserts diode cells, which replace fillers and change Activ, the implants and the contacts, so a metal-only change would break its own rule on the base layers.
+     - high
+     - The changed nets are routed without timing and without diodes, and an antenna on them is repaired by wiring alone: the router's metal bridges, then the net lifted to Metal4 and Metal5. The stage fails if its instance list differs from release 1.0's in anything but connections.
+     - The routing stage's instance comparison and antenna check, sign-off's ``frozen`` check of the base layers, and the layer-by-layer comparison of the two GDS files.
+     - Pass. No antenna violation on the changed nets, every instance equal to release 1.0's, sign-off's ``frozen`` check 9 of 9 with the base layers, and every layer below Metal1 identical in the GDS.
+   * - Time. Rebuilding release 1.0, the change's whole sign-off run and a clean ``make signoff`` together take about 400 minutes, which leaves little of one session for the change itself.
+     - medium
+     - The change ends with its whole sign-off run on the session's build. A clean-checkout ``make eco-signoff`` and a release mark of revision 1 are separate work.
+     - The run record of revision 1.
+     - Open. The change took the session to its whole sign-off run, but that run had not ended when the work landed: 28 checks had passed and none had failed, with DRC's extra rules and the fault patches still running. A first attempt had been ended by the out-of-memory killer. The clean-checkout ``make eco-signoff`` was not run.
+
+The fault patches on the new logic (set-wins, the enable ignored or stuck, the revision reading 0 or 2, the event lost or late) each fail the bench, because the mutant draw, fixed by each expression's text, seldom reaches the new logic.

@@ -363,3 +363,26 @@ Spare clusters are spread over the core for a later metal-only change. Each clus
      - closing build
 
 The clusters and instances were counted in ``build/be/9_final.def`` (closing build), on the instances named ``spare_*``. The pitch comes from the checklist of the final database (``build/be/reports/checklist.txt``). The pitch is that of a square grid whose farthest point lies as far from a cluster.
+
+Revision 1
+----------
+
+Revision 1 is release 1.0 with a metal-only change: ``PACKET_DONE`` in ``IRQ_STATUS`` bit 4, its enable in ``IRQ_ENABLE`` bit 4, and ``STATUS.REVISION`` reading 1 (interface page, Revisions). Its masks differ from release 1.0's only on Metal1 to Metal5 and Via1 to Via4; every layer below Metal1, TopVia1 and TopMetal1 are identical, and so are the outline, the pins, the supply pins and the feed points. Take its views from ``build/eco/be/views/`` after ``make eco-views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.0
+   * - LEF
+     - every pin, obstruction and other statement equal line for line; only the two supply pins stand first in the file (``scripts/lef_compare.py``)
+   * - Liberty at three corners
+     - rebuilt from the changed database; the checks of ``make views`` pass (22 of 22), port timing within 5.4 ps of the extracted layout at slow, 2.1 ps at typical and 1.4 ps at fast
+   * - netlist
+     - 20 spare cells carry logic; no cell added, removed, resized or moved
+   * - scan chains
+     - chains 0 and 3 have 3,500 flops (3,499 in release 1.0), so every ``core_clk`` chain has 3,500; the two new flops take a multiplexer on D instead of a scan flop, and shift as the others do
+
+The timing, power and IR figures on this page are release 1.0's. In revision 1's whole sign-off run the worst setup and hold of the functional and BIST modes equal release 1.0's within 1 ps (+0.145 ns setup at slow, +0.047 ns hold at fast), and only scan shift's worst setup at slow moves, from +1.477 to +0.757 ns, on the new read of ``IRQ_STATUS`` bit 4 within the 6.45 ns bound between the clocks. Its power in the workload's peak window is 147.95 mW at the slow corner, and its static drop at that power 0.51% on VDD and 0.40% on VSS, as in release 1.0 (the run's power and IR files), so the supply currents above hold for revision 1. The run record of revision 1 gives every figure of the change.
+
+Revision 1 uses 20 spare cells, so fewer remain for a later change: 2,860 free (1.45% of the instances). The free spares' pitch is 181.2 um around cluster 75 at (1,238, 465) um, which gave all seven of its cells, against 128.5 um in release 1.0. The checklist of the changed database gives the free count and pitch of each cell type.

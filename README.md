@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME, and CI passed it on commit `645f6de` in 53 minutes (3,183 s). A clean clone of `488239b` passed it again in 52 minutes on this machine, with an empty HOME, after the release changes. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. Each of the project's checks first rejects a faulty input from `tests/cases/`.
+A clean clone of commit `9d14fd2` passed it in 42 minutes (2,531 s) on this machine, with an empty HOME, and CI passed it on commit `645f6de` in 53 minutes (3,183 s). A clean clone of `488239b` passed it again in 52 minutes on this machine, with an empty HOME, after the release changes. It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; and memory BIST on the ECO's netlist. It then runs release 1.0's finishing stage and revision 1's checks (`make eco-ci`): the sign-off command's lock, design, bench, coverage and mutant checks on the patched RTL, the routing stage of the change, synthesis of the patched RTL, both equivalence proofs and scan shift on the changed netlist. A clean clone of commit `35688f8`, which brought the change, passed `make ci` in 90 minutes (5,406 s) on this machine with an empty HOME, while a whole sign-off run shared the machine. Each of the project's checks first rejects a faulty input from `tests/cases/`.
 
 `make signoff` rebuilds the level from a clean checkout to the filled GDS and the hand-off views, runs the project's own checks, the whole sign-off run, and beside that run the fill comparison (`make fill-timing`) and the workload at 8 lanes (`tests/run_lanes.sh 8`), whose output goes to `build/signoff_side.log`. It then runs the checklist and the comparison of the flow's timing with the sign-off run (`make correlate`). It runs outside CI. In the release run it took 208 minutes on this machine with 8 threads: synthesis 3, placement to the routed ECO 33, the finishing stage with the fill 29, the views 9, the simulations and the equivalence proof 2, the sign-off run 121 with up to 39 GB of memory in use, and the checklist and comparison 10. While `make correlate` fails (see Open items), `make signoff` ends with an error after the sign-off run has given its verdict. `make signoff RECORD=--record` also renews `runs/signoff.csv`, which the sign-off command's record check compares with.
 
@@ -76,7 +76,7 @@ Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for
 
 ## What you need
 
-- The sign-off command `signoff`, which judges the design. Its configuration is `signoff/harbor_eq.toml`, with the specification's limits in `signoff/harbor_eq.limits.toml` and the open items in `signoff/pending`.
+- The sign-off command `signoff`, which judges the design. Its configuration is `signoff/harbor_eq.toml` for release 1.0 and `signoff/harbor_eq_eco.toml` for revision 1, both with the specification's limits in `signoff/harbor_eq.limits.toml` and the open items in `signoff/pending`.
 - The synthesis, layout, simulation and equivalence tools listed with their versions in `tools/README.rst`. Everything that names them is in `tools/`.
 - OpenROAD, KLayout, Verilator and Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
@@ -92,7 +92,8 @@ Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for
 | `constraints/` | one SDC for each mode, and the shared files they read |
 | `flow/`, `scripts/` | layout stages in OpenROAD Tcl, and the Python for floorplan, pins, fill and checks |
 | `tools/` | the tool-specific make includes, synthesis script, layout hooks and notes |
-| `signoff/` | sign-off configuration, limits and open items |
+| `signoff/` | sign-off configurations of release 1.0 and revision 1, the limits and the open items |
+| `eco/` | revision 1: the RTL and bench patches, the spare cells' connections, the fault patches and the make rules |
 | `runs/` | the run table and the records of runs that decided something |
 
 ## Release
@@ -102,6 +103,37 @@ Other targets: `make views` builds the GDS, the LEF abstract, a Liberty file for
 From a clean checkout of `5eb76ee`, `make signoff` ran to its verdict, SIGNOFF OPEN, and every figure in the table above is from that run. The command exited with an error afterwards, because `make correlate` fails (see Open items).
 
 `signoff run signoff/harbor_eq.toml --release -j 8 --out build/release` then ran once on the release run's build (60 minutes, 2026-12-24, ended 23:55). It gave **SIGNOFF FAIL**: 29 checks passed, and 4 were not applicable. drc failed on `TM2.c` alone, the same marker as the whole run, because a release allows no open item. The release leaves out the kit's extra DRC rules for a block of over 10,000 cells, which the whole run had run and passed. The release's record check compared all 22 figures of `runs/signoff.csv` and passed. An earlier run of the release bars on the closing build, whose layout is the same, gave the same result.
+
+## Revision 1
+
+Revision 1 adds an interrupt at the end of every packet (`IRQ_STATUS` bit 4, `PACKET_DONE`, with its enable in `IRQ_ENABLE` bit 4) and a revision field (`STATUS` bits 19:16, reading 1) to release 1.0, as a metal-only change on release 1.0's final database. The interface page gives the change and tells software how to tell the revisions apart. Release 1.0's RTL, constraints and flow scripts are unchanged, so make still rebuilds release 1.0 byte for byte; the RTL and bench changes are patches in `eco/` that make applies to a copy in `build/eco/src/`, and the change has its own sign-off configuration, `signoff/harbor_eq_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The run record is `runs/eco_revision1.rst`.
+
+Revision 1 is **not signed off**. Its whole sign-off run (`signoff run signoff/harbor_eq_eco.toml -j 8 --out build/eco/signoff --record` on the session's build) had not ended when this work landed. By then 28 checks had passed and none had failed: frozen (9 of 9, no cell added, removed, resized or moved), bench, equiv, rtl, gatesim, coverage, mutants, crossings, slack, electrical, clocks, antenna, routing, LVS, IR and power among them. DRC, with the kit's extra rules that took most of release 1.0's two-hour run, and the fault patches were still running, so the run has no verdict and its figures were not recorded. The seven fault patches each failed the bench in a run of their own (`--only bench,faults`, 7 of 7). A first attempt at the whole run was ended by the out-of-memory killer while other runs shared the machine. Of the change's own checks, all pass except two, which are listed: the reset check on the changed netlist fails on `test_scan_out`, as it does on release 1.0's final netlist, and the spare pitch that the change leaves is over 150 um. The figures in the table below come from the runs named in it, on the session's build of 2026-12-25.
+
+| Target | Limit | Measured | State | Run |
+|---|---|---|---|---|
+| Bench on the patched RTL | 12 runs pass, revision 1 read | 12 of 12; `FIGURE revision 1`, `FIGURE solve_cycles` 17,187 | met | sign-off bench, in both attempts of the whole run |
+| Fault patches on the new logic | each fails the bench | 7 of 7 | met | `signoff run --only bench,faults` |
+| Coverage and mutants on the patched RTL | as release 1.0 | lines 99.32%, branches 98.46%; mutants 27 of 30 and 20 of 20, none on the new logic | met | `signoff run --only ...,coverage,mutants` |
+| Cells added, removed, resized or moved | 0 | 0, 0, 0, 0 | met | sign-off frozen, goals |
+| Frozen ports, placement, base layers, pins, pin order, outline, clock tree, TopVia1, TopMetal1 | unchanged | 9 of 9 | met | sign-off frozen |
+| Masks changed | metal and via only | Metal1 to Metal5, Via1 to Via4; every layer below Metal1, TopVia1 and TopMetal1 identical | met | `make gds-compare` |
+| Equivalence | equal to the patched RTL; differs from release 1.0's RTL at the new logic alone | proved (134 s); against release 1.0's RTL first difference at `reg_irq`, and equal with `reg_irq` and `reg_rdata` left out | met | `make eco-equiv eco-equiv-release`, sign-off equiv |
+| Setup, hold, routed | 0 | sign-off setup +0.145 ns and hold +0.047 ns (release 1.0: +0.145 and +0.048); scan shift setup at slow +0.757 ns (was +1.477), on the new read of bit 4 | met | sign-off slack |
+| Changed endpoints | hold at fast and slow, setup | flow: hold +0.258 ns at fast at the least, setup +0.726 ns at slow at the least; sign-off: hold +0.257 ns at fast and setup +0.757 ns at slow at the least | met | `make eco-timing`, `make eco-slack` |
+| Scan shift | every chain, lengths within one flop | chains 0 to 6 at 3,500 flops, chain 7 at 78; every chain shifts | met | `make scan-sim`, checklist |
+| Memory BIST on the changed netlist | 16 of 16, faulty copy caught | 16 of 16, bank 5's stuck bit caught | met | `make mbist-sim` |
+| Control outputs known after reset, changed netlist | no X | `test_scan_out[1:0]` unknown, as in release 1.0's final netlist (chains 0 and 1 end on data flops without reset) | open (listed miss) | `make xcheck-netlist` |
+| LEF | equal to release 1.0's | every pin and statement equal; the two supply pins stand first in the file | met, pin for pin | `make eco-views` |
+| Liberty, netlists, SPEF, SDC | match the changed database | 22 of 22 | met | `make eco-views` |
+| Spare cells | 1% of instances, 150 um pitch | 1.45% free (2,860, 20 used); pitch 181.2 um overall, 175 to 224 um by type | open (pending, with figures) | checklist |
+| Checklist | every item | 37 pass and 8 pending (the spare pitches); the sign-off item fails, because the whole run had not written its report | open | `make eco-checklist` |
+| IR drop, power | as release 1.0 | 147.95 mW in the peak window; static drop 0.51% on VDD and 0.40% on VSS at that power, as in release 1.0 | met | sign-off power, ir | sign-off ir, power |
+| DRC, LVS | clean, no waiver | LVS clean (11 of 11); DRC had not ended when the work landed, with the kit's extra rules still running | open (run not ended) | sign-off drc, lvs |
+| Sign-off | SIGNOFF PASS | no verdict: 28 checks passed, 1 had nothing to judge and none failed; drc, faults, goals and record had not ended when the work landed | open | the whole run of `signoff/harbor_eq_eco.toml`, second attempt, started 2026-12-25 08:21 |
+| CI | within 180 minutes | 90 minutes (5,406 s), 20 steps passed, on a clean clone of `35688f8` with an empty HOME | met | `.ci/run` on a clean clone |
+
+`make metal-eco` builds the change from release 1.0's final database, rebuilding that first if needed: the spare cells' connections (`eco/connections.txt`), the routing of the changed nets with every other wire held, and the GDS with its metal fill redone around them. `make eco-signoff` adds the views, the timing, the own checks (equivalence both ways, scan shift, BIST, the GDS comparison), the whole sign-off run of `signoff/harbor_eq_eco.toml` into `build/eco/signoff`, the checklist and the reset check. `make eco-slack` tabulates the changed endpoints' slack from both whole runs. CI runs `make eco-ci`: the change's bench, coverage and mutants, its routing stage and both equivalence proofs, and scan shift on the changed netlist.
 
 ## RTL freeze
 
@@ -118,6 +150,7 @@ The record of the release run, the closing build and the third pass is `runs/clo
   - Extracting with OpenROAD in the flow would need a DEF written and read back in each ECO round, since the two tools read different database schemas. That change has not been made.
 - **Clock skew by ECO.** 30 registers of the solver's gather path got clock buffers of their own in the ECO (29 buffers), because repair on the routed layout could not shorten a 25-gate path whose clock came 0.24 ns early.
 - **Release.** The release bars fail on `TM2.c`, which `--release` does not let stand as pending. Release 1.0 is marked with that failure stated. Passing them needs either TopMetal2 in the block, which the specification leaves to the chip, or a deck that checks TopMetal2's global density only at the chip.
-- **Reset check on netlists.** `make xcheck-netlist` on the final netlist fails to set up its fault, because no flop drives `test_mbist_done` directly there; it passes on the synthesized netlist.
-- **Mutants 13 and 34** are taken as changing no output on a reading of the RTL and an evaluation of its table, not on a proof.
+- **Reset check on netlists.** `make xcheck-netlist` now finds the flop behind `test_mbist_done` through the layout's buffers, so its faulty copy is caught on the synthesized netlist and on both final netlists. It passes on the synthesized netlist, and fails on release 1.0's and revision 1's final netlists: `test_scan_out[1:0]` stay unknown after reset, because chains 0 and 1 end on estimator data flops without reset. The bench counts the scan outputs among the control outputs, and the specification gives them no value outside scan shift. The miss stays listed.
+- **Mutant 13** rests on a reading of the RTL: `make mutant-proofs` proved mutant 34 equal to the RTL (24 s), but its proof of mutant 13 ended without an answer after 527 s, and the target fails on it. Mutant 8 was shown equal by a proof in the release's records.
+- **Spare pitch of revision 1.** The change used all seven spares of cluster 75, so the overall pitch is 181.2 um and each cell type's is 175 to 224 um, over the specification's 150 um. The rows stand in `signoff/pending` with their figures. Taking the scan output buffer from cluster 74 would have kept one free spare at cluster 75 and the overall pitch near 128.5 um; this was seen after the change was routed.
 - **Names.** The final stage renames 3,879 nets that share their names with instances.
