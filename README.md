@@ -11,6 +11,8 @@ Open items:
 - The release bars (`signoff run --release`) fail on `TM2.c` alone, because a release allows no open item.
 - `make correlate`: the flow's own extraction reads setup up to 104 ps worse than sign-off's, so `make signoff` exits with an error after its verdict. The cause is the router's extractor.
 
+Revision 1, a metal-only change of release 1.0 that adds an interrupt at the end of every packet and a revision field, is built on release 1.0's final database and checked, but not signed off: its whole sign-off run had not ended when it landed (see Revision 1).
+
 Each item is detailed under Open items below.
 
 ## Targets and results
