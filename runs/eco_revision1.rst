@@ -132,6 +132,8 @@ Every ``core_clk`` chain now has 3,500 flops. ``make scan-sim`` shifted every ch
 
 The picture (``make eco-image``) shows the changed nets' wiring from x = 350 to 1,650 um and y = 0 to 900 um of the core, with Metal2 in blue, Metal3 in green and Metal4 in red, the macros in grey and the six used clusters as squares. The long wires west and south-east are the two scan connections and the ``STATUS`` select.
 
+The routing repeats exactly: the clean clone of the CI run, which built release 1.0 and then the change from committed files, gave a routed DEF byte for byte equal to this one.
+
 No new wire uses Metal5, Via4 or TopVia1. Three of the rerouted nets (``u_regs._0188_``, ``net43192`` and ``test_scan_en_tree_5_3_net``) had Metal5 segments in release 1.0, which the reroute removed, so the Metal5 and Via4 masks change even so.
 
 5. Metal fill and masks
