@@ -379,7 +379,7 @@ The worst setup and hold of the functional and BIST modes are those of release 1
 
 The first attempt, started at 06:23, was ended by the kernel's out-of-memory killer after 35 minutes, when its main process held 17.7 GB while bench, fault and mutant runs of the change and a checklist shared the machine. The 12 checks that had finished by then had all passed (lock, design, size, structure, frozen, bench, equiv, antenna, placement, crossings, coverage, grid). The second attempt started at 08:21 with nothing else heavy on the machine but a clean-clone CI run for its first 30 minutes, whose processes were given the higher out-of-memory score.
 
-The second attempt's lines as printed, up to the time this work landed (about 100 minutes into the run):
+The second attempt's lines as printed, up to the time this work landed (about 125 minutes into the run):
 
 .. code-block:: text
 
@@ -412,8 +412,11 @@ The second attempt's lines as printed, up to the time this work landed (about 10
    PASS  routing      6 of 6 items passed, 3706 s
    PASS  mutants      2 of 2 items passed, 4404 s
    PASS  rtl          7 of 7 items passed, 4713 s
+   OPEN  drc          3 of 4 items passed, 7466 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        13 of 13 items passed, 0 s
 
-DRC (``tiled.drc`` and the kit's extra rules, of which ``extra0`` had run for more than 70 minutes on one core), the fault patches, the goals and the record check had not ended, so the run has no verdict, and the change's figures were not recorded in ``runs/signoff.csv``. The fault patches were run on their own before, on the same files (``signoff run signoff/harbor_eq_eco.toml --only bench,faults``): bench 16 of 16 and faults 7 of 7. The goals on cells added, removed, resized and moved rest on the ``frozen`` check's figures in this run (9 of 9 items), and the goal on the revision on the bench's ``FIGURE revision 1``; neither goal was judged by a finished run.
+drc failed only on ``rule/TM2.c`` (the chip's global TopMetal2 density), which ``signoff/pending`` lists as a 'tool:' row for ``harbor_eq_eco``, so the check is OPEN; every other rule passed. The fault patches and the record check had not ended, so the run has no verdict, and the change's figures were not recorded in ``runs/signoff.csv``. The fault patches were run on their own before, on the same files (``signoff run signoff/harbor_eq_eco.toml --only bench,faults``): bench 16 of 16 and faults 7 of 7. The goals passed 13 of 13, among them no cell added, removed, resized or moved and ``bench_revision`` 1.
 
 The checklist on the changed database and GDS (``make eco-checklist``) gave 37 passed, 8 pending (the spare pitches, listed in ``signoff/pending``) and 1 failed: the sign-off item, which reads the run's report, was missing.
 

@@ -110,14 +110,14 @@ From a clean checkout of `5eb76ee`, `make signoff` ran to its verdict, SIGNOFF O
 
 Revision 1 adds an interrupt at the end of every packet (`IRQ_STATUS` bit 4, `PACKET_DONE`, with its enable in `IRQ_ENABLE` bit 4) and a revision field (`STATUS` bits 19:16, reading 1) to release 1.0, as a metal-only change on release 1.0's final database. The interface page gives the change and tells software how to tell the revisions apart. Release 1.0's RTL, constraints and flow scripts are unchanged, so make still rebuilds release 1.0 byte for byte; the RTL and bench changes are patches in `eco/` that make applies to a copy in `build/eco/src/`, and the change has its own sign-off configuration, `signoff/harbor_eq_eco.toml`, with the same limits, a `[frozen]` table and its own goals. The run record is `runs/eco_revision1.rst`.
 
-Revision 1 is **not signed off**. Its whole sign-off run (`signoff run signoff/harbor_eq_eco.toml -j 8 --out build/eco/signoff --record` on the session's build) had not ended when this work landed. By then 28 checks had passed and none had failed: frozen (9 of 9, no cell added, removed, resized or moved), bench, equiv, rtl, gatesim, coverage, mutants, crossings, slack, electrical, clocks, antenna, routing, LVS, IR and power among them. DRC, with the kit's extra rules that took most of release 1.0's two-hour run, and the fault patches were still running, so the run has no verdict and its figures were not recorded. The seven fault patches each failed the bench in a run of their own (`--only bench,faults`, 7 of 7). A first attempt at the whole run was ended by the out-of-memory killer while other runs shared the machine. Of the change's own checks, all pass except two, which are listed: the reset check on the changed netlist fails on `test_scan_out`, as it does on release 1.0's final netlist, and the spare pitch that the change leaves is over 150 um. The figures in the table below come from the runs named in it, on the session's build of 2026-12-25.
+Revision 1 is **not signed off**. Its whole sign-off run (`signoff run signoff/harbor_eq_eco.toml -j 8 --out build/eco/signoff --record` on the session's build) had not ended when this work landed. By then 29 checks had passed, 2 had nothing to judge, and drc was OPEN on the `TM2.c` tool row alone, as in release 1.0, with every other rule clean. Among the passes were frozen (9 of 9), goals (13 of 13, no cell added, removed, resized or moved, revision 1), bench, equiv, rtl, gatesim, coverage, mutants, crossings, slack, electrical, clocks, antenna, routing, LVS, IR and power. Only the fault patches and the record check were still running, so the run has no verdict and its figures were not recorded. The seven fault patches each failed the bench in a run of their own (`--only bench,faults`, 7 of 7). A first attempt at the whole run was ended by the out-of-memory killer while other runs shared the machine. Of the change's own checks, all pass except two, which are listed: the reset check on the changed netlist fails on `test_scan_out`, as it does on release 1.0's final netlist, and the spare pitch that the change leaves is over 150 um. The figures in the table below come from the runs named in it, on the session's build of 2026-12-25.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
 | Bench on the patched RTL | 12 runs pass, revision 1 read | 12 of 12; `FIGURE revision 1`, `FIGURE solve_cycles` 17,187 | met | sign-off bench, in both attempts of the whole run |
 | Fault patches on the new logic | each fails the bench | 7 of 7 | met | `signoff run --only bench,faults` |
 | Coverage and mutants on the patched RTL | as release 1.0 | lines 99.32%, branches 98.46%; mutants 27 of 30 and 20 of 20, none on the new logic | met | `signoff run --only ...,coverage,mutants` |
-| Cells added, removed, resized or moved | 0 | 0, 0, 0, 0 | met | sign-off frozen, goals |
+| Cells added, removed, resized or moved | 0 | 0, 0, 0, 0 | met | sign-off frozen, goals (13 of 13) |
 | Frozen ports, placement, base layers, pins, pin order, outline, clock tree, TopVia1, TopMetal1 | unchanged | 9 of 9 | met | sign-off frozen |
 | Masks changed | metal and via only | Metal1 to Metal5, Via1 to Via4; every layer below Metal1, TopVia1 and TopMetal1 identical | met | `make gds-compare` |
 | Equivalence | equal to the patched RTL; differs from release 1.0's RTL at the new logic alone | proved (134 s); against release 1.0's RTL first difference at `reg_irq`, and equal with `reg_irq` and `reg_rdata` left out | met | `make eco-equiv eco-equiv-release`, sign-off equiv |
@@ -131,8 +131,8 @@ Revision 1 is **not signed off**. Its whole sign-off run (`signoff run signoff/h
 | Spare cells | 1% of instances, 150 um pitch | 1.45% free (2,860, 20 used); pitch 181.2 um overall, 175 to 224 um by type | open (pending, with figures) | checklist |
 | Checklist | every item | 37 pass and 8 pending (the spare pitches); the sign-off item fails, because the whole run had not written its report | open | `make eco-checklist` |
 | IR drop, power | as release 1.0 | 147.95 mW in the peak window; static drop 0.51% on VDD and 0.40% on VSS at that power, as in release 1.0 | met | sign-off power, ir | sign-off ir, power |
-| DRC, LVS | clean, no waiver | LVS clean (11 of 11); DRC had not ended when the work landed, with the kit's extra rules still running | open (run not ended) | sign-off drc, lvs |
-| Sign-off | SIGNOFF PASS | no verdict: 28 checks passed, 1 had nothing to judge and none failed; drc, faults, goals and record had not ended when the work landed | open | the whole run of `signoff/harbor_eq_eco.toml`, second attempt, started 2026-12-25 08:21 |
+| DRC, LVS | clean, no waiver | LVS clean (11 of 11); DRC 3 of 4 items, open on `TM2.c` alone (the tool row), every other rule clean | open (tool row) | sign-off drc, lvs |
+| Sign-off | SIGNOFF PASS | no verdict: 29 checks passed, 2 had nothing to judge, drc open on the `TM2.c` tool row; faults and record had not ended when the work landed | open | the whole run of `signoff/harbor_eq_eco.toml`, second attempt, started 2026-12-25 08:21 |
 | CI | within 180 minutes | 90 minutes (5,406 s), 20 steps passed, on a clean clone of `35688f8` with an empty HOME | met | `.ci/run` on a clean clone |
 
 `make metal-eco` builds the change from release 1.0's final database, rebuilding that first if needed: the spare cells' connections (`eco/connections.txt`), the routing of the changed nets with every other wire held, and the GDS with its metal fill redone around them. `make eco-signoff` adds the views, the timing, the own checks (equivalence both ways, scan shift, BIST, the GDS comparison), the whole sign-off run of `signoff/harbor_eq_eco.toml` into `build/eco/signoff`, the checklist and the reset check. `make eco-slack` tabulates the changed endpoints' slack from both whole runs. CI runs `make eco-ci`: the change's bench, coverage and mutants, its routing stage and both equivalence proofs, and scan shift on the changed netlist.
