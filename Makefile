@@ -226,6 +226,64 @@ sram-nets-cases:
 sram-nets-place: $(PNR_DIR)/placed.def sram-nets-cases
 	python3 scripts/sram_read_nets.py --def $< $(SRAM_NETS_VIEWS) --report $(PNR_DIR)/reports/sram_read_nets.txt
 
+# Current through each supply feed point, from a whole sign-off run's IR check and its power figure
+# The cases of tests/cases/feed_currents/ must be rejected first: a point that no current leaves, a line that cannot be
+# read, and points that deliver too little of the rail's current.
+FEED_CONFIG ?= $(CONFIG)
+FEED_RUN ?= $(BUILD)/signoff
+FEED_OUT ?= $(BE_DIR)/reports/feed_currents.tsv
+FEED_CASES := tests/cases/feed_currents
+
+FEED_FAULTS = $(BUILD)/feed_currents_cases
+
+.PHONY: feed-currents feed-currents-cases
+feed-currents-cases:
+	@echo "feed-currents: the faulty cases must be rejected"
+	mkdir -p $(FEED_FAULTS)
+	for case in no_current bad_line; do \
+	  ! python3 scripts/feed_currents.py --config $(FEED_CASES)/config.toml --ir $(FEED_CASES)/$$case \
+	    --out $(FEED_FAULTS)/$$case.tsv > $(FEED_FAULTS)/$$case.txt || exit 1; \
+	  grep -q "^feed_currents: FAIL" $(FEED_FAULTS)/$$case.txt || exit 1; \
+	done
+	! python3 scripts/feed_currents.py --config $(FEED_CASES)/config.toml --ir $(FEED_CASES)/good --total-ma 10 \
+	  --out $(FEED_FAULTS)/short.tsv > $(FEED_FAULTS)/short.txt
+	grep -q "^feed_currents: FAIL VDD: the points deliver 4.50 mA" $(FEED_FAULTS)/short.txt
+	python3 scripts/feed_currents.py --config $(FEED_CASES)/config.toml --ir $(FEED_CASES)/good --total-ma 4.6 \
+	  --out $(FEED_FAULTS)/good.tsv > $(FEED_FAULTS)/good.txt
+	grep -q "^VDD	all	all	3	4.50	5.63$$" $(FEED_FAULTS)/good.tsv
+
+feed-currents: feed-currents-cases
+	@echo "feed-currents: the run's feed points"
+	mkdir -p $(dir $(FEED_OUT))
+	python3 scripts/feed_currents.py --config $(FEED_CONFIG) --ir $(FEED_RUN)/ir --report $(FEED_RUN)/report.json \
+	  --out $(FEED_OUT)
+
+# Clock insertion delay at the registers, from a whole sign-off run's timing of the functional mode
+# The cases of tests/cases/clock_insertion/ must be rejected first: a clock without sinks and an unread arrival.
+CLOCK_RUN ?= $(BUILD)/signoff
+CLOCK_OUT ?= $(BE_DIR)/reports/clock_insertion.tsv
+CLOCK_CASES := tests/cases/clock_insertion
+CLOCK_FAULTS = $(BUILD)/clock_insertion_cases
+CLOCK_INSERTION = python3 scripts/clock_insertion.py --clocks core_clk reg_clk
+
+.PHONY: clock-insertion clock-insertion-cases
+clock-insertion-cases:
+	@echo "clock-insertion: the faulty cases must be rejected"
+	mkdir -p $(CLOCK_FAULTS)
+	for case in no_reg_clk bad_arrival; do \
+	  ! $(CLOCK_INSERTION) --timing $(CLOCK_CASES)/$$case --corners slow --out $(CLOCK_FAULTS)/$$case.tsv \
+	    > $(CLOCK_FAULTS)/$$case.txt || exit 1; \
+	  grep -q "^clock_insertion: FAIL" $(CLOCK_FAULTS)/$$case.txt || exit 1; \
+	done
+	$(CLOCK_INSERTION) --timing $(CLOCK_CASES)/good --corners slow --out $(CLOCK_FAULTS)/good.tsv > $(CLOCK_FAULTS)/good.txt
+	grep -q "^slow	core_clk	2	2.000	2.200	2.400$$" $(CLOCK_FAULTS)/good.tsv
+
+clock-insertion: clock-insertion-cases
+	@echo "clock-insertion: the run's registers"
+	mkdir -p $(dir $(CLOCK_OUT))
+	$(CLOCK_INSERTION) --timing $(CLOCK_RUN)/timing --corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C \
+	  --out $(CLOCK_OUT)
+
 # Slack gate of the placement, against signoff/pending
 .PHONY: check-place-slack
 check-place-slack: $(PNR_DIR)/placed.def
@@ -248,7 +306,8 @@ ci: model-test function
 	$(MAKE) mbist-sim NETLIST=$(BE_DIR)/8_eco.def
 	$(MAKE) finish THREADS=8
 	$(MAKE) eco-ci
-	@echo "ci: 20 passed, 0 failed"
+	$(MAKE) feed-currents-cases clock-insertion-cases
+	@echo "ci: 22 passed, 0 failed"
 
 # Release 1.0's own sign-off: the level from a clean build to GDS and views, the project's own scripts, the whole
 # sign-off run of signoff/harbor_eq.toml, and then the checklist and the comparison of the flow's timing, which take

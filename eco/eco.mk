@@ -219,6 +219,16 @@ eco-slack:
 	python3 scripts/eco_slack_table.py --before $(BUILD)/signoff/timing --after $(ECO_DIR)/signoff/timing \
 	  --endpoints eco/timing_endpoints.txt --out $(ECO_BE)/reports/eco_slack.tsv
 
+# Feed-point currents of the change's whole sign-off run
+.PHONY: eco-feed-currents
+eco-feed-currents:
+	$(MAKE) feed-currents FEED_CONFIG=$(ECO_CONFIG) FEED_RUN=$(ECO_DIR)/signoff FEED_OUT=$(ECO_BE)/reports/feed_currents.tsv
+
+# Clock insertion delay at the registers in the change's whole sign-off run
+.PHONY: eco-clock-insertion
+eco-clock-insertion:
+	$(MAKE) clock-insertion CLOCK_RUN=$(ECO_DIR)/signoff CLOCK_OUT=$(ECO_BE)/reports/clock_insertion.tsv
+
 # Checklist on the changed database and GDS, with the sign-off report of the change
 .PHONY: eco-checklist
 eco-checklist:
