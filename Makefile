@@ -306,8 +306,8 @@ ci: model-test function
 	$(MAKE) mbist-sim NETLIST=$(BE_DIR)/8_eco.def
 	$(MAKE) finish THREADS=8
 	$(MAKE) eco-ci
-	$(MAKE) feed-currents-cases clock-insertion-cases
-	@echo "ci: 22 passed, 0 failed"
+	$(MAKE) feed-currents-cases clock-insertion-cases gds-same-cases
+	@echo "ci: 23 passed, 0 failed"
 
 # Release 1.0's own sign-off: the level from a clean build to GDS and views, the project's own scripts, the whole
 # sign-off run of signoff/harbor_eq.toml, and then the checklist and the comparison of the flow's timing, which take

@@ -248,3 +248,34 @@ eco-ci: eco-src
 eco-image: $(ECO_BE)/9_final.def scripts/eco_image.py
 	python3 scripts/eco_image.py --def $< --nets $(ECO_BE)/reports/eco_nets.txt --clusters 10,52,73,74,75,96 \
 	  --window 350,0,1650,900 --scale 1.5 $(addprefix --lef ,$(filter $(SRAM_DIR)/%,$(CELL_LEFS))) --png $(ECO_BE)/eco_wiring.png
+
+# Revision 1's products against another build of them (REFERENCE, a build folder): the netlists, DEFs, chains and
+# views byte for byte, and both GDS files record for record with their dates left out (scripts/gds_same.py)
+# The GDS cases must be judged first: a copy with other dates passes, a copy with one point moved fails.
+ECO_PRODUCTS := eco/synth/harbor_eq.v eco/be/eco_connected.def eco/be/eco_routed.def eco/be/9_final.def \
+  eco/be/reports/eco_nets.txt eco/be/reports/scan_chains.txt eco/be/reports/eco_fill.txt eco/be/views/harbor_eq.lef \
+  eco/be/views/harbor_eq_slow.lib eco/be/views/harbor_eq_typ.lib eco/be/views/harbor_eq_fast.lib \
+  eco/be/views/harbor_eq_slow.spef eco/be/views/harbor_eq_typ.spef eco/be/views/harbor_eq_fast.spef \
+  eco/be/views/harbor_eq_func.sdc eco/be/views/harbor_eq_mbist.sdc eco/be/views/harbor_eq_scan_shift.sdc \
+  eco/be/views/harbor_eq.v eco/be/views/harbor_eq_power.v
+GDS_SAME_CASES := $(BUILD)/gds_same_cases
+
+.PHONY: gds-same-cases eco-compare
+gds-same-cases:
+	@echo "gds-same: a copy with other dates must pass and a copy with a moved point must fail"
+	python3 tests/cases/gds_same/make_cases.py $(GDS_SAME_CASES)
+	python3 scripts/gds_same.py $(GDS_SAME_CASES)/reference.gds $(GDS_SAME_CASES)/dated.gds
+	! python3 scripts/gds_same.py $(GDS_SAME_CASES)/reference.gds $(GDS_SAME_CASES)/moved.gds \
+	  > $(GDS_SAME_CASES)/moved.txt
+	grep -q "^gds_same: FAIL record 10: XY at byte 116 differs" $(GDS_SAME_CASES)/moved.txt
+
+eco-compare: gds-same-cases
+	@test -n "$(REFERENCE)" || { echo "eco-compare: give REFERENCE, the build folder to compare with"; exit 1; }
+	mkdir -p $(ECO_DIR)/compare
+	cd $(REFERENCE) && sha256sum $(ECO_PRODUCTS) > $(abspath $(ECO_DIR))/compare/reference.sha256
+	set -o pipefail; cd $(BUILD) && sha256sum --strict -c $(abspath $(ECO_DIR))/compare/reference.sha256 \
+	  | tee $(abspath $(ECO_DIR))/compare/products.txt
+	set -o pipefail; python3 scripts/gds_same.py $(REFERENCE)/eco/be/harbor_eq.gds $(ECO_BE)/harbor_eq.gds \
+	  | tee $(ECO_DIR)/compare/gds.txt
+	set -o pipefail; python3 scripts/gds_same.py $(REFERENCE)/be/harbor_eq.gds $(BE_DIR)/harbor_eq.gds \
+	  | tee $(ECO_DIR)/compare/release_gds.txt
