@@ -240,7 +240,7 @@ Addresses that the table does not list read as zero and ignore writes. RW fields
 Revisions
 ---------
 
-Revision 1 is made from release 1.0 by a change of the metal layers alone. It adds an interrupt at the end of every packet, so that you can read the packet counters without polling, and a field that gives the revision.
+Revision 1 is made from release 1.0 by a change of the metal layers alone, and is released as release 1.1. It adds an interrupt at the end of every packet, so that you can read the packet counters without polling, and a field that gives the revision.
 
 .. list-table::
    :header-rows: 1
@@ -254,11 +254,17 @@ Revision 1 is made from release 1.0 by a change of the metal layers alone. It ad
      - 0
      - Everything on this page except the three fields that revision 1 adds. Their bits read 0 and ignore writes.
    * - 1
-     - Metal-only change of release 1.0
+     - Release 1.1, a metal-only change of release 1.0
      - 1
      - Revision 0 with ``PACKET_DONE`` (``IRQ_STATUS`` bit 4), its enable (``IRQ_ENABLE`` bit 4) and ``REVISION`` (``STATUS`` bits 19:16).
 
 Nothing else differs at the ports or in the registers, and ``ID`` reads 0x48455131 in both. To tell the revisions apart, read ``STATUS`` and take bits 19:16. These bits read 0 in release 1.0, so the same read works on both. On revision 0 you learn of a finished packet only by polling ``PACKET_COUNT``.
+
+Software that serves both revisions reads ``STATUS.REVISION`` once after ``reg_rst_n`` is released:
+
+* 0 (release 1.0): learn of finished packets by polling ``PACKET_COUNT``. Leave ``IRQ_ENABLE`` bit 4 at 0; writes to it and to ``IRQ_STATUS`` bit 4 have no effect there.
+* 1 (release 1.1): set ``IRQ_ENABLE`` bit 4 to have ``reg_irq`` raised at the end of every packet, and in the handler read ``PACKET_COUNT`` and write 1 to ``IRQ_STATUS`` bit 4 to clear ``PACKET_DONE``.
+* 2 to 15: reserved for later revisions, which this page does not describe.
 
 Where requests meet
 -------------------
