@@ -3,7 +3,7 @@ Harbor-EQ integration
 
 Harbor-EQ is hardened once, as the level ``harbor_eq``, and the chip places it twice, one instance for each diversity channel. The block has its own power grid up to TopMetal1 and takes its supply from your TopMetal2 at six points per rail. Its ports and registers are specified in the interface page, and its own floorplan and budgets in the plan.
 
-The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record, in its section "The closing build", records both. The report behind each figure is named beside it. Release 1.0 was then built by ``make signoff`` from a clean checkout, and its netlist, DEF and views came out byte for byte as the closing build's, its GDS differing only in its date fields, with the same sign-off figures (the closure run record, section "The release run"), so these figures hold for release 1.0.
+The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record, in its section "The closing build", records both. The report behind each figure is named beside it. Release 1.0 was then built by ``make signoff`` from a clean checkout, and its netlist, DEF and views came out byte for byte as the closing build's, its GDS differing only in its date fields, with the same sign-off figures (the closure run record, section "The release run"), so these figures hold for release 1.0. Release 1.1, a metal-only change of release 1.0, keeps every figure of this page but those that its own section, Release 1.1, gives again.
 
 Views
 -----
@@ -364,25 +364,141 @@ Spare clusters are spread over the core for a later metal-only change. Each clus
 
 The clusters and instances were counted in ``build/be/9_final.def`` (closing build), on the instances named ``spare_*``. The pitch comes from the checklist of the final database (``build/be/reports/checklist.txt``). The pitch is that of a square grid whose farthest point lies as far from a cluster.
 
-Revision 1
-----------
+Release 1.1
+-----------
 
-Revision 1 is release 1.0 with a metal-only change: ``PACKET_DONE`` in ``IRQ_STATUS`` bit 4, its enable in ``IRQ_ENABLE`` bit 4, and ``STATUS.REVISION`` reading 1 (interface page, Revisions). Its masks differ from release 1.0's only on Metal1 to Metal5 and Via1 to Via4; every layer below Metal1, TopVia1 and TopMetal1 are identical, and so are the outline, the pins, the supply pins and the feed points. Take its views from ``build/eco/be/views/`` after ``make eco-views``.
+Release 1.1 is revision 1 of the block: release 1.0 with a metal-only change that adds ``PACKET_DONE`` in ``IRQ_STATUS`` bit 4, its enable in ``IRQ_ENABLE`` bit 4, and ``STATUS.REVISION`` reading 1 (interface page, Revisions). Its figures below come from the release run of 1.1, ``make signoff`` run as one command from a clean checkout of commit ``47e2350`` with an empty build folder on 2026-12-25, marked *1.1 release run*. That run rebuilt release 1.0 first, and its release 1.0 products matched release 1.0's byte for byte. Every figure of this page that this section does not give again holds for release 1.1 unchanged. Take the views of release 1.1 from ``build/eco/be/views/``, which ``make signoff`` or ``make eco-views`` writes.
+
+What changed
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Against release 1.0
+   * - Item
+     - Release 1.1 against release 1.0
+     - What you take
+   * - Outline, pins, pin order, supply pins, feed points
+     - unchanged
+     - nothing new
    * - LEF
-     - every pin, obstruction and other statement equal line for line; only the two supply pins stand first in the file (``scripts/lef_compare.py``)
+     - unchanged: every pin, obstruction and other statement equal line for line; only the two supply pins stand first in the file (``scripts/lef_compare.py``)
+     - either file; your abstract does not change
+   * - GDS
+     - changed on Metal1 to Metal5 and Via1 to Via4 (wires and metal fill); every layer below Metal1, TopVia1 and TopMetal1 identical
+     - the new GDS, for the chip's DRC, LVS and mask data
+   * - Netlists
+     - 20 spare cells carry the new logic; no cell added, removed, resized or moved; 44 nets changed
+     - the new netlists, for simulation and the chip's LVS
    * - Liberty at three corners
-     - rebuilt from the changed database; the checks of ``make views`` pass (22 of 22), port timing within 5.4 ps of the extracted layout at slow, 2.1 ps at typical and 1.4 ps at fast
-   * - netlist
-     - 20 spare cells carry logic; no cell added, removed, resized or moved
-   * - scan chains
-     - chains 0 and 3 have 3,500 flops (3,499 in release 1.0), so every ``core_clk`` chain has 3,500; the two new flops take a multiplexer on D instead of a scan flop, and shift as the others do
+     - rebuilt from the changed database; the checks of ``make views`` pass (22 of 22)
+     - the new files
+   * - SPEF at three corners
+     - the 44 changed nets differ
+     - the new files
+   * - SDC of each mode
+     - equal but for the reference register of the ``core_clk`` port budgets, which is the register at the mean clock arrival; another register of the same arrival within 1 ps was chosen
+     - either
+   * - Scan chains
+     - chains 0 and 3 each take one new flop; see below
+     - new test patterns
+   * - Masks
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 change; Metal5 and Via4 only where old segments of three rerouted nets were removed; no new wire is on Metal5
+     - the nine metal and via masks; the base layers, TopVia1 and TopMetal1 stay as taped out
 
-The timing, power and IR figures on this page are release 1.0's. In revision 1's whole sign-off run the worst setup and hold of the functional and BIST modes equal release 1.0's within 1 ps (+0.145 ns setup at slow, +0.047 ns hold at fast), and only scan shift's worst setup at slow moves, from +1.477 to +0.757 ns, on the new read of ``IRQ_STATUS`` bit 4 within the 6.45 ns bound between the clocks. Its power in the workload's peak window is 147.95 mW at the slow corner, and its static drop at that power 0.51% on VDD and 0.40% on VSS, as in release 1.0 (the run's power and IR files), so the supply currents above hold for revision 1. The run record of revision 1 gives every figure of the change.
+Scan chains of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 1 uses 20 spare cells, so fewer remain for a later change: 2,860 free (1.45% of the instances). The free spares' pitch is 181.2 um around cluster 75 at (1,238, 465) um, which gave all seven of its cells, against 128.5 um in release 1.0. The checklist of the changed database gives the free count and pitch of each cell type.
+The two flops that the change adds are spare flops (``sg13g2_dfrbpq_1``), each with a spare ``mux2`` on D that takes the chain's scan path while ``test_scan_en`` is 1, and a spare buffer from Q to the scan input of the flop that followed that point in release 1.0. They shift as the other flops do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Holds
+     - Chain
+     - Shifts into
+   * - ``spare_75_flop``
+     - ``IRQ_STATUS`` bit 4, ``PACKET_DONE``
+     - 3
+     - ``u_solver.g_q[838]``
+   * - ``spare_73_flop``
+     - ``IRQ_ENABLE`` bit 4
+     - 0
+     - ``u_estimator.sum_q[5][18]``
+
+Chains 0 to 6 now have 3,500 flops each (chains 0 and 3 had 3,499 in release 1.0), and chain 7 has 78. A load of the longest chain still takes 3,500 shift cycles. The chains' order is in ``build/eco/be/reports/scan_chains.txt``.
+
+Spare cells left
+~~~~~~~~~~~~~~~~
+
+Release 1.1 uses 20 spare cells, so fewer remain for a later change: 2,860 of 2,880 (1.45% of the instances), in 320 clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Free
+     - Used by 1.1
+     - Pitch of the free cells (um)
+   * - ``sg13g2_nand2_2``
+     - 319
+     - 1
+     - 175.3
+   * - ``sg13g2_nor2_2``
+     - 317
+     - 3
+     - 197.1
+   * - ``sg13g2_inv_4``
+     - 316
+     - 4
+     - 209.7
+   * - ``sg13g2_buf_4``
+     - 317
+     - 3
+     - 184.9
+   * - ``sg13g2_a21oi_2``
+     - 317
+     - 3
+     - 205.6
+   * - ``sg13g2_mux2_2``
+     - 316
+     - 4
+     - 224.1
+   * - ``sg13g2_dfrbpq_1``
+     - 318
+     - 2
+     - 179.4
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 320 each
+     - 0
+     -
+
+The free spares' overall pitch is 181.2 um, against 128.5 um in release 1.0, because cluster 75 at (1,238, 465) um gave all seven of its cells. Every type's pitch is over the specification's 150 um. The counts and pitches come from the checklist of the changed database (``build/eco/be/reports/checklist.txt``, 1.1 release run).
+
+Timing, supply and clocks of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the 1.1 release run the worst setup and hold of the functional and BIST modes equal release 1.0's within 1 ps (+0.145 ns setup at slow, +0.047 ns hold at fast against +0.048), and only scan shift's worst setup at slow moves, from +1.477 to +0.757 ns, on the new read of ``IRQ_STATUS`` bit 4 within the 6.45 ns bound between the clocks. The Liberty models' port timing matches the extracted layout within 5.4 ps at slow, 2.1 ps at typical and 1.4 ps at fast, as for release 1.0.
+
+Power in the workload's peak window is 147.95 mW at the slow corner, and the static drop at that power 5.51 mV (0.51%) on VDD and 4.31 mV (0.40%) on VSS, as in release 1.0, so the IR budget table above holds for release 1.1. The feed-point currents were summed in the same way by ``make eco-feed-currents`` (``scripts/feed_currents.py``, which gives release 1.0's table exactly on its run). Three figures moved, none by more than 0.02 mA:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (mA)
+     - Release 1.1 (mA)
+   * - VSS, middle south (1,478.72, 488.56), at peak and at 1.25 times peak
+     - 27.48, 34.35
+     - 27.49, 34.37
+   * - VDD, middle south (1,438.72, 488.56), at 1.25 times peak
+     - 31.91
+     - 31.92
+   * - VSS, whole rail, at peak and at 1.25 times peak
+     - 135.94, 169.93
+     - 135.96, 169.95
+
+Every other point's current is equal to 0.01 mA (1.1 release run, ``build/eco/be/reports/feed_currents.tsv``).
+
+The clock insertion delays did not move at the two decimals of the table in Clocks and resets: ``make eco-clock-insertion`` (``scripts/clock_insertion.py``) read every least, mean and greatest register arrival of release 1.1 at every corner 0.01 to 0.24 ps later than release 1.0's. The macro clock pins' arrivals come from the flow's report of the changed database (``build/eco/be/reports/final_clocks.txt``), and the checklist's macro clock lead item passed on it.

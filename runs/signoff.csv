@@ -19,3 +19,24 @@ harbor_eq,solve_bound_ratio,0.954833
 harbor_eq,synth_cells,123253
 harbor_eq,timed_endpoints,166074
 harbor_eq,wire_length_um,9.1478e+06
+harbor_eq_eco,bench_drain_cycles_per_bit,10
+harbor_eq_eco,bench_peak_end_ns,294117
+harbor_eq_eco,bench_peak_start_ns,252256
+harbor_eq_eco,bench_revision,1
+harbor_eq_eco,bench_solve_cycles,17187
+harbor_eq_eco,bench_solver_lanes,3
+harbor_eq_eco,cell_area_um2,2.87399e+06
+harbor_eq_eco,core_area_um2,5.59633e+06
+harbor_eq_eco,die_area_um2,5.70144e+06
+harbor_eq_eco,die_aspect_ratio,1.49286
+harbor_eq_eco,excepted_endpoints,13450
+harbor_eq_eco,exceptions,14
+harbor_eq_eco,hold_slack_ns,0.047326
+harbor_eq_eco,max_delays_ns,55.5
+harbor_eq_eco,period_ns,6.45
+harbor_eq_eco,power_mw,147.953
+harbor_eq_eco,setup_slack_ns,0.145141
+harbor_eq_eco,solve_bound_ratio,0.954833
+harbor_eq_eco,synth_cells,123353
+harbor_eq_eco,timed_endpoints,166086
+harbor_eq_eco,wire_length_um,9.15338e+06
