@@ -150,6 +150,6 @@ The plan of revision 1, a packet-done interrupt and a revision field made with s
      - medium
      - The change ends with its whole sign-off run on the session's build. A clean-checkout ``make eco-signoff`` and a release mark of revision 1 are separate work.
      - The run record of revision 1.
-     - Open. The change took the session to its whole sign-off run, but that run had not ended when the work landed: 29 checks had passed and drc was open on the ``TM2.c`` tool row alone, with the fault patches and the record check still running. A first attempt had been ended by the out-of-memory killer. The clean-checkout ``make eco-signoff`` was not run.
+     - Closed by release 1.1. The change's own session ended before its whole sign-off run did. The next session ran ``make signoff`` as one command from a clean checkout of ``47e2350``: it rebuilt release 1.0 (24 of 24 files equal to its sums), built the change to the same products byte for byte, and gave SIGNOFF OPEN on the ``TM2.c`` tool row alone in 194 minutes (run record "Release 1.1: the release run").
 
 The fault patches on the new logic (set-wins, the enable ignored or stuck, the revision reading 0 or 2, the event lost or late) each fail the bench, because the mutant draw, fixed by each expression's text, seldom reaches the new logic.

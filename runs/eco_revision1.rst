@@ -420,6 +420,8 @@ drc failed only on ``rule/TM2.c`` (the chip's global TopMetal2 density), which `
 
 The checklist on the changed database and GDS (``make eco-checklist``) gave 37 passed, 8 pending (the spare pitches, listed in ``signoff/pending``) and 1 failed: the sign-off item, which reads the run's report, was missing.
 
+The whole run was made again in the next session, from a clean checkout of ``47e2350``, as part of ``make signoff`` for release 1.1 (run record "Release 1.1: the release run"). The change's products came out byte for byte as here, and the run gave SIGNOFF OPEN: 30 checks passed, the fault patches 7 of 7 among them, drc open on ``TM2.c`` alone, and the record check wrote the 21 figures that ``runs/signoff.csv`` now holds. The checklist then gave 40 passed, 8 pending and 0 failed.
+
 9. What failed on the way
 -------------------------
 

@@ -28,3 +28,4 @@ fill_bound_closing,three lanes (edce2d3 flow),signoff extraction with grounded f
 signoff_release,three lanes (5eb76ee; make signoff from a clean clone),signoff,0.145,0.00,0.048,every edge with free tracks,1 (deck; TM2.c tool row),2873993,67.5,runs/closure.rst
 flow_revision1,revision 1 (metal-only change on release 1.0's final database),eco route with the flow's extraction,0.028,0.00,0.050,44 nets rerouted up to Metal4; every other wire held,0,2873993,67.5,runs/eco_revision1.rst
 signoff_revision1,revision 1 (metal-only change on release 1.0's final database),signoff (second attempt; faults and record not ended at landing),0.145,0.00,0.047,44 nets rerouted up to Metal4; every other wire held,1 (deck; TM2.c tool row),2873993,67.5,runs/eco_revision1.rst
+signoff_release_1_1,revision 1 as release 1.1 (47e2350; make signoff from a clean clone),signoff,0.145,0.00,0.047,44 nets rerouted up to Metal4; every other wire held,1 (deck; TM2.c tool row),2873993,67.5,runs/release_1_1.rst
