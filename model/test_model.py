@@ -167,7 +167,7 @@ def second_solve(x, config):
     a = max(min((1 << 40) - 1, v * config.noise_gain // 4 ** e_h), r[0].re // 2 ** config.load_floor)
     d = r[0].re + a
     e = max(0, d.bit_length() - 15)
-    a_m = max(1, model.rs(a, e))
+    a_m = min(32767, max(1, model.rs(a, e)))
     A = [[r[i - j].round(e).limit(16) if i > j else Gaussian(model.sat(model.rs(d, e), 16))
           for j in range(i + 1)] for i in range(60)]
 

@@ -50,6 +50,7 @@ module eq_mbist (
   logic       second_q;
   logic [7:0] addr_q;
   logic [3:0] drain_q;
+  logic       cut_q;
   logic       done_q;
   logic       fail_q;
   logic       any_fail_q;
@@ -102,7 +103,9 @@ module eq_mbist (
   assign element_end = last_addr && (single_op || second_q);
   assign last_op     = element_end && (element_q == LAST_ELEMENT);
 
-  // Step through entry, both groups and exit
+  // Step through entry, both groups and exit. A low enable seen at any point from
+  // entry to the end of the drain cuts the run: BIST_EN is lowered and done is not
+  // raised, and an enable that is high again then starts a whole new run from IDLE.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q       <= IDLE;
@@ -114,7 +117,13 @@ module eq_mbist (
       addr_q        <= 8'd0;
       drain_q       <= 4'd0;
       done_q        <= 1'b0;
+      cut_q         <= 1'b0;
     end else begin
+      if (state_q == IDLE) begin
+        cut_q <= 1'b0;
+      end else if (!enable_synced && state_q != DONE && state_q != LOWER) begin
+        cut_q <= 1'b1;
+      end
       case (state_q)
         IDLE: begin
           if (enable_synced && !test_mode) begin
@@ -134,7 +143,7 @@ module eq_mbist (
           addr_q    <= 8'd0;
         end
         RUN: begin
-          if (!enable_synced || (last_op && group_q)) begin
+          if (!enable_synced || cut_q || (last_op && group_q)) begin
             state_q <= DRAIN;
             drain_q <= 4'd0;
           end else if (last_op) begin
@@ -156,7 +165,7 @@ module eq_mbist (
         DRAIN: begin
           drain_q <= drain_q + 4'd1;
           if (drain_q == DRAIN_CYCLES) begin
-            if (enable_synced) begin
+            if (enable_synced && !cut_q) begin
               state_q <= DONE;
               done_q  <= 1'b1;
             end else begin

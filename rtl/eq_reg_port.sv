@@ -12,7 +12,6 @@ module eq_reg_port (
   output logic        reg_irq,
 
   input  logic        core_clk,
-  input  logic        core_rst_n,
   input  logic        rst_n,
   input  logic        test_mode,
   output logic        access,
@@ -24,8 +23,6 @@ module eq_reg_port (
 );
 
   logic        reg_reset_n;
-  logic        core_reset_n;
-  logic        ack_reset_n;
   logic        reg_ready;
   logic        core_ready;
   logic        reg_alive;
@@ -148,22 +145,13 @@ module eq_reg_port (
     .q     (ack_synced)
   );
 
-  // Clear the acknowledge output at once in a core reset too, so that the port
-  // never shows an acknowledge for a core that is in reset. The handshake itself
-  // is cleared only through the synchronized copy.
-  eq_reset_sync u_core_reset (
-    .clk       (reg_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
-  );
-
-  assign ack_reset_n = reg_reset_n & core_reset_n;
-
+  // The acknowledge changes only on reg_clk edges. A register reset clears it at
+  // once; a core reset reaches it through core_alive, the synchronized copy of the
+  // core's out-of-reset flag, which clears it on the edge after core_alive falls.
   assign ack_rise = ack_synced & request_q & core_alive & ~ack_q;
 
-  always_ff @(posedge reg_clk or negedge ack_reset_n) begin
-    if (!ack_reset_n) begin
+  always_ff @(posedge reg_clk or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
       ack_q <= 1'b0;
     end else if (!core_alive || !ack_synced) begin
       ack_q <= 1'b0;

@@ -492,7 +492,8 @@ module eq_solver
         diagonal_word_q <= (scale_result > 24'sd32767) ? 16'sd32767 : scale_result[15:0];
       end
       if (diagonal_step_q == 3'd5) begin
-        loading_word_q  <= (scale_result < 24'sd1) ? 17'd1 : scale_result[16:0];
+        loading_word_q  <= (scale_result < 24'sd1)     ? 17'd1 :
+                           (scale_result > 24'sd32767) ? 17'd32767 : scale_result[16:0];
         diagonal_ready  <= 1'b1;
         diagonal_step_q <= '0;
       end

@@ -319,7 +319,6 @@ module harbor_eq #(
     .reg_rdata    (reg_rdata),
     .reg_irq      (reg_irq),
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .access       (access),
