@@ -72,6 +72,16 @@ if {$step eq "global"} {
     global_route -end_incremental
   }
 
+  # Repair hold once more on the final routes
+  # The last incremental route can move a clock arrival after the loop's hold repair. It made matrix bank 5's
+  # macro clock later and left its address inputs 0.03 ns short at fast, after the loop had left +0.026 ns.
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  check_placement
+  global_route -start_incremental
+  global_route -end_incremental
+
   estimate_parasitics -global_routing
   report_scenes global_route
   save_stage 7_global_route
