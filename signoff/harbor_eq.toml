@@ -11,6 +11,12 @@ synth = "build/synth/harbor_eq.v"
 def = "$layout/9_final.def"
 gds = "$layout/harbor_eq.gds"
 
+# The bench reads revision 1
+[[goal]]
+figure = "bench_revision"
+min = 1
+max = 1
+
 # SRAM macros of the kit
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -76,7 +82,7 @@ reason = "each side marks itself out of reset in a flop of its own clock, which 
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer, and core_rst_n also clears the reg_ack flop through a reset synchronizer on reg_clk"
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer; core_rst_n reaches reg_clk flops only through the core's out-of-reset flag and its two-flop synchronizer, which clears reg_ack on a reg_clk edge"
 
 [[crossing]]
 scheme = "other"
@@ -102,3 +108,45 @@ sources.VSS = [["TopMetal1", 2444.48, 488.56], ["TopMetal1", 2444.48, 1465.69], 
 [[retimed]]
 registers = ["u_solver.*"]
 reason = "synthesis keeps every register, but the rtl check's register pairing reported 3,425 solver registers (most of them slot values behind a lane clock gate and a slot clock gate in series) as different, while the equivalence proof of the same routed netlist against the RTL passes; listed so that the check compares what they feed over its random runs"
+
+# Faults on the register port, the loading and the BIST controller
+[[fault]]
+patch = "signoff/faults/reg_ack_core_reset_clear.patch"
+fails = "bench:run/test=resets,seed=3,verilator+rand+reset+2,verilator+seed+3"
+
+[[fault]]
+patch = "signoff/faults/loading_no_upper_limit.patch"
+fails = "bench:run/test=limits"
+
+[[fault]]
+patch = "signoff/faults/mbist_cut_run_done.patch"
+fails = "bench:run/test=bist"
+
+# Faults on PACKET_DONE and the revision field
+[[fault]]
+patch = "signoff/faults/packet_done_clear_wins.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "signoff/faults/packet_done_enable_ignored.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "signoff/faults/packet_done_enable_stuck.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "signoff/faults/revision_zero.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "signoff/faults/revision_other.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "signoff/faults/packet_done_event_lost.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "signoff/faults/packet_done_late.patch"
+fails = "bench:run/test=registers"
