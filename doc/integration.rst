@@ -272,7 +272,7 @@ The register figures are those of the sign-off timing (``build/signoff/timing/fu
 
 The stream ports leave you 2.6 ns of each ``core_clk`` cycle on ``s_axis_`` and 2.9 ns on ``m_axis_``, and the register port 22 ns of each ``reg_clk`` cycle, in each direction. The block counts these budgets from the mean clock arrival at its registers, so your clock tree must allow for the insertion delay above. The Liberty arcs include it at each corner.
 
-A core reset drops an output word that is on offer, so the trellis detector's input must accept a word that is withdrawn during the reset, or be reset with the block. What each reset does alone is given in the interface page.
+A core reset drops an output word that is on offer, so the trellis detector's input must accept a word that is withdrawn during the reset, or be reset with the block. A core reset also drops ``s_axis_tready`` at once, so frame sync must be reset with the block or tolerate a sample stream that stops in mid-offer. What each reset does alone is given in the interface page.
 
 Test
 ----

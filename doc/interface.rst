@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - Active low, asserted asynchronously, released through a two-flop synchronizer on ``reg_clk``.
 
-Each reset must be held low for at least 150 ns (three ``reg_clk`` cycles). That clears the reset synchronizers of both domains and both handshake synchronizers.
+Each reset must be held low for at least three ``reg_clk`` cycles, and never less than 150 ns. That clears the reset synchronizers of both domains and both handshake synchronizers. The reset minimum and every count of clock edges on this page hold for ``core_clk`` at 155 MHz and ``reg_clk`` at any frequency up to 20 MHz.
 
 A core reset alone does the following:
 
@@ -34,7 +34,7 @@ A core reset alone does the following:
 * Buffer, packet queue, estimator, solver, both tap sets and every register return to their reset values. Both tap sets become zero.
 * ``reg_irq`` falls on the second or third ``reg_clk`` edge after ``core_rst_n`` falls, because ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. It stays 0 until you enable a bit again.
 * After reset, ingress accepts and discards samples until the first sample with ``s_axis_tuser`` set. That sample starts a new packet.
-* ``reg_ack`` is held low while the core is in reset. A request that is held high through the core reset is executed once, and acknowledged, after the core leaves reset.
+* ``reg_ack`` changes only on ``reg_clk`` edges. It falls on the third ``reg_clk`` edge after ``core_rst_n`` falls, or on the fourth when the fall comes within a flop's setup time of the first edge, and it stays low until the core has left reset. Up to that edge, a transfer that the core executed before the reset can still be acknowledged, with the read data of its execution. A request that is held high through the core reset is executed once, and acknowledged, after the core leaves reset. It may also have been executed before the reset, which undoes it.
 
 A register reset alone does the following:
 
@@ -67,7 +67,7 @@ An AXI4-Stream slave on ``core_clk``. A transfer happens on a rising edge at whi
      - out
      - The block can take a sample.
 
-A packet starts at a sample with ``s_axis_tuser`` set and ends at the sample before the next one. It can also be ended by writing ``CTRL.FLUSH``, which you need for the last packet of a stream, because the equalizer cannot finish a packet before it knows where the packet ends. ``s_axis_tready`` is 0 when the packet buffer is full, when a sample with ``s_axis_tuser`` set arrives while the packet queue holds eight packets, and in reset.
+A packet starts at a sample with ``s_axis_tuser`` set and ends at the sample before the next one. It can also be ended by writing ``CTRL.FLUSH``, which you need for the last packet of a stream, because the equalizer cannot finish a packet before it knows where the packet ends. Samples after a flush and before the next packet start are accepted and discarded. ``s_axis_tready`` is 0 when the packet buffer is full, when a sample with ``s_axis_tuser`` set arrives while the packet queue holds eight packets, and in reset. A packet leaves the queue when its last output has been sent.
 
 Equalized stream (east edge)
 ----------------------------
@@ -128,14 +128,14 @@ A four-phase request and acknowledge port on ``reg_clk``. Every register is 32 b
      - out
      - Interrupt, on ``reg_clk``. 1 while any bit of ``IRQ_STATUS`` is set whose bit in ``IRQ_ENABLE`` is set, with the delay given below.
 
-The block registers ``reg_req`` on ``reg_clk`` and, on the same edge, holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` in flops of its own for the rest of the transfer. The request and the acknowledge each cross through a two-flop synchronizer. A transfer takes about four ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and about three from the fall of ``reg_req`` to the fall of ``reg_ack``. The core executes a transfer in the ``core_clk`` cycle in which it first sees the synchronized request, and a read returns the register's value in that cycle.
+The block registers ``reg_req`` on ``reg_clk`` and, on the same edge, holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` in flops of its own for the rest of the transfer. The request and the acknowledge each cross through a two-flop synchronizer. ``reg_ack`` rises on the third ``reg_clk`` edge after the edge that registers ``reg_req``, and falls on the third ``reg_clk`` edge after the edge that registers the fall of ``reg_req``. The core executes a transfer in the ``core_clk`` cycle in which it first sees the synchronized request, and a read returns the register's value in that cycle.
 
 The interrupt is formed in a ``core_clk`` flop and reaches ``reg_irq`` through a two-flop synchronizer on ``reg_clk``. When a bit of ``IRQ_STATUS`` or ``IRQ_ENABLE`` changes on a ``core_clk`` edge, the flop follows on the next ``core_clk`` edge, and ``reg_irq`` on the second or third ``reg_clk`` edge after that. The delay is the same for every bit. When you clear the last enabled bit, by a write to ``IRQ_STATUS`` or to ``IRQ_ENABLE``, ``reg_irq`` has fallen at the latest on the ``reg_clk`` edge at which ``reg_ack`` of that write rises, so an interrupt handler that returns after the acknowledge does not see the same interrupt twice.
 
 Registers
 ---------
 
-Addresses that the table does not list read as zero and ignore writes. RW fields reset to the value given, RO fields are set by the hardware, and W1C bits are cleared by writing 1.
+Addresses that the table does not list read as zero and ignore writes. Bits outside the listed fields read 0 and ignore writes. RW fields reset to the value given, RO fields are set by the hardware, and W1C bits are cleared by writing 1. A write of any value clears a field marked write clears.
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +157,13 @@ Addresses that the table does not list read as zero and ignore writes. RW fields
      - 0 ``FLUSH``
      - W
      - 0
-     - Writing 1 ends the packet that is being received, as a new packet start would. Reads as 0. It has no effect when no packet is open.
+     - Writing 1 ends the packet that is being received, as a new packet start would. A sample accepted in the cycle in which the write executes is the packet's last. Reads as 0. It has no effect when no packet is open.
    * - 0x02
      - ``STATUS``
      - 0 ``IDLE``, 1 ``SOLVER_BUSY``, 2 ``ESTIMATE_HELD``, 3 ``SHADOW_FULL``, 4 ``BUFFER_EMPTY``, 5 ``BUFFER_FULL``, 11:8 ``QUEUE_COUNT``, 15:12 ``SOLVER_LANES``, 19:16 ``REVISION``
      - RO
      - 
-     - ``IDLE`` is 1 when the buffer and the packet queue are empty and the estimator, solver and equalizer have nothing in progress. ``SOLVER_LANES`` gives the lane count of this build. ``REVISION`` reads 1. Revision 0 reads 0 there (Revisions).
+     - ``IDLE`` is 1 when the buffer and the packet queue are empty and the estimator, solver and equalizer have nothing in progress. ``SOLVER_BUSY`` is 1 from the hand-over of an estimate to its tap write, ``ESTIMATE_HELD`` from the end of a preamble until the solver takes its estimate, ``SHADOW_FULL`` from a tap write until the equalizer makes the shadow set active, ``BUFFER_EMPTY`` while the buffer holds no sample and none is being read out, and ``BUFFER_FULL`` while the buffer holds 4,096 samples and takes no more. ``SOLVER_LANES`` gives the lane count of this build. ``REVISION`` reads 1. Revision 0 reads 0 there (Revisions).
    * - 0x03
      - ``IRQ_STATUS``
      - 0 ``TAPS_READY``, 1 ``PIVOT_CLAMPED``, 2 ``ESTIMATE_DROPPED``, 3 ``BUFFER_FULL``, 4 ``PACKET_DONE``
@@ -289,7 +289,7 @@ Each accepted packet start enters the packet queue, and each packet gets exactly
 * New taps, when its preamble completed and its estimate was taken by the solver or held for it.
 * The current taps, when its preamble was cut short (the packet ended before ``PERIODS`` x 32 samples) or its estimate could not be held because one estimate was already waiting. ``ESTIMATE_DROPPED`` is set and ``DROP_COUNT`` increments.
 
-The equalizer starts a packet when the packet's tap result is known, and for new taps when they are in the shadow set. It then makes the shadow set active. The solver writes a solution to the shadow set only when the shadow set has been taken, so a solution is never lost. While a solution waits for the shadow set, the solver does not start the next solve, and the next estimate waits in the estimator. After reset both tap sets are zero, so a packet that is given the current taps before any solve gives zero outputs.
+The equalizer starts a packet when the packet's tap result is known, and for new taps when they are in the shadow set. It then makes the shadow set active. The solver writes a solution to the shadow set only when the shadow set has been taken, so a solution is never lost. While a solution waits for the shadow set, the solver does not start the next solve, and the next estimate waits in the estimator. The current taps are those of the latest earlier packet that got new taps, or zero after a core reset. After reset both tap sets are zero, so a packet that is given the current taps before any solve gives zero outputs.
 
 The solve of a packet starts at its preamble's last sample when the solver is idle. The taps are in the shadow set, and ``TAPS_READY`` set, within 10,000 ``core_clk`` cycles with eight lanes (18,000 with three, linearly between). That holds when every packet is at least as long as the bound in samples at 10 Mbit/s (the bound divided by 7.75, which is 1,300 samples at eight lanes and 2,330 at three) and ``m_axis_tready`` is high. A shorter packet can delay its successor's taps, and the successor after that can be given the current taps.
 
@@ -329,4 +329,8 @@ In functional use ``test_mode``, ``test_scan_en`` and ``test_mbist_en`` are 0. I
 Memory BIST
 ~~~~~~~~~~~
 
-Raise ``test_mbist_en`` with ``core_clk`` running at 155 MHz. The block holds its functional logic in reset, waits one idle cycle, raises every macro's ``BIST_EN`` from a register, and runs March C- on the eight matrix banks together and then on the eight buffer banks together. ``test_mbist_done`` rises within 8,000 cycles. Dropping ``test_mbist_en`` lowers ``BIST_EN``, waits one idle cycle and clears ``test_mbist_done`` and ``test_mbist_fail``. The functional logic stays in reset after BIST until the next ``core_rst_n`` pulse, because the buffer and matrix contents are lost. While ``test_mode`` is 1, ``test_mbist_en`` has no effect.
+Raise ``test_mbist_en`` with ``core_clk`` running at 155 MHz. The block holds its functional logic in reset, waits one idle cycle, raises every macro's ``BIST_EN`` from a register, and runs March C- on the eight matrix banks together and then on the eight buffer banks together. ``test_mbist_done`` rises within 8,000 cycles. Dropping ``test_mbist_en`` lowers ``BIST_EN``, waits one idle cycle and clears ``test_mbist_done`` and ``test_mbist_fail``. The functional logic stays in reset after BIST until the next ``core_rst_n`` pulse, because the buffer and matrix contents are lost. While ``test_mode`` is 1, ``test_mbist_en`` has no effect. Keep ``core_rst_n`` high from the raise of ``test_mbist_en`` until ``test_mbist_done``.
+
+A drop of ``test_mbist_en`` that lasts at least two ``core_clk`` cycles always ends a run. A shorter drop ends it if a ``core_clk`` edge samples it, and is otherwise not seen. A run that a drop ended never raises ``test_mbist_done``. If the enable is high again, ``BIST_EN`` falls for the idle cycle and a whole new run starts. ``test_mbist_done`` can still rise in the three ``core_clk`` cycles after the enable falls, when the run ends in those cycles.
+
+BIST takes hold on the third ``core_clk`` edge after the edge at which the synchronizer first samples ``test_mbist_en`` high. From that edge the functional logic, the core's side of the register port included, is in reset. A register transfer that the core executed before that edge is acknowledged, with its read data, if a ``reg_clk`` edge comes between the execution and that edge. ``reg_ack`` then rises on the second ``reg_clk`` edge after the first such edge, as in normal use, and falls on the next one. Any other transfer in flight waits as a request held through a core reset does, and is executed after the ``core_rst_n`` pulse that follows BIST.

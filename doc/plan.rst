@@ -486,18 +486,24 @@ The figures are for the slow corner with 5% derates, early and late, and with 0.
    * - Lane accumulator loop
      - 
      - One cycle.
-   * - Input ports (``s_axis_``, ``m_axis_tready``), 2.6 ns outside
+   * - Sample stream inputs (``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``), 2.6 ns outside
      - Counted from the mean clock arrival at the registers
      - 6.45 - 2.6 - 0.2 = 3.65 ns to the first register, its setup included.
-   * - Output ports (``m_axis_``, ``s_axis_tready``), 2.9 ns outside
+   * - Sample stream output (``s_axis_tready``), 2.6 ns outside
+     - Formed by gates from registers and from ``s_axis_tuser``, not taken from a last register
+     - 6.45 - 2.6 - 0.2 = 3.65 ns from a register's clock pin, and 6.45 - 2.6 - 2.6 - 0.2 = 1.05 ns through the block from ``s_axis_tuser``.
+   * - Equalized stream outputs (``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``), 2.9 ns outside
      - Counted from the mean clock arrival at the registers
      - 6.45 - 2.9 - 0.2 = 3.35 ns from the last register's clock pin.
+   * - Equalized stream input (``m_axis_tready``), 2.9 ns outside
+     - Counted from the mean clock arrival at the registers
+     - 6.45 - 2.9 - 0.2 = 3.35 ns to the first register, its setup included.
    * - Register port outputs, 22 ns outside
      - ``reg_ack``, ``reg_rdata`` and ``reg_irq`` leave ``reg_clk`` flops
      - 50 - 22 - 0.2 = 27.8 ns.
    * - Register port inputs, 22 ns outside
-     - They reach only ``core_clk`` flops and the request synchronizer
-     - A crossing, bounded to 22 + 6.45 = 28.45 ns with no hold check, because the core takes the data only after the request has passed its synchronizer.
+     - ``reg_req`` is registered on ``reg_clk``, and ``reg_we``, ``reg_addr`` and ``reg_wdata`` are held in ``reg_clk`` flops
+     - 50 - 22 - 0.2 = 27.8 ns to those flops, their setup included, and a hold check against 0 ns outside. From those flops into ``core_clk`` flops is a crossing, bounded to 6.45 ns with no hold check, because the core takes the held values only after the request has passed its synchronizer.
    * - Read data, acknowledge and ``irq`` into ``reg_clk``
      - The read data is held in ``core_clk`` flops before the acknowledge rises
      - A crossing, bounded to 6.45 ns with no hold check.
@@ -507,7 +513,7 @@ Clocking the macros early helps both SRAM checks at once. The read path gains th
 Power and IR drop
 -----------------
 
-The grid has Metal1 rails, horizontal Metal5 straps and upright TopMetal1 straps. TopMetal2 belongs to the chip. The chip's TopMetal2 straps cross the block at one quarter and three quarters of its height (y 426.5 and 1,279.5 in the core) and drop onto the block's TopMetal1 at three points each, spread at about one sixth, one half and five sixths of the width. Each rail is therefore fed at exactly six taps, with the VDD and VSS taps of each point side by side. The Metal5 straps cross every macro to reach its Metal4 supply pins and spread current east and west between the TopMetal1 straps. Each macro has two stacks of VDD pins, ``VDD!`` in the 38.8 um (256x48) or 47.0 um (256x32) nearest its signal edge and ``VDDARRAY!`` beyond, while ``VSS!`` runs its whole height. At least one Metal5 strap of each rail must therefore cross each stack.
+The grid has Metal1 rails, horizontal Metal5 straps and upright TopMetal1 straps. TopMetal2 belongs to the chip. The chip's TopMetal2 straps cross the block at one quarter and three quarters of its height (y 488.56 and 1,465.69 um in die coordinates) and drop onto the block's TopMetal1 at three points each, spread at about one sixth, one half and five sixths of the width. Each rail is therefore fed at exactly six taps, with the VDD and VSS taps of each point side by side. The Metal5 straps cross every macro to reach its Metal4 supply pins and spread current east and west between the TopMetal1 straps. Each macro has two stacks of VDD pins, ``VDD!`` in the 38.8 um (256x48) or 47.0 um (256x32) nearest its signal edge and ``VDDARRAY!`` beyond, while ``VSS!`` runs its whole height. At least one Metal5 strap of each rail must therefore cross each stack.
 
 The requirement allows 2% of 1.08 V, 21.6 mV, per rail at 1.25 times peak power, from the chip's supply to the cells. The drops of the chip's grid and of the block add, so the budget is shared.
 
