@@ -57,11 +57,13 @@ if {$step eq "global"} {
   global_route -start_incremental
   global_route -end_incremental
 
-  # Repair the nets that the antenna round rerouted, twice
+  # Repair the nets that the antenna round rerouted, three times
   # Its incremental route left one gate driving 0.28 pF in the solver's scale unit, 1.2 ns short of setup, and
   # in the next pass a register south of matrix bank 6 whose loads are north of it driving 0.38 pF round the
-  # bank (-1.40 ns), after the round before had left -0.13 ns.
-  foreach pass {1 2} {
+  # bank (-1.40 ns), after the round before had left -0.13 ns. The second pass's route has also made matrix bank
+  # 5's macro clock later and left its address inputs 0.03 ns short of hold at fast, where a hold repair alone
+  # then left an estimator gate driving a detour 1.6 ns short of setup.
+  foreach pass {1 2 3} {
     estimate_parasitics -global_routing
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
     repair_timing -setup -setup_margin 0.05
@@ -71,16 +73,6 @@ if {$step eq "global"} {
     global_route -start_incremental
     global_route -end_incremental
   }
-
-  # Repair hold once more on the final routes
-  # The last incremental route can move a clock arrival after the loop's hold repair. It made matrix bank 5's
-  # macro clock later and left its address inputs 0.03 ns short at fast, after the loop had left +0.026 ns.
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 0.1
-  detailed_placement
-  check_placement
-  global_route -start_incremental
-  global_route -end_incremental
 
   estimate_parasitics -global_routing
   report_scenes global_route
