@@ -33,6 +33,11 @@ module harbor_eq_tb;
   localparam int IRQ_PIVOT_CLAMPED = 1;
   localparam int IRQ_ESTIMATE_DROPPED = 2;
   localparam int IRQ_BUFFER_FULL = 3;
+  localparam int IRQ_PACKET_DONE = 4;
+  localparam logic [31:0] IRQ_BITS = 32'h1F;
+
+  // Revision field of STATUS
+  localparam int REVISION = 1;
 
   // Block sizes from the specification
   localparam real RESET_NS = 150.0;
@@ -197,6 +202,11 @@ module harbor_eq_tb;
   // Register values that the bench has written since the last core reset
   int periods_now = 8;
 
+  // Last packet counted and last clear of PACKET_DONE, from the request to the acknowledge
+  real done_event_ns = -1.0;
+  real done_clear_request_ns = 0.0;
+  real done_clear_ns = 0.0;
+
   // Segment bookkeeping, restarted at every core reset and case start
   int seg_packets = 0;
   bit seg_open = 1'b0;
@@ -234,6 +244,9 @@ module harbor_eq_tb;
 
   // Interrupt edges
   bit irq_watch = 1'b0;
+  bit irq_at_ack = 1'b0;
+  bit irq_high_check = 1'b0;
+  bit irq_dropped = 1'b0;
   int irq_count = 0;
   longint irq_cycle [MAX_PACKETS];
   real irq_ns [MAX_PACKETS];
@@ -247,6 +260,9 @@ module harbor_eq_tb;
   int src_step = 4;
   int src_period = 31;
   int src_index = 0;
+  int held_off_samples = 0;
+  int held_off_cycles = 0;
+  bit held_off_counted = 1'b0;
 
   // Sink state
   int sink_mode = SINK_READY;
@@ -411,6 +427,9 @@ module harbor_eq_tb;
     drops_seen = 0;
     ambiguous = 0;
     irq_count = 0;
+    held_off_samples = 0;
+    held_off_cycles = 0;
+    held_off_counted = 1'b0;
     for (int p = 0; p < MAX_PACKETS; p++) begin
       acc_len[p] = 0;
       pkt_closed[p] = 1'b0;
@@ -475,6 +494,7 @@ module harbor_eq_tb;
   function automatic void end_packet();
     int p;
     p = mon_packet;
+    done_event_ns = $realtime;
     if (mon_mode == MODE_ALT) begin
       if (own_match && current_match)
         ambiguous++;
@@ -598,6 +618,18 @@ module harbor_eq_tb;
     end
   end
 
+  // Count the samples that s_axis_tready held off, each once however long it waited
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && !s_axis_tready)
+      held_off_cycles++;
+    if (s_axis_tvalid && !s_axis_tready && !held_off_counted) begin
+      held_off_samples++;
+      held_off_counted = 1'b1;
+    end
+    if (s_axis_tvalid && s_axis_tready)
+      held_off_counted = 1'b0;
+  end
+
   // Take and check outputs
   logic out_stalled = 1'b0;
   logic [32:0] out_held = '0;
@@ -656,16 +688,41 @@ module harbor_eq_tb;
   always @(negedge core_rst_n) begin
     segment_start();
     periods_now = 8;
+    done_event_ns = -1.0;
+    done_clear_request_ns = $realtime;
+    done_clear_ns = $realtime;
     src_hold_tuser = 1'b1;
     hold_reported = 1'b0;
   end
 
-  // Check the acknowledge in and after the resets
+  // Check the acknowledge in and after the resets. A core reset reaches reg_ack through a synchronizer,
+  // which clears it on the third reg_clk edge after core_rst_n falls, or on the fourth when the fall is
+  // close to the first. The edge counts below are taken before each edge, where reg_ack still shows the
+  // value of the edge before.
+  int core_fall_edges = 0;
+  int core_rise_edges = 0;
+  real ack_rise_ns = 0.0;
+
+  always @(negedge core_rst_n)
+    core_fall_edges = 0;
+
+  always @(posedge core_rst_n)
+    core_rise_edges = 0;
+
+  always @(posedge reg_ack)
+    ack_rise_ns = $realtime;
+
   always @(posedge reg_clk) begin
     if (!reg_rst_n)
       reg_reset_seen = 1'b1;
-    if (reg_reset_seen && core_reset_seen && (!reg_rst_n || !core_rst_n) && reg_ack)
-      fail(pick(reg_rst_n, "reg_ack is 1 in core reset", "reg_ack is 1 in register reset"));
+    if (reg_reset_seen && core_reset_seen && !reg_rst_n && reg_ack)
+      fail("reg_ack is 1 in register reset");
+    if (reg_reset_seen && core_reset_seen && reg_ack && core_fall_edges >= 4 && (!core_rst_n || core_rise_edges < 2))
+      fail($sformatf("reg_ack is 1 after reg_clk edge %0d of a core reset, before the core has left it", core_fall_edges));
+    if (core_fall_edges < 1000)
+      core_fall_edges++;
+    if (core_rst_n && core_rise_edges < 1000)
+      core_rise_edges++;
   end
 
   always @(negedge reg_rst_n) begin
@@ -707,6 +764,10 @@ module harbor_eq_tb;
     reg_wdata = wdata;
     reg_req = 1'b1;
     req_rise_ns = $realtime;
+    if (write && addr == ADDR_IRQ_STATUS && wdata[IRQ_PACKET_DONE]) begin
+      done_clear_request_ns = $realtime;
+      done_clear_ns = 1.0e12;
+    end
     for (int n = 0; ; n++) begin
       @(posedge reg_clk);
       if (!reg_rst_n)
@@ -725,6 +786,9 @@ module harbor_eq_tb;
     acked = 1'b1;
     ack_ns = $realtime;
     rdata = reg_rdata;
+    irq_at_ack = reg_irq;
+    if (write && addr == ADDR_IRQ_STATUS && wdata[IRQ_PACKET_DONE])
+      done_clear_ns = $realtime;
     #(DRIVE_NS);
     if (reg_rst_n)
       reg_req = 1'b0;
@@ -786,6 +850,7 @@ module harbor_eq_tb;
   endtask
 
   real reset_asserted_ns = 0.0;
+  real reset_released_ns = 0.0;
   task automatic pulse_reset(bit core, bit regs, real length_ns);
     avoid_edges();
     reset_asserted_ns = $realtime;
@@ -795,6 +860,7 @@ module harbor_eq_tb;
       reg_rst_n = 1'b0;
     #(length_ns);
     avoid_edges();
+    reset_released_ns = $realtime;
     if (core)
       core_rst_n = 1'b1;
     if (regs)
@@ -884,6 +950,20 @@ module harbor_eq_tb;
       if (!data[IRQ_ESTIMATE_DROPPED])
         fail("ESTIMATE_DROPPED is not set after a packet used the current taps");
     end
+    check_done();
+  endtask
+
+  // Compare PACKET_DONE with the packets counted since its last clear, unless a count met that clear
+  task automatic check_done();
+    logic [31:0] data;
+    bit expected;
+    if (done_event_ns >= done_clear_request_ns && done_event_ns <= done_clear_ns)
+      return;
+    expected = done_event_ns > done_clear_ns;
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data[IRQ_PACKET_DONE] !== expected)
+      fail($sformatf("PACKET_DONE is %0d, expected %0d: last packet counted at %0.1f ns, last clear acknowledged at %0.1f ns",
+                     data[IRQ_PACKET_DONE], expected, done_event_ns, done_clear_ns));
   endtask
 
   // Wait for the block to go idle with an empty buffer and queue
@@ -971,8 +1051,8 @@ module harbor_eq_tb;
     wait_core(200);
     note($sformatf("case %s: %0d packets and %0d outputs checked", case_name, mon_packet, mon_outputs));
 
-    // Solve time of each packet, from its preamble's last sample to the interrupt. A packet whose preamble
-    // ends before the previous solve's interrupt waits for the solver, and the bound does not cover it.
+    // Solve time of each packet that got its own taps, from its preamble's last sample to the interrupt.
+    // The bound covers every such packet, also one whose estimate waited for the previous solve.
     own = 0;
     worst = 0;
     worst_packet = -1;
@@ -994,7 +1074,7 @@ module harbor_eq_tb;
         fail($sformatf("packet %0d: SOLVE_CYCLES %0d against %0d cycles seen at the ports", p, solve_register[own], solve_time));
       if (queued)
         waiting++;
-      else if (solve_time > worst) begin
+      if (solve_time > worst) begin
         worst = solve_time;
         worst_packet = p;
       end
@@ -1003,13 +1083,18 @@ module harbor_eq_tb;
     if (own != irq_count)
       fail($sformatf("%0d TAPS_READY interrupts for %0d solved packets", irq_count, own));
     if (waiting > 0)
-      note($sformatf("%0d packets waited for the solver and are left out of the solve time", waiting));
-    if (lanes >= 8 && waiting > 0)
-      fail("a packet waited for the solver at eight lanes");
+      note($sformatf("%0d of %0d solved packets waited for the solver", waiting, own));
     $display("FIGURE solve_cycles %0d", worst);
     bound = 18000 - 1600 * ((lanes < 3 ? 3 : lanes > 8 ? 8 : lanes) - 3);
     if (worst > bound)
       fail($sformatf("solve of packet %0d takes %0d cycles, the bound at %0d lanes is %0d", worst_packet, worst, lanes, bound));
+
+    // Packets given the current taps, and source samples held off by s_axis_tready
+    reg_read(ADDR_DROP_COUNT, data);
+    note($sformatf("%0d packets used the current taps, DROP_COUNT %0d", drops_seen, data[15:0]));
+    note($sformatf("%0d source samples held off, for %0d cycles in all", held_off_samples, held_off_cycles));
+    $display("FIGURE current_taps_packets %0d", drops_seen);
+    $display("FIGURE held_off_samples %0d", held_off_samples);
 
     // Drain rate, over the outputs of each packet that follow its end
     drain = 0.0;
@@ -1117,7 +1202,7 @@ module harbor_eq_tb;
         ADDR_PREAMBLE, ADDR_LOAD_FLOOR: mask = 32'h0000_000F;
         ADDR_NOISE_GAIN: mask = 32'h00FF_FFFF;
         ADDR_OUT_SHIFT: mask = 32'h0000_003F;
-        ADDR_IRQ_ENABLE: mask = 32'h0000_000F;
+        ADDR_IRQ_ENABLE: mask = IRQ_BITS;
         default: mask = 32'h0000_FFFF;
       endcase
       reg_expect(cfg_mem[i][39:32], mask, cfg_mem[i][31:0], what);
@@ -1131,25 +1216,27 @@ module harbor_eq_tb;
     reg_expect(ADDR_NOISE_GAIN, 32'h00FF_FFFF, 32'd0, what);
     reg_expect(ADDR_LOAD_FLOOR, 32'h0000_000F, 32'd10, what);
     reg_expect(ADDR_OUT_SHIFT, 32'h0000_003F, 32'd0, what);
-    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_000F, 32'd0, what);
-    reg_expect(ADDR_IRQ_STATUS, 32'h0000_000F, 32'd0, what);
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_BITS, 32'd0, what);
+    reg_expect(ADDR_IRQ_STATUS, IRQ_BITS, 32'd0, what);
+    reg_expect(ADDR_STATUS, 32'h000F_0000, 32'(REVISION) << 16, what);
     reg_expect(ADDR_PACKET_COUNT, 32'h0000_FFFF, 32'd0, what);
     reg_expect(ADDR_DROP_COUNT, 32'h0000_FFFF, 32'd0, what);
     for (int n = 0; n < 32; n += 7)
       reg_expect(ADDR_SEQUENCE + 8'(n), 32'h0000_FFFF, 32'd0, what);
   endtask
 
-  // Read ID in the first register cycle after a reset has ended
-  task automatic first_access(string what);
+  // Read ID, or another register under a mask, in the first register cycle after a reset has ended
+  task automatic first_access(string what, logic [7:0] addr = ADDR_ID, logic [31:0] mask = 32'hFFFF_FFFF,
+                              logic [31:0] value = ID_VALUE);
     logic [31:0] data;
     bit acked;
-    reg_access(1'b0, ADDR_ID, 32'd0, data, acked, 1, 200);
+    reg_access(1'b0, addr, 32'd0, data, acked, 1, 200);
     if (!acked)
       fail($sformatf("%s: the first access was not acknowledged", what));
-    else if (data !== ID_VALUE)
-      fail($sformatf("%s: the first access read ID as %h", what, data));
+    else if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: the first access read address %h as %h, expected %h under mask %h", what, addr, data, value, mask));
     else
-      note($sformatf("%s: first access read ID, requested at %0.1f ns", what, req_rise_ns));
+      note($sformatf("%s: first access read address %h, requested at %0.1f ns", what, addr, req_rise_ns));
   endtask
 
   // Wait for a packet's preamble end and then a random share of a solve
@@ -1166,17 +1253,17 @@ module harbor_eq_tb;
     // Reset both domains from a random state
     wait_core(12);
     pulse_reset(1'b1, 1'b1, RESET_NS);
-    first_access("both resets from a random state");
+    first_access("both resets from a random state", ADDR_STATUS, 32'h000F_0000, 32'(REVISION) << 16);
     expect_reset_registers("after the first reset");
+    packet_done_phases();
 
-    // Register reset alone while a packet is solved
+    // Register reset alone while a packet is solved, with PACKET_DONE set and enabled
     load_case("plain");
     configure_case();
     start_case(case_mode(sink_mode == SINK_READY));
     wait_in_solve(0, 3000);
     note("register reset alone in traffic");
-    pulse_reset(1'b0, 1'b1, RESET_NS);
-    first_access("register reset alone");
+    register_reset_done("register reset alone");
     expect_case_registers("after a register reset");
 
     // Core reset alone while outputs flow and the next packet is solved
@@ -1185,14 +1272,30 @@ module harbor_eq_tb;
     while (mon_outputs == 0)
       @(posedge core_clk);
     note($sformatf("core reset alone in traffic after %0d outputs", mon_outputs));
-    pulse_reset(1'b1, 1'b0, RESET_NS);
+    if (!reg_irq)
+      fail("reg_irq is 0 with PACKET_DONE set and enabled before the core reset");
+    fork
+      pulse_reset(1'b1, 1'b0, RESET_NS);
+      begin
+        bit levels [8];
+        wait (!core_rst_n);
+        irq_after_edges(3, levels);
+        if (!levels[0] || levels[2])
+          fail($sformatf("reg_irq is %0d %0d %0d after the first three reg_clk edges of the core reset; it falls on the second or third",
+                         levels[0], levels[1], levels[2]));
+      end
+    join
     first_access("core reset alone");
     wait_core(300);
     src_run = 1'b0;
     note($sformatf("%0d samples discarded after the core reset", seg_discarded));
     expect_reset_registers("after a core reset");
+    if (reg_irq)
+      fail("reg_irq is 1 after a core reset");
+    register_reset_count();
 
     // Traffic again, and both resets while it flows
+    load_case("plain");
     configure_case();
     start_case(case_mode(sink_mode == SINK_READY));
     while (mon_packet < 1)
@@ -1207,6 +1310,7 @@ module harbor_eq_tb;
     run_case("plain", 80000);
     expect_idle("after the resets in traffic");
 
+    sweep_port_resets();
     sweep_transfer_resets();
     scan_reset();
   endtask
@@ -1279,6 +1383,10 @@ module harbor_eq_tb;
     bit regs;
     real reset_ns;
     real trial_ack_ns;
+    real trial_rise_ns;
+    real release_ns;
+    bit executed_before;
+    bit run_again;
     string what;
     core = kind != 1;
     regs = kind != 0;
@@ -1297,6 +1405,8 @@ module harbor_eq_tb;
     join
     reset_ns = reset_asserted_ns;
     trial_ack_ns = ack_ns;
+    trial_rise_ns = ack_rise_ns;
+    release_ns = reset_released_ns;
     reg_access(1'b0, ADDR_PREAMBLE, 32'd0, after, after_acked, 1, 100);
     if (!after_acked) begin
       fail({what, ": the next access was not acknowledged"});
@@ -1304,16 +1414,26 @@ module harbor_eq_tb;
     end
     after &= 32'hF;
     data &= 32'hF;
-    if (acked && trial_ack_ns > reset_ns && trial_ack_ns < reset_ns + RESET_NS)
+    if (kind != 0 && acked && trial_ack_ns > reset_ns && trial_ack_ns < reset_ns + RESET_NS)
       fail({what, ": acknowledged in reset"});
+
+    // An acknowledge that rises up to the fourth reg_clk edge of a core reset alone belongs to a transfer
+    // that the core executed before the reset
+    executed_before = acked && (trial_ack_ns < reset_ns || (kind == 0 && trial_rise_ns < reset_ns + 4.0 * reg_period));
+
+    // Such a write can run again after the reset, as a request held through it, when the bench dropped
+    // reg_req less than a reg_clk cycle before the core left reset, because the request is still
+    // registered then
+    run_again = write && acked && trial_ack_ns + DRIVE_NS > release_ns - reg_period;
 
     // Judge the outcome against the rules of the interface
     if (kind == 0) begin
       if (!acked)
         fail({what, ": the request held through the core reset was not executed"});
-      else if (trial_ack_ns < reset_ns) begin
-        if (after != 8)
-          fail($sformatf("%s: PREAMBLE is %0d, the reset value is 8", what, after));
+      else if (executed_before) begin
+        if (after != 8 && !(run_again && after == new_value))
+          fail($sformatf("%s: PREAMBLE is %0d, the reset value is 8%s", what, after,
+                         pick(run_again, $sformatf(", or %0d when the write runs again", new_value), "")));
         if (!write && data != old_value)
           fail($sformatf("%s: read %0d before the reset, expected %0d", what, data, old_value));
       end else begin
@@ -1357,6 +1477,149 @@ module harbor_eq_tb;
       end
     end
     note($sformatf("%0d reset trials across register transfers", trials));
+  endtask
+
+  // Watch the register port in core resets alone. reg_ack and reg_rdata change only at reg_clk edges,
+  // and reg_rdata only at the edge at which reg_ack rises. A change up to PORT_SETTLE_NS after an edge
+  // counts as one at the edge, to allow for cell delays in a netlist simulation.
+  localparam real PORT_SETTLE_NS = 2.0;
+  bit port_watch = 1'b0;
+  string port_trial = "";
+  int port_failures = 0;
+  int port_rises = 0;
+  logic [31:0] port_rise_value = '0;
+  logic port_ack_before = 1'b0;
+  logic [31:0] port_rdata_before = '0;
+
+  function automatic void port_fail(string message);
+    port_failures++;
+    fail({port_trial, ": ", message});
+  endfunction
+
+  always @(reg_ack or reg_rdata)
+    if (port_watch && $realtime - last_reg_edge_ns > PORT_SETTLE_NS)
+      port_fail($sformatf("reg_ack %0d and reg_rdata %h changed %0.2f ns after a reg_clk edge",
+                          reg_ack, reg_rdata, $realtime - last_reg_edge_ns));
+
+  always @(posedge reg_clk) begin
+    #(PORT_SETTLE_NS + 0.5);
+    if (port_watch) begin
+      if (reg_ack && !port_ack_before) begin
+        port_rises++;
+        port_rise_value = reg_rdata;
+      end else if (reg_rdata !== port_rdata_before) begin
+        port_fail($sformatf("reg_rdata changed from %h to %h at a reg_clk edge at which reg_ack did not rise",
+                            port_rdata_before, reg_rdata));
+      end
+    end
+    port_ack_before = reg_ack;
+    port_rdata_before = reg_rdata;
+  end
+
+  // Read PREAMBLE after a write of 5 over a held read of 8, with a core reset offset_ns after the
+  // edge that registers the request
+  task automatic port_read_trial(real offset_ns);
+    logic [31:0] data;
+    bit acked;
+    port_trial = $sformatf("core reset %0.1f ns after the edge that registers a read", offset_ns);
+    reg_read(ADDR_PREAMBLE, data);
+    if (data[3:0] != 4'd8)
+      port_fail($sformatf("PREAMBLE reads %0d before the trial, expected 8", data[3:0]));
+    reg_write(ADDR_PREAMBLE, 32'd5);
+    port_rises = 0;
+    port_watch = 1'b1;
+    fork
+      reg_access(1'b0, ADDR_PREAMBLE, 32'd0, data, acked, 1, 100);
+      begin
+        repeat (2) @(posedge reg_clk);
+        #(offset_ns);
+        pulse_reset(1'b1, 1'b0, RESET_NS);
+      end
+    join
+    repeat (2) @(posedge reg_clk);
+    port_watch = 1'b0;
+    if (!acked)
+      port_fail("the read was not acknowledged");
+    else if (port_rises != 1)
+      port_fail($sformatf("reg_ack rose %0d times for one read", port_rises));
+    else if (port_rise_value != 32'd5 && port_rise_value != 32'd8)
+      port_fail($sformatf("reg_rdata is %h when reg_ack rises, expected 5 before the reset or 8 after it", port_rise_value));
+  endtask
+
+  // Hold an acknowledged read of 5 and pull core_rst_n low offset_ns after a reg_clk edge. The request
+  // stays high, so it runs again after the reset and returns 8.
+  task automatic port_ack_trial(real offset_ns, int extra_edges);
+    int waited;
+    port_trial = $sformatf("core reset %0.1f ns after a reg_clk edge with reg_ack high", offset_ns);
+    reg_write(ADDR_PREAMBLE, 32'd5);
+    @(posedge reg_clk);
+    #(DRIVE_NS);
+    reg_we = 1'b0;
+    reg_addr = ADDR_PREAMBLE;
+    reg_req = 1'b1;
+    port_rises = 0;
+    port_watch = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #(PORT_SETTLE_NS + 1.0);
+      waited++;
+    end while (!reg_ack && waited < 40);
+    if (!reg_ack || port_rise_value != 32'd5)
+      port_fail($sformatf("the read before the reset gave reg_ack %0d and reg_rdata %h", reg_ack, port_rise_value));
+    repeat (extra_edges + 1) @(posedge reg_clk);
+    #(offset_ns);
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+
+    // Wait for the fall in the reset and the acknowledge of the request run again after it
+    waited = 0;
+    while (reg_ack && waited < 10) begin
+      @(posedge reg_clk);
+      #(PORT_SETTLE_NS + 1.0);
+      waited++;
+    end
+    if (reg_ack)
+      port_fail("reg_ack did not fall in the core reset");
+    waited = 0;
+    while (!reg_ack && waited < 40) begin
+      @(posedge reg_clk);
+      #(PORT_SETTLE_NS + 1.0);
+      waited++;
+    end
+    if (!reg_ack)
+      port_fail("the request held through the core reset was not acknowledged after it");
+    else if (port_rises != 2 || port_rise_value != 32'd8)
+      port_fail($sformatf("reg_ack rose %0d times, last with reg_rdata %h; expected a second acknowledge of 8",
+                          port_rises, port_rise_value));
+    #(DRIVE_NS);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < 20) begin
+      @(posedge reg_clk);
+      #(PORT_SETTLE_NS + 1.0);
+      waited++;
+    end
+    port_watch = 1'b0;
+    if (reg_ack)
+      port_fail("reg_ack stays high after the request fell");
+  endtask
+
+  task automatic sweep_port_resets();
+    int trials;
+    trials = 0;
+    port_failures = 0;
+    note("core resets alone across register reads and acknowledges");
+    reg_write(ADDR_PREAMBLE, 32'd8);
+    for (real offset = 10.0; offset < 175.0; offset += 7.3) begin
+      port_read_trial(offset);
+      trials++;
+    end
+    for (int n = 0; n < 4; n++) begin
+      port_ack_trial(3.0 + 13.7 * n, n % 2);
+      trials++;
+    end
+    port_trial = "";
+    note($sformatf("%0d register port trials in core resets, %0d failures", trials, port_failures));
   endtask
 
   // Check that BIST holds both streams
@@ -1472,6 +1735,88 @@ module harbor_eq_tb;
     first_access($sformatf("core reset after the blocked %s run", group));
   endtask
 
+  // Drop test_mbist_en in a run and raise it again. A drop that a core_clk edge samples ends the run and
+  // a whole new run follows, which is March C- on 256 words in each of two groups, so done cannot rise
+  // within 5,000 cycles of the enable coming back. A drop between two edges is not seen, and the first
+  // run ends at its usual cycle. A length of 0 cycles below is such a drop, 2 ns long.
+  localparam int BIST_WHOLE_RUN = 5000;
+  task automatic bist_drop_trial(int drop_at, int drop_cycles);
+    int since_raise;
+    int since_back;
+    string what;
+    what = $sformatf("test_mbist_en low for %s at cycle %0d of BIST",
+                     drop_cycles == 0 ? "2 ns between edges" : $sformatf("%0d cycle%s", drop_cycles, pick(drop_cycles > 1, "s", "")),
+                     drop_at);
+    @(posedge core_clk);
+    #(DRIVE_NS);
+    test_mbist_en = 1'b1;
+    bist_active = 1'b1;
+    since_raise = 0;
+    while (since_raise < drop_at) begin
+      @(posedge core_clk);
+      since_raise++;
+      bist_hold_check = since_raise >= 8;
+      if (test_mbist_done || test_mbist_fail)
+        fail($sformatf("%s: BIST result %0d cycles after entry", what, since_raise));
+    end
+
+    // Drop the enable and raise it again
+    #(DRIVE_NS);
+    test_mbist_en = 1'b0;
+    if (drop_cycles == 0)
+      #2.0;
+    repeat (drop_cycles) @(posedge core_clk);
+    since_raise += drop_cycles;
+    if (drop_cycles > 0)
+      #(DRIVE_NS);
+    test_mbist_en = 1'b1;
+    since_back = 0;
+    while (!test_mbist_done && since_back < BIST_CYCLES + 16) begin
+      @(posedge core_clk);
+      since_raise++;
+      since_back++;
+      if (test_mbist_fail && !test_mbist_done)
+        fail($sformatf("%s: test_mbist_fail before test_mbist_done", what));
+    end
+
+    // Judge the time of done against a new run, or against the first run for a drop that no edge sampled
+    if (!test_mbist_done)
+      fail($sformatf("%s: test_mbist_done is not set %0d cycles after the enable came back", what, since_back));
+    else if (drop_cycles > 0 && since_back < BIST_WHOLE_RUN)
+      fail($sformatf("%s: test_mbist_done rose %0d cycles after the enable came back, before a whole run",
+                     what, since_back));
+    else if (drop_cycles == 0 && (since_raise > bist_run_cycles + 3 || since_raise < bist_run_cycles - 3))
+      fail($sformatf("%s: test_mbist_done rose %0d cycles after entry, a whole run takes %0d",
+                     what, since_raise, bist_run_cycles));
+    else
+      note($sformatf("%s: done %0d cycles after the enable came back, %0d after entry", what, since_back, since_raise));
+    if (test_mbist_done && test_mbist_fail)
+      fail($sformatf("%s: BIST reports a miscompare", what));
+
+    // Leave BIST
+    wait_core(16);
+    if (!test_mbist_done || test_mbist_fail)
+      fail($sformatf("%s: BIST result not held while test_mbist_en is 1", what));
+    #(DRIVE_NS);
+    test_mbist_en = 1'b0;
+    wait_core(16);
+    if (test_mbist_done || test_mbist_fail)
+      fail($sformatf("%s: BIST result not cleared 16 cycles after test_mbist_en fell", what));
+    bist_hold_check = 1'b0;
+  endtask
+
+  task automatic sweep_bist_drops();
+    int points [7];
+    int lengths [7];
+    points = '{985, 985, 985, 300, bist_run_cycles / 2 + 100, 4000, 985};
+    lengths = '{1, 2, 3, 2, 1, 3, 0};
+    foreach (points[n])
+      bist_drop_trial(points[n], lengths[n]);
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    bist_active = 1'b0;
+    first_access("core reset after the cut BIST runs");
+  endtask
+
   // BIST: entry in traffic, an aborted run, a full run and traffic after it
   task automatic run_bist();
     int waited;
@@ -1481,6 +1826,7 @@ module harbor_eq_tb;
     configure_case();
     bist_in_traffic(1'b0);
     bist_in_traffic(1'b1);
+    sweep_bist_drops();
 
     // BIST stays off while test_mode is 1
     #(DRIVE_NS);
@@ -1548,6 +1894,45 @@ module harbor_eq_tb;
     expect_idle("after the edge case");
   endtask
 
+  // One packet of 96 zero samples but one unit sample, at three preamble periods, ended by a flush. Its
+  // loading makes every diagonal element 32,767 and a_m 32,767 too, so no pivot is clamped. The taps
+  // are zero, so every output is zero.
+  task automatic loading_limit(int unit_sample, logic [31:0] gain, logic [15:0] sequence_0, logic [7:0] exponent);
+    string what;
+    what = $sformatf("loading at the diagonal limit, NOISE_GAIN %0d", gain);
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+
+    // Build the packet
+    zero_case_begin();
+    case_name = "loading limit";
+    for (int i = 0; i < 96; i++)
+      in_mem[i] = {1'b1, i == 0, 24'(i == unit_sample)};
+    in_count = 96;
+    for (int k = 0; k < 48; k++)
+      out_mem[k] = {1'b1, k == 0, 32'd0};
+    out_count = 48;
+    pkt_mem[0] = {1'b1, 1'b1, 16'd96};
+    pkt_count = 1;
+
+    // Configure and send it
+    reg_write(ADDR_PREAMBLE, 32'd3);
+    reg_write(ADDR_LOAD_FLOOR, 32'd10);
+    reg_write(ADDR_NOISE_GAIN, gain);
+    reg_write(ADDR_SEQUENCE, 32'(sequence_0));
+    start_case(MODE_CASE);
+    finish_case(40000);
+    note($sformatf("%s: %0d outputs checked", what, mon_outputs));
+    check_counters();
+
+    // The outputs follow the tap write, so the solve and its clamp count are complete
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_TAPS_READY, 32'd1 << IRQ_TAPS_READY, {what, ": TAPS_READY"});
+    reg_expect(ADDR_CLAMP_COUNT, 32'h0000_FFFF, 32'd0, {what, ": CLAMP_COUNT"});
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_PIVOT_CLAMPED, 32'd0, {what, ": PIVOT_CLAMPED"});
+    reg_expect(ADDR_TAP_EXPONENT, 32'h0000_00FF, 32'(exponent), {what, ": TAP_EXPONENT"});
+    expect_idle({"after the ", what});
+  endtask
+
   // Limits: pivots that need a shift, a factor that breaks down, and the largest noise loading
   task automatic run_limits();
     arm_watchdog(2.0e6);
@@ -1573,6 +1958,10 @@ module harbor_eq_tb;
     reg_expect(ADDR_CLAMP_COUNT, 32'h0000_FFFF, 32'd0, "CLAMP_COUNT after the loading case");
     reg_expect(ADDR_TAP_EXPONENT, 32'h0000_00FF, 32'h0000_00E6, "TAP_EXPONENT after the loading case");
     expect_idle("after the loading case");
+
+    // Loading that fills the diagonal: a zero estimate, then one with a single unit tap
+    loading_limit(64, 32'd65535, 16'd0, 8'hFF);
+    loading_limit(32, 32'd131070, 16'd1, 8'hFE);
   endtask
 
   // Short packets: cut-short and back-to-back, with the output ready high and then random
@@ -1901,14 +2290,338 @@ module harbor_eq_tb;
       note("a flush and a packet start in one cycle: the start wins");
   endtask
 
+  // Raise the output ready for one core cycle. The stalled sink lowers it again at the next edge.
+  task automatic release_output();
+    #(DRIVE_NS);
+    if (!m_axis_tvalid)
+      fail("no output waits at the port when the bench lets it go");
+    m_axis_tready = 1'b1;
+    @(posedge core_clk);
+  endtask
+
+  // Send a packet of two samples and end it by a flush, so that its one output waits at the port
+  task automatic pend_output();
+    int waited;
+    zero_case_add(2);
+    send_manual(2);
+    reg_write(ADDR_CTRL, 32'd1);
+    close_packet();
+    waited = 0;
+    while (!m_axis_tvalid && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!m_axis_tvalid)
+      fail("the output of a flushed packet of two samples did not arrive");
+  endtask
+
+  task automatic manual_start();
+    zero_case_begin();
+    src_manual = 1'b1;
+    sink_mode = SINK_STALL;
+    start_case(MODE_CASE);
+    src_run = 1'b0;
+  endtask
+
+  task automatic manual_finish();
+    sink_mode = SINK_READY;
+    src_manual = 1'b0;
+    finish_case(20000);
+  endtask
+
+  // Fail when reg_irq is low at a reg_clk edge while the check is on
+  always @(posedge reg_clk)
+    if (irq_high_check && reg_rst_n && !reg_irq)
+      irq_dropped = 1'b1;
+
+  // Count the reg_clk edges from a core edge to the rise of reg_irq
+  task automatic irq_rise_edges(real from_ns, output int edges);
+    real edge_ns;
+    edges = 0;
+    for (int n = 0; n < 12; n++) begin
+      @(posedge reg_clk);
+      edge_ns = $realtime;
+      #0.1;
+      if (edge_ns > from_ns)
+        edges++;
+      if (reg_irq)
+        return;
+    end
+    edges = -1;
+  endtask
+
+  function automatic void check_rise(int edges);
+    if (edges < 0)
+      fail("reg_irq did not rise within 12 reg_clk edges of PACKET_DONE with its enable");
+    else if (edges < 2 || edges > 3)
+      fail($sformatf("reg_irq rose on reg_clk edge %0d after the interrupt flop took PACKET_DONE, expected the second or third", edges));
+  endfunction
+
+  // Sample reg_irq just after each of the next reg_clk edges
+  task automatic irq_after_edges(int count, output bit levels [8]);
+    for (int n = 0; n < count; n++) begin
+      @(posedge reg_clk);
+      #0.1;
+      levels[n] = reg_irq;
+    end
+  endtask
+
+  // Meet a register access with the count of a packet, whose output goes in the core cycle chosen by offset:
+  // a read or a clear of PACKET_DONE, or a read or a clear of PACKET_COUNT
+  task automatic done_trial(int kind, int offset, output logic [31:0] result, output bit done_after);
+    logic [31:0] data;
+    logic [31:0] wdata;
+    logic [7:0] addr;
+    bit write;
+    bit acked;
+    int edges;
+    addr = kind < 2 ? ADDR_IRQ_STATUS : ADDR_PACKET_COUNT;
+    wdata = kind < 2 ? 32'd1 << IRQ_PACKET_DONE : 32'd0;
+    write = kind % 2 == 1;
+    pend_output();
+    if (kind >= 2)
+      reg_write(ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE);
+    align_trial(addr, wdata, 3.0 * reg_period + DRIVE_NS, edges);
+    edges = edges + offset;
+    fork
+      reg_access(write, addr, wdata, data, acked, 3, 100);
+      begin
+        repeat (edges - 1) @(posedge core_clk);
+        release_output();
+      end
+    join
+    if (write)
+      reg_read(addr, data);
+    result = kind < 2 ? 32'(data[IRQ_PACKET_DONE]) : data;
+    reg_read(ADDR_IRQ_STATUS, data);
+    done_after = data[IRQ_PACKET_DONE];
+  endtask
+
+  // PACKET_DONE and PACKET_COUNT against reads and clears in each core cycle around the count
+  task automatic sweep_done_meetings(output int meeting);
+    localparam int FIRST = -6;
+    localparam int LAST = 4;
+    localparam int SPREAD = LAST - FIRST + 1;
+    logic [31:0] result [4][SPREAD];
+    bit done_after [4][SPREAD];
+    int seen_before;
+    string pattern;
+    string names [4];
+    names = '{"read of PACKET_DONE", "clear of PACKET_DONE", "read of PACKET_COUNT", "clear of PACKET_COUNT"};
+    note("PACKET_DONE and PACKET_COUNT met by reads and clears in each cycle around a count");
+    for (int d = FIRST; d <= LAST; d++)
+      for (int kind = 0; kind < 4; kind++)
+        done_trial(kind, d, result[kind][d - FIRST], done_after[kind][d - FIRST]);
+
+    // Judge each offset by the reads at the same offset
+    seen_before = 0;
+    pattern = "";
+    for (int d = FIRST; d <= LAST; d++) begin
+      int i;
+      i = d - FIRST;
+      pattern = {pattern, pick(result[0][i][0], "1", "0")};
+      for (int kind = 0; kind < 4; kind++)
+        if (kind != 1 && !done_after[kind][i])
+          fail($sformatf("offset %0d: PACKET_DONE is 0 after a packet was counted and a %s", d, names[kind]));
+      if (result[2][i] > 1 || result[3][i] > 1)
+        fail($sformatf("offset %0d: PACKET_COUNT reads %0d and %0d after one packet", d, result[2][i], result[3][i]));
+      if (result[0][i] != result[2][i])
+        fail($sformatf("offset %0d: PACKET_DONE and PACKET_COUNT follow the output in different cycles", d));
+      if (result[1][i] != 32'(!result[0][i][0]))
+        fail($sformatf("offset %0d: PACKET_DONE is %0d after a clear, the read in that cycle gave %0d", d, result[1][i], result[0][i]));
+      if (result[3][i] != 32'(!result[2][i][0]))
+        fail($sformatf("offset %0d: PACKET_COUNT is %0d after a clear, the read in that cycle gave %0d", d, result[3][i], result[2][i]));
+      if (i > 0 && result[0][i][0] && !result[0][i - 1][0])
+        fail($sformatf("offset %0d: the count is seen earlier than at offset %0d", d, d - 1));
+      if (result[0][i][0])
+        seen_before++;
+    end
+    meeting = FIRST + seen_before;
+    note($sformatf("PACKET_DONE read with the output let go at offsets %0d to %0d: %s", FIRST, LAST, pattern));
+    if (seen_before == 0 || seen_before == SPREAD)
+      fail($sformatf("the sweep did not reach the cycle of the count (%0d of %0d offsets before it)", seen_before, SPREAD));
+    else if (meeting != -1)
+      fail($sformatf("a read meets the count when the output goes at offset %0d, one cycle before the access is -1", meeting));
+    else
+      note($sformatf("a register access meets the count of a packet whose output went one cycle earlier; %0d offsets checked", SPREAD));
+  endtask
+
+  // reg_irq for PACKET_DONE: the rise at each phase against reg_clk, the fall by the acknowledge of a clear,
+  // a clear that meets a count, and a count while the bit is set
+  task automatic done_interrupt(int meeting);
+    logic [31:0] count_before;
+    logic [31:0] data;
+    bit acked;
+    int edges;
+    int rises [8];
+    string pattern;
+    reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_PACKET_DONE);
+    pattern = "";
+    for (int phase = 0; phase < 8; phase++) begin
+      pend_output();
+      if (!reg_irq)
+        fail("reg_irq is 0 with PACKET_DONE set and enabled");
+      reg_write(ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE);
+      if (irq_at_ack)
+        fail("reg_irq is 1 at the acknowledge of the write that cleared PACKET_DONE");
+      @(posedge reg_clk);
+      repeat (phase + 1) @(posedge core_clk);
+      release_output();
+
+      // The bit is set at the next core edge, the interrupt flop at the one after
+      irq_rise_edges($realtime + 2.0 * core_period, rises[phase]);
+      pattern = {pattern, $sformatf(" %0d", rises[phase])};
+      check_rise(rises[phase]);
+    end
+    note($sformatf("reg_irq rose for PACKET_DONE on reg_clk edges%s after its flop, over eight phases", pattern));
+
+    // A clear of PACKET_DONE in the cycle of a count, with the bit set and enabled
+    pend_output();
+    irq_dropped = 1'b0;
+    irq_high_check = 1'b1;
+    align_trial(ADDR_IRQ_STATUS, 32'd0, 3.0 * reg_period + DRIVE_NS, edges);
+    edges = edges + meeting;
+    fork
+      reg_access(1'b1, ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE, data, acked, 3, 100);
+      begin
+        repeat (edges - 1) @(posedge core_clk);
+        release_output();
+      end
+    join
+    repeat (6) @(posedge reg_clk);
+    irq_high_check = 1'b0;
+    if (irq_dropped)
+      fail("reg_irq fell when a clear of PACKET_DONE met the count of the next packet");
+    reg_expect(ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE, 32'd1 << IRQ_PACKET_DONE, "PACKET_DONE after a clear in the cycle of a count");
+
+    // A count while PACKET_DONE is set
+    reg_read(ADDR_PACKET_COUNT, count_before);
+    pend_output();
+    irq_dropped = 1'b0;
+    irq_high_check = 1'b1;
+    release_output();
+    repeat (6) @(posedge reg_clk);
+    irq_high_check = 1'b0;
+    if (irq_dropped)
+      fail("reg_irq fell when a packet was counted with PACKET_DONE already set");
+    reg_expect(ADDR_IRQ_STATUS, IRQ_BITS, (32'd1 << IRQ_PACKET_DONE) | (32'd1 << IRQ_ESTIMATE_DROPPED), "IRQ_STATUS after a count with PACKET_DONE set");
+    reg_expect(ADDR_PACKET_COUNT, 32'hFFFF, count_before + 32'd1, "PACKET_COUNT after a count with PACKET_DONE set");
+
+    // Disable PACKET_DONE
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    if (irq_at_ack)
+      fail("reg_irq is 1 at the acknowledge of the write that disabled PACKET_DONE");
+    note("PACKET_DONE interrupt checked: clears, enables, a clear in the cycle of a count and a count with the bit set");
+  endtask
+
+  // Registers run: PACKET_DONE, its enable and PACKET_COUNT with packets whose one output the bench lets go
+  task automatic run_packet_done();
+    int meeting;
+    pulse_reset(1'b1, 1'b0, RESET_NS);
+    wait_core(4);
+    manual_start();
+    sweep_done_meetings(meeting);
+    done_interrupt(meeting);
+    manual_finish();
+    check_counters(1'b0);
+    expect_idle("after the PACKET_DONE trials");
+  endtask
+
+  // Resets run: set and clear PACKET_DONE with its enable at the phases of this run's reg_clk, ending with
+  // the bit set and enabled
+  task automatic packet_done_phases();
+    int edges;
+    string pattern;
+    manual_start();
+    reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_PACKET_DONE);
+    pattern = "";
+    for (int n = 0; n < 12; n++) begin
+      pend_output();
+      repeat ($urandom_range(7)) @(posedge core_clk);
+      release_output();
+      irq_rise_edges($realtime + 2.0 * core_period, edges);
+      pattern = {pattern, $sformatf(" %0d", edges)};
+      check_rise(edges);
+      if (n < 11) begin
+        reg_write(ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE);
+        if (irq_at_ack)
+          fail("reg_irq is 1 at the acknowledge of the write that cleared PACKET_DONE");
+      end
+    end
+    note($sformatf("reg_irq rose for PACKET_DONE on reg_clk edges%s after its flop", pattern));
+    manual_finish();
+  endtask
+
+  // Resets run: a register reset alone with PACKET_DONE set and enabled
+  task automatic register_reset_done(string what);
+    bit levels [8];
+    if (!reg_irq)
+      fail($sformatf("%s: reg_irq is 0 with PACKET_DONE set and enabled before the reset", what));
+    fork
+      pulse_reset(1'b0, 1'b1, RESET_NS);
+      begin
+        wait (!reg_rst_n);
+        #0.1;
+        if (reg_irq)
+          fail($sformatf("%s: reg_irq did not fall at once", what));
+      end
+    join
+    fork
+      first_access(what, ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE, 32'd1 << IRQ_PACKET_DONE);
+      irq_after_edges(5, levels);
+    join
+    if (levels[0] || levels[1] || levels[2] || !levels[4])
+      fail($sformatf("%s: reg_irq is %0d %0d %0d %0d %0d after the first five reg_clk edges that follow the reset; it returns on the fourth or fifth",
+                     what, levels[0], levels[1], levels[2], levels[3], levels[4]));
+    reg_expect(ADDR_IRQ_ENABLE, IRQ_BITS, 32'd1 << IRQ_PACKET_DONE, {what, ": IRQ_ENABLE"});
+  endtask
+
+  // Resets run: a register reset alone in which a packet is counted, with PACKET_DONE clear before it
+  task automatic register_reset_count();
+    logic [31:0] count;
+    manual_start();
+    reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_PACKET_DONE);
+    pend_output();
+    release_output();
+    reg_write(ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE);
+    if (irq_at_ack)
+      fail("reg_irq is 1 at the acknowledge of the write that cleared PACKET_DONE");
+    reg_read(ADDR_PACKET_COUNT, count);
+    pend_output();
+    note("register reset alone while a packet is counted");
+    fork
+      pulse_reset(1'b0, 1'b1, RESET_NS);
+      begin
+        wait (!reg_rst_n);
+        wait_core(4);
+        release_output();
+      end
+    join
+    fork
+      first_access("register reset alone with a packet counted in it", ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE, 32'd1 << IRQ_PACKET_DONE);
+      begin
+        bit levels [8];
+        irq_after_edges(5, levels);
+        if (levels[0] || levels[1] || levels[2] || !levels[4])
+          fail($sformatf("reg_irq is %0d %0d %0d %0d %0d after the first five reg_clk edges that follow a register reset in which PACKET_DONE was set; it rises on the fourth or fifth",
+                         levels[0], levels[1], levels[2], levels[3], levels[4]));
+      end
+    join
+    reg_expect(ADDR_PACKET_COUNT, 32'hFFFF, count + 32'd1, "PACKET_COUNT after a packet counted in a register reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    manual_finish();
+    check_counters(1'b0);
+    expect_idle("after a register reset in which a packet was counted");
+  endtask
+
   // Expected reset value and field mask of each address
   function automatic logic [31:0] reset_value(int addr, output logic [31:0] mask);
     mask = 32'hFFFF_FFFF;
     case (addr)
       ADDR_ID: return ID_VALUE;
       ADDR_CTRL: begin mask = 32'h1; return 32'd0; end
-      ADDR_STATUS: begin mask = 32'h0000_0F3F; return 32'h0000_0011; end
-      ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE: begin mask = 32'hF; return 32'd0; end
+      ADDR_STATUS: begin mask = 32'h000F_0F3F; return (32'(REVISION) << 16) | 32'h0000_0011; end
+      ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE: begin mask = IRQ_BITS; return 32'd0; end
       ADDR_PREAMBLE: begin mask = 32'hF; return 32'd8; end
       ADDR_NOISE_GAIN: begin mask = 32'h00FF_FFFF; return 32'd0; end
       ADDR_LOAD_FLOOR: begin mask = 32'hF; return 32'd10; end
@@ -1944,10 +2657,14 @@ module harbor_eq_tb;
         fail($sformatf("STATUS.SOLVER_LANES is %0d", data[15:12]));
     end
     note("reset value of every address checked");
+    reg_read(ADDR_STATUS, data);
+    $display("FIGURE revision %0d", data[19:16]);
+    if (int'(data[19:16]) != REVISION)
+      fail($sformatf("STATUS.REVISION is %0d, expected %0d", data[19:16], REVISION));
 
     // Read-write fields
     rw_addr = '{ADDR_IRQ_ENABLE, ADDR_PREAMBLE, ADDR_NOISE_GAIN, ADDR_LOAD_FLOOR, ADDR_OUT_SHIFT, ADDR_SEQUENCE + 8'd5};
-    rw_mask = '{32'hF, 32'hF, 32'h00FF_FFFF, 32'hF, 32'h3F, 32'hFFFF};
+    rw_mask = '{IRQ_BITS, 32'hF, 32'h00FF_FFFF, 32'hF, 32'h3F, 32'hFFFF};
     patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
     foreach (patterns[k]) begin
       foreach (rw_addr[i])
@@ -2016,6 +2733,38 @@ module harbor_eq_tb;
       fail("reg_irq is 1 after IRQ_STATUS was cleared");
     reg_write(ADDR_IRQ_ENABLE, 32'd0);
 
+    // PACKET_DONE from the odd packets, its enable and its clear
+    reg_expect(ADDR_IRQ_STATUS, IRQ_BITS, 32'd1 << IRQ_PACKET_DONE, "PACKET_DONE after the odd packets and a clear of bits 3:0");
+    wait_core(40);
+    if (reg_irq)
+      fail("reg_irq is 1 with PACKET_DONE set and no enable");
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    wait_core(40);
+    if (reg_irq)
+      fail("reg_irq is 1 with PACKET_DONE set and only bits 3:0 enabled");
+    reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_PACKET_DONE);
+    wait_core(40);
+    if (!reg_irq)
+      fail("reg_irq is 0 with PACKET_DONE set and enabled");
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_write(ADDR_IRQ_STATUS, 32'd0);
+    reg_expect(ADDR_IRQ_STATUS, IRQ_BITS, 32'd1 << IRQ_PACKET_DONE, "PACKET_DONE after writing 0 and clearing bits 3:0");
+    if (!reg_irq)
+      fail("reg_irq is 0 after writes that leave PACKET_DONE set");
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    if (irq_at_ack)
+      fail("reg_irq is 1 at the acknowledge of the write that disabled PACKET_DONE");
+    reg_write(ADDR_IRQ_ENABLE, 32'd1 << IRQ_PACKET_DONE);
+    wait_core(40);
+    if (!reg_irq)
+      fail("reg_irq is 0 with PACKET_DONE enabled again");
+    reg_write(ADDR_IRQ_STATUS, 32'd1 << IRQ_PACKET_DONE);
+    if (irq_at_ack)
+      fail("reg_irq is 1 at the acknowledge of the write that cleared PACKET_DONE");
+    reg_expect(ADDR_IRQ_STATUS, IRQ_BITS, 32'd0, "IRQ_STATUS after clearing PACKET_DONE");
+    reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    note("PACKET_DONE set by packets, enabled and cleared");
+
     // Counters and solve figures
     reg_read(ADDR_SOLVE_CYCLES, data);
     note($sformatf("SOLVE_CYCLES %0d after the odd packets", data[15:0]));
@@ -2054,6 +2803,9 @@ module harbor_eq_tb;
     wait_core(4);
     sweep_meetings();
     expect_idle("after the meeting sweep");
+
+    // Register accesses that meet the count of a packet
+    run_packet_done();
   endtask
 
   // Select the run
