@@ -34,7 +34,7 @@ A core reset alone does the following:
 * Buffer, packet queue, estimator, solver, both tap sets and every register return to their reset values. Both tap sets become zero.
 * ``reg_irq`` falls on the second or third ``reg_clk`` edge after ``core_rst_n`` falls, because ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. It stays 0 until you enable a bit again.
 * After reset, ingress accepts and discards samples until the first sample with ``s_axis_tuser`` set. That sample starts a new packet.
-* ``reg_ack`` changes only on ``reg_clk`` edges. It falls on the third ``reg_clk`` edge after ``core_rst_n`` falls, or on the fourth when the fall comes within a flop's setup time of the first edge, and it stays low until the core has left reset. Up to that edge, a transfer that the core executed before the reset can still be acknowledged, with the read data of its execution. A request that is held high through the core reset is executed once, and acknowledged, after the core leaves reset. It may also have been executed before the reset, which undoes it.
+* ``reg_ack`` changes only on ``reg_clk`` edges. It falls on the third ``reg_clk`` edge after ``core_rst_n`` falls, or on the fourth when the fall comes within a flop's setup time of the first edge, and it stays low until the core has left reset. Up to that edge, a transfer that the core executed before the reset can still be acknowledged, with the read data of its execution. Such a write runs once more after the reset when ``reg_req`` is still registered high as the core leaves reset. A request that is held high through the core reset is executed once, and acknowledged, after the core leaves reset. It may also have been executed before the reset, which undoes it.
 
 A register reset alone does the following:
 
@@ -205,7 +205,7 @@ Addresses that the table does not list read as zero and ignore writes. Bits outs
      - 15:0
      - RO, write clears
      - 0
-     - Pivots clamped since the last clear. Saturates at 65535.
+     - Pivots clamped since the last clear. Saturates at 65535. A solve's clamps are all counted when its ``TAPS_READY`` is set.
    * - 0x0A
      - ``DROP_COUNT``
      - 15:0
@@ -291,7 +291,7 @@ Each accepted packet start enters the packet queue, and each packet gets exactly
 
 The equalizer starts a packet when the packet's tap result is known, and for new taps when they are in the shadow set. It then makes the shadow set active. The solver writes a solution to the shadow set only when the shadow set has been taken, so a solution is never lost. While a solution waits for the shadow set, the solver does not start the next solve, and the next estimate waits in the estimator. The current taps are those of the latest earlier packet that got new taps, or zero after a core reset. After reset both tap sets are zero, so a packet that is given the current taps before any solve gives zero outputs.
 
-The solve of a packet starts at its preamble's last sample when the solver is idle. The taps are in the shadow set, and ``TAPS_READY`` set, within 10,000 ``core_clk`` cycles with eight lanes (18,000 with three, linearly between). That holds when every packet is at least as long as the bound in samples at 10 Mbit/s (the bound divided by 7.75, which is 1,300 samples at eight lanes and 2,330 at three) and ``m_axis_tready`` is high. A shorter packet can delay its successor's taps, and the successor after that can be given the current taps.
+The solve of a packet starts at its preamble's last sample when the solver is idle, and otherwise when the solve before it has written its taps. The specification bounds the time from the preamble's last sample until the taps are in the shadow set and ``TAPS_READY`` is set at 10,000 ``core_clk`` cycles with eight lanes and 18,000 with three, linearly between, for continuous packets at up to 10 Mbit/s. Eight lanes meet it for back-to-back packets of 1,300 samples. Three lanes, the lane count of this build, meet it only when no packet waits, which at 10 Mbit/s with ``m_axis_tready`` high takes back-to-back packets of at least 2,218 samples. With shorter packets a packet waits for the solve before it and gets its taps later than the bound, the packet after it can be given the current taps, and the buffer can fill and hold off samples.
 
 Test ports (south edge)
 -----------------------
