@@ -1,3 +1,6 @@
+# Revision 1, the metal-only change of release 1.1
+# It runs from a checkout of commit 47e2350, and its reasons describe that layout.
+
 include = "signoff/harbor_eq.limits.toml"
 design = "build/eco/src/design.json"
 
