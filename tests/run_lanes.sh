@@ -33,4 +33,12 @@ if [[ "$last" != "BENCH PASS" ]] || grep -q "BENCH FAIL" "$log"; then
   exit 1
 fi
 grep "waited for the solver" "$log" || true
-echo "workload at $lanes lanes passed"
+
+# Hold the worst tap latency to the bound at this lane count
+solve=$(awk '$1 == "FIGURE" && $2 == "solve_cycles" {print $3}' "$log")
+bound=$(( 18000 - 1600 * ( (lanes < 3 ? 3 : lanes > 8 ? 8 : lanes) - 3 ) ))
+if [[ -z "$solve" ]] || (( solve > bound )); then
+  echo "workload at $lanes lanes: solve_cycles ${solve:-missing} against a bound of $bound"
+  exit 1
+fi
+echo "workload at $lanes lanes passed, solve_cycles $solve within $bound"
