@@ -3,12 +3,12 @@ Harbor-EQ integration
 
 Harbor-EQ is hardened once, as the level ``harbor_eq``, and the chip places it twice, one instance for each diversity channel. The block has its own power grid up to TopMetal1 and takes its supply from your TopMetal2 at six points per rail. Its ports and registers are specified in the interface page, and its own floorplan and budgets in the plan.
 
-The figures on this page come from the closing build, which is the layout built from the flow files of commit ``edce2d3`` on the netlist of the frozen RTL (123,253 cells), marked *closing build*, and from the whole sign-off run on that layout, marked *closing sign-off*. That run was ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, and the closure run record, in its section "The closing build", records both. The report behind each figure is named beside it. Release 1.0 was then built by ``make signoff`` from a clean checkout, and its netlist, DEF and views came out byte for byte as the closing build's, its GDS differing only in its date fields, with the same sign-off figures (the closure run record, section "The release run"), so these figures hold for release 1.0. Release 1.1, a metal-only change of release 1.0, keeps every figure of this page but those that its own section, Release 1.1, gives again.
+The figures on this page come from release 1.2: the layout that ``make signoff RECORD=--record`` built on this machine from commit ``4cd7777``, marked *1.2 build*, and the whole sign-off run that it ran on that layout, ``signoff run signoff/harbor_eq.toml -j 8 --out build/signoff --record``, marked *1.2 sign-off*. The run record of release 1.2 gives both. The report behind each figure is named beside it.
 
 Views
 -----
 
-``make views`` builds every view from the final database in ``build/be/``. It runs the finishing stage first if needed, which places the fillers, writes ``9_final.odb`` and ``9_final.def``, merges the cell and macro layouts into the GDS and fills every layer. The metal fill keeps 1.5 um from the wires of the nets on every path that comes within 0.35 ns of failing at setup (1,257 nets in the closing build), and 0.42 um from them on the layers above and below, because sign-off extracts the DEF and does not see the fill. The views are then written by one session for each corner, so that no corner's figures leak into another's model. The corner-free views come from the slow session.
+``make views`` builds every view from the final database in ``build/be/``. It runs the finishing stage first if needed, which places the fillers, writes ``9_final.odb`` and ``9_final.def``, merges the cell and macro layouts into the GDS and fills every layer. The metal fill keeps 1.5 um from the wires of the nets on every path that comes within 0.35 ns of failing at setup (577 nets in the 1.2 build), and 0.42 um from them on the layers above and below, because sign-off extracts the DEF and does not see the fill. The views are then written by one session for each corner, so that no corner's figures leak into another's model. The corner-free views come from the slow session.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ Views
    * - LEF
      - ``views/harbor_eq.lef``
      - none
-     - The outline, the signal pins, obstructions over the whole outline on Metal1 to TopMetal1, and each supply net's six feed points (see Supply) as its pins. Each signal pin carries the antenna areas of the wire inside the block, each input that drives a gate its gate area, and each output its diffusion area, so that your router's antenna check sees nets that cross the edge. The eight unread inputs ``reg_wdata[31:24]`` have no gate area. These were counted in the closing build's LEF; how far your router uses them was not tried.
+     - The outline, the signal pins, obstructions over the whole outline on Metal1 to TopMetal1, and each supply net's six feed points (see Supply) as its pins. Each signal pin carries the antenna areas of the wire inside the block, each input that drives a gate its gate area, and each output its diffusion area, so that your router's antenna check sees nets that cross the edge. The eight unread inputs ``reg_wdata[31:24]`` have no gate area. These were counted in release 1.0's LEF, which the 1.2 build's pins and wiring at the edge repeat; how far your router uses them was not tried.
    * - Liberty
      - ``views/harbor_eq_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
@@ -42,7 +42,7 @@ Views
      - none
      - The constraints of each mode as the layout was closed to them, with the input drivers, the output loads and propagated clocks. Their sources are in ``constraints/``.
 
-The Liberty models are made from the constraints without ``set_driving_cell``, so that your own drivers are timed at the top and not counted twice. The timing model leaves out path exceptions with ``-through`` or ``-to``, so it can be tighter than the block's own constraints on the crossings between the two clocks. Scan shift and BIST are not modelled. ``make views`` then compares the views with ``9_final.def`` and the sign-off configuration, after the same check has rejected a faulty copy: the outline, pins and layers of the LEF, the supply pins at the feed points, each model's pins and area, its port timing within 10 ps of the extracted layout's, and each SPEF file's capacitance unit. On the closing build every comparison passed (22 of 22), with port timing within 5.4 ps of the extracted layout at slow, 2.1 ps at typical and 1.4 ps at fast. The views are not kept in the repository.
+The Liberty models are made from the constraints without ``set_driving_cell``, so that your own drivers are timed at the top and not counted twice. The timing model leaves out path exceptions with ``-through`` or ``-to``, so it can be tighter than the block's own constraints on the crossings between the two clocks. Scan shift and BIST are not modelled. ``make views`` then compares the views with ``9_final.def`` and the sign-off configuration, after the same check has rejected a faulty copy: the outline, pins and layers of the LEF, the supply pins at the feed points, each model's pins and area, its port timing within 10 ps of the extracted layout's, and each SPEF file's capacitance unit. On the 1.2 build every comparison passed (22 of 22), with port timing within 6.7 ps of the extracted layout at slow, 3.0 ps at typical and 1.6 ps at fast. The views are not kept in the repository.
 
 Outline and placement
 ---------------------
@@ -55,14 +55,14 @@ Outline and placement
      - Run
    * - Outline (die)
      - 2,917.44 x 1,954.26 um, 5,701,436 um2, origin at the south-west corner
-     - closing build
+     - 1.2 build
    * - Core
      - 2,897.28 x 1,931.58 um, inset 10.08 um from the west and east edges and 11.34 um from the south and north ones
-     - closing build
+     - 1.2 build
 
 Place each instance in R0, MX, MY or R180, never turned by 90 degrees. The pins leave the block on Metal2 through the south edge and on Metal3 through the west and east edges, along each layer's routing direction, and the block's TopMetal1 straps run north to south, across your TopMetal2 straps. A turn by 90 degrees would put the pins across their layers' direction and the straps parallel to yours. In MY and R180 the sample stream is on the east side and the VDD strap of each pair lies east of its VSS strap. MX maps the feed points onto themselves within 0.01 um, because they stand at one quarter and three quarters of the height.
 
-The LEF obstructs Metal1 to TopMetal1 over the whole outline, so route nothing of your own over the block below TopMetal2. The block's pins touch its outline, and its wires and fill on Metal1 to Metal5 come within 0.21 to 0.42 um of it, so your shapes and your fill on those layers must keep their own spacing rules from the outline, as a router does from an obstruction. The block's rows, wells and diffusion stand at least 9.8 um inside the outline and its Activ fill at least 4.0 um. Its GatPoly fill comes within 0.84 um of the outline, so your GatPoly and its fill must keep their spacing rules from the outline too. These distances were read from ``build/be/harbor_eq.gds`` (closing build). The edge has not been checked with a chip's shapes beside it.
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so route nothing of your own over the block below TopMetal2. The block's pins touch its outline, and its wires and fill on Metal1 to Metal5 come within 0.21 to 0.42 um of it, so your shapes and your fill on those layers must keep their own spacing rules from the outline, as a router does from an obstruction. The block's rows, wells and diffusion stand at least 9.8 um inside the outline and its Activ fill at least 4.0 um. Its GatPoly fill comes within 0.84 um of the outline, so your GatPoly and its fill must keep their spacing rules from the outline too. These distances were read from release 1.0's ``build/be/harbor_eq.gds``. The 1.2 build has the same floorplan, pins and fill rules, and its GDS was not measured again. The edge has not been checked with a chip's shapes beside it.
 
 Pins
 ----
@@ -103,7 +103,7 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the outline, at a pitch of abo
      - Metal2
      - x 1,633.44 to 1,729.44
 
-The positions come from ``build/be/9_final.def`` (closing build), and the LEF gives every pin's exact shape.
+The positions come from ``build/be/9_final.def`` (1.2 build), and the LEF gives every pin's exact shape.
 
 Supply
 ------
@@ -166,7 +166,7 @@ Sign-off fed each point as a 30 x 30 um square of the TopMetal1 strap, centred o
      - 136.1, 170.1
      - 135.9, 169.9
 
-The points are those of ``signoff/harbor_eq.toml``. The currents come from the closing sign-off. They were summed from the segment currents that its IR check writes (``build/signoff/ir/VDD.current.csv`` and ``VSS.current.csv``) across the edge of each square, at the power of the workload's peak window (147.95 mW at the slow corner), and scaled by 1.25 for the second figure. The peak power over 1.08 V is 137.0 mA, and each rail's six currents add up to 0.6% (VDD) and 0.8% (VSS) less, because the cells inside the squares draw their current without crossing an edge. The two instances receive the same packets on their two channels, so expect them to reach their peak together.
+The points are those of ``signoff/harbor_eq.toml``. The currents are release 1.0's, from its closing sign-off, because release 1.2's sign-off run did not measure power or IR drop (run record of release 1.2, section 4). The new layout has the same grid and feed points, and its currents have not been measured. They were summed from the segment currents that its IR check writes (``build/signoff/ir/VDD.current.csv`` and ``VSS.current.csv``) across the edge of each square, at the power of the workload's peak window (147.95 mW at the slow corner), and scaled by 1.25 for the second figure. The peak power over 1.08 V is 137.0 mA, and each rail's six currents add up to 0.6% (VDD) and 0.8% (VSS) less, because the cells inside the squares draw their current without crossing an edge. The two instances receive the same packets on their two channels, so expect them to reach their peak together.
 
 Static IR drop may be at most 2% of the supply at 1.25 times peak power, from your supply to the cells. The drops of your grid and of the block add, so the budget is shared.
 
@@ -184,14 +184,14 @@ Static IR drop may be at most 2% of the supply at 1.25 times peak power, from yo
    * - Block, from the points to the cells
      - 1.25%, 13.5 mV
      - 1.0%, 10.8 mV
-     - VDD 5.51 mV (0.51%) and VSS 4.31 mV (0.40%) at peak, so 6.89 mV (0.64%) and 5.39 mV (0.50%) at 1.25 times peak (closing sign-off)
+     - release 1.0: VDD 5.51 mV (0.51%) and VSS 4.31 mV (0.40%) at peak, so 6.89 mV (0.64%) and 5.39 mV (0.50%) at 1.25 times peak (closing sign-off); not measured on release 1.2
 
 The IR check ran at the peak power itself, and the figures at 1.25 times peak are scaled from it, because static drop is proportional to current.
 
 TopMetal2
 ~~~~~~~~~
 
-TopMetal2 and TopVia2 belong to the chip, and the block has nothing on them (closing build, ``build/be/harbor_eq.gds`` read layer by layer). You may route over the block on TopMetal2, with no TopVia2 except at the twelve points. The kit's density deck checks TopMetal2 only over the whole chip, from 25% (``TM2.c``) to 70% (``TM2.d``) of its area. The block brings none, so each instance lowers your chip's figure unless your straps and fill cover at least 25% of its outline with TopMetal2, which is 1.43 mm2 per instance (25% of the 5,701,436 um2 die of ``9_final.def``). The block's own sign-off DRC reports ``TM2.c`` for this reason, and it stands in ``signoff/pending`` as a fault of the deck, on a row whose reason begins with ``tool:``. It is the only DRC item that failed in the closing sign-off, whose verdict is OPEN on that row alone.
+TopMetal2 and TopVia2 belong to the chip, and the block has nothing on them (1.2 build, ``build/be/harbor_eq.gds`` read by the checklist). You may route over the block on TopMetal2, with no TopVia2 except at the twelve points. The kit's density deck checks TopMetal2 only over the whole chip, from 25% (``TM2.c``) to 70% (``TM2.d``) of its area. The block brings none, so each instance lowers your chip's figure unless your straps and fill cover at least 25% of its outline with TopMetal2, which is 1.43 mm2 per instance (25% of the 5,701,436 um2 die of ``9_final.def``). The block's own sign-off DRC reports ``TM2.c`` for this reason, and it stands in ``signoff/pending`` as a fault of the deck, on a row whose reason begins with ``tool:``. It is the only DRC item that failed in the closing sign-off, whose verdict is OPEN on that row alone.
 
 Clocks and resets
 -----------------
@@ -220,55 +220,55 @@ The insertion delay from each clock port to its sinks is:
      - Maximum (ns)
      - Run
    * - slow
-     - ``core_clk`` registers (24,818)
-     - 2.09
-     - 2.26
-     - 2.76
-     - closing sign-off
+     - ``core_clk`` registers (24,821)
+     - 2.38
+     - 2.66
+     - 3.74
+     - 1.2 sign-off
    * - slow
      - ``core_clk`` macro clock pins (48)
-     - 1.41
-     - 1.51
-     - 1.76
-     - closing build
+     - 1.75
+     - 1.92
+     - 2.08
+     - 1.2 build
    * - slow
-     - ``reg_clk`` registers (78)
-     - 0.83
-     - 0.87
-     - 1.03
-     - closing sign-off
+     - ``reg_clk`` registers (76)
+     - 0.75
+     - 0.77
+     - 0.80
+     - 1.2 sign-off
    * - typical
      - ``core_clk`` registers
-     - 1.34
-     - 1.45
-     - 1.75
-     - closing sign-off
+     - 1.55
+     - 1.72
+     - 2.50
+     - 1.2 sign-off
    * - typical
      - ``reg_clk`` registers
-     - 0.51
-     - 0.54
-     - 0.68
-     - closing sign-off
+     - 0.50
+     - 0.50
+     - 0.52
+     - 1.2 sign-off
    * - fast
      - ``core_clk`` registers
-     - 0.92
-     - 1.00
-     - 1.23
-     - closing sign-off
+     - 1.09
+     - 1.20
+     - 1.80
+     - 1.2 sign-off
    * - fast
      - ``core_clk`` macro clock pins
-     - 0.63
-     - 0.69
+     - 0.79
      - 0.85
-     - closing build
+     - 0.91
+     - 1.2 build
    * - fast
      - ``reg_clk`` registers
-     - 0.34
+     - 0.35
      - 0.36
-     - 0.47
-     - closing sign-off
+     - 0.37
+     - 1.2 sign-off
 
-The register figures are those of the sign-off timing (``build/signoff/timing/func/*/sta.tsv``). The macro figures come from the flow's own report (``build/be/reports/final_clocks.txt``), which extracts with sign-off's via resistances and corner factors and gives the registers the same mean as sign-off to within 1 ps, 2.261 ns at slow and 1.000 ns at fast. By that report the macro clock pins lead the ``core_clk`` registers by 0.754 ns at slow and 0.307 ns at fast. This early macro clock is internal to the block. The Liberty models carry the clock trees as minimum and maximum clock tree path arcs.
+The register figures are those of the sign-off timing (``build/signoff/timing/func/*/sta.tsv``), tabulated by ``make clock-insertion``. The macro figures come from the flow's own report (``build/be/reports/final_clocks.txt``), which extracts with sign-off's via resistances and corner factors and gives the registers the same mean as sign-off to within 2 ps, 2.659 ns at slow and 1.201 ns at fast. By that report the macro clock pins lead the ``core_clk`` registers by 0.742 ns at slow and 0.354 ns at fast. This early macro clock is internal to the block. The latest ``core_clk`` registers are the estimator's, behind its clock gates, and one of them ends scan chain 2 (see Scan chains). The Liberty models carry the clock trees as minimum and maximum clock tree path arcs.
 
 The stream ports leave you 2.6 ns of each ``core_clk`` cycle on ``s_axis_`` and 2.9 ns on ``m_axis_``, and the register port 22 ns of each ``reg_clk`` cycle, in each direction. The block counts these budgets from the mean clock arrival at its registers, so your clock tree must allow for the insertion delay above. The Liberty arcs include it at each corner.
 
@@ -312,7 +312,7 @@ In scan shift every port has 10 ns outside the block in each direction. While ``
 Scan chains
 ~~~~~~~~~~~
 
-Each instance has eight chains of mux-D flops, each on one clock only. A load of the longest chain takes 3,500 shift cycles, 140 us at 25 MHz.
+Each instance has eight chains of mux-D flops, each on one clock only. A load of the longest chain takes 3,501 shift cycles, 140 us at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -324,22 +324,22 @@ Each instance has eight chains of mux-D flops, each on one clock only. A load of
    * - 0 to 6
      - ``test_scan_in[6:0]``, ``test_scan_out[6:0]``
      - ``core_clk``
-     - 3,499 (chains 0 and 3) or 3,500
+     - 3,500, and 3,501 in chain 6
    * - 7
      - ``test_scan_in[7]``, ``test_scan_out[7]``
      - ``reg_clk``
-     - 78
+     - 76
    * - All
      -
      -
-     - 24,576
+     - 24,577
 
-The lengths are those of the closing build, from ``build/be/reports/scan_chains.txt``. The scan shift simulation (``make scan-sim``) passed through every chain of the closing build's final netlist.
+The lengths are those of the 1.2 build, from ``build/be/reports/scan_chains.txt``. Chain 2 ends on ``u_estimator.product_q[4][18]``, whose clock comes 0.65 ns after the mean register arrival at slow, so ``test_scan_out[2]`` changes that much later than the other scan outputs. The scan shift simulation (``make scan-sim``) passed through every chain of the 1.2 build's final netlist.
 
 Memory BIST
 ~~~~~~~~~~~
 
-With ``test_mode`` at 0 and ``core_clk`` running at 155 MHz, raise ``test_mbist_en`` and hold it. The block synchronizes it through two flops, holds its functional logic in reset, waits one idle cycle and raises every macro's ``BIST_EN`` from a register. It then runs March C- on the eight matrix banks together and on the eight buffer banks after them. ``test_mbist_done`` rose 5,135 ``core_clk`` cycles after ``test_mbist_en`` in the testbench, on the RTL and on the final netlist (closing sign-off), and the interface page bounds it at 8,000. ``test_mbist_fail`` is valid with it, and both hold until ``test_mbist_en`` falls. Dropping ``test_mbist_en`` lowers ``BIST_EN``, and one idle cycle later clears both outputs. The block then needs a ``core_rst_n`` pulse before functional use, because the buffer and matrix contents are lost. The two instances have their own test ports and can be tested together or one at a time.
+With ``test_mode`` at 0 and ``core_clk`` running at 155 MHz, raise ``test_mbist_en`` and hold it. The block synchronizes it through two flops, holds its functional logic in reset, waits one idle cycle and raises every macro's ``BIST_EN`` from a register. It then runs March C- on the eight matrix banks together and on the eight buffer banks after them. ``test_mbist_done`` rose 5,135 ``core_clk`` cycles after ``test_mbist_en`` in the testbench, on the RTL and on the 1.2 build's final netlist (``make mbist-sim``), and the interface page bounds it at 8,000. ``test_mbist_fail`` is valid with it, and both hold until ``test_mbist_en`` falls. Dropping ``test_mbist_en`` lowers ``BIST_EN``, and one idle cycle later clears both outputs. A drop that a ``core_clk`` edge samples before ``test_mbist_done`` ends the run, and the interface page gives what follows it. The block then needs a ``core_rst_n`` pulse before functional use, because the buffer and matrix contents are lost. The two instances have their own test ports and can be tested together or one at a time.
 
 Spare cells
 -----------
@@ -354,151 +354,39 @@ Spare clusters are spread over the core for a later metal-only change. Each clus
      - Run
    * - Clusters
      - 320, on a 130 um grid, with more added where grid points fell on macros
-     - closing build
+     - 1.2 build
    * - Spare instances
-     - 2,880, 1.46% of 197,233 instances without fill
-     - closing build
+     - 2,880, 1.46% of 196,944 instances without fill
+     - 1.2 build
    * - Pitch
-     - 128.5 um, from the farthest point of the rows, which lies 90.8 um from a cluster
-     - closing build
+     - 128.4 um, from the farthest point of the rows, which lies 90.8 um from a cluster; 133 to 138 um for each cell type alone
+     - 1.2 build
 
-The clusters and instances were counted in ``build/be/9_final.def`` (closing build), on the instances named ``spare_*``. The pitch comes from the checklist of the final database (``build/be/reports/checklist.txt``). The pitch is that of a square grid whose farthest point lies as far from a cluster.
+The counts and pitches come from the checklist of the final database (``build/be/reports/checklist.txt``, 1.2 build), which counts the instances named ``spare_*``. The pitch is that of a square grid whose farthest point lies as far from a cluster.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is revision 1 of the block: release 1.0 with a metal-only change that adds ``PACKET_DONE`` in ``IRQ_STATUS`` bit 4, its enable in ``IRQ_ENABLE`` bit 4, and ``STATUS.REVISION`` reading 1 (interface page, Revisions). Its figures below come from the release run of 1.1, ``make signoff`` run as one command from a clean checkout of commit ``47e2350`` with an empty build folder on 2026-12-25, marked *1.1 release run*. That run rebuilt release 1.0 first, and its release 1.0 products matched release 1.0's byte for byte. Every figure of this page that this section does not give again holds for release 1.1 unchanged. Take the views of release 1.1 from ``build/eco/be/views/``, which ``make signoff`` or ``make eco-views`` writes.
-
-What changed
-~~~~~~~~~~~~
+Release 1.2 is a new layout of the block, made from its RTL, which holds revision 1's logic (interface page, Revisions) and three mended faults: ``reg_ack`` and ``reg_rdata`` at a core reset, the upper limit of the diagonal loading, and a BIST run cut by a short drop of ``test_mbist_en``. ``STATUS.REVISION`` reads 1, as in release 1.1, and software serves both alike. Release 1.1 was revision 1 made as a metal-only change on release 1.0's base layers.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1 against release 1.0
+     - Release 1.2 against release 1.1
      - What you take
    * - Outline, pins, pin order, supply pins, feed points
-     - unchanged
-     - nothing new
-   * - LEF
-     - unchanged: every pin, obstruction and other statement equal line for line; only the two supply pins stand first in the file (``scripts/lef_compare.py``)
-     - either file; your abstract does not change
-   * - GDS
-     - changed on Metal1 to Metal5 and Via1 to Via4 (wires and metal fill); every layer below Metal1, TopVia1 and TopMetal1 identical
-     - the new GDS, for the chip's DRC, LVS and mask data
-   * - Netlists
-     - 20 spare cells carry the new logic; no cell added, removed, resized or moved; 44 nets changed
-     - the new netlists, for simulation and the chip's LVS
-   * - Liberty at three corners
-     - rebuilt from the changed database; the checks of ``make views`` pass (22 of 22)
-     - the new files
-   * - SPEF at three corners
-     - the 44 changed nets differ
-     - the new files
-   * - SDC of each mode
-     - equal but for the reference register of the ``core_clk`` port budgets, which is the register at the mean clock arrival; another register of the same arrival within 1 ps was chosen
-     - either
+     - the positions given on this page, which release 1.1 had as well
+     - nothing new for your floorplan and straps
+   * - GDS, every mask layer
+     - new: a new placement, clock tree and routing
+     - the new GDS and a full mask set
+   * - Netlists, Liberty, SPEF, SDC
+     - new, from the 1.2 build
+     - all of ``build/be/views/``
    * - Scan chains
-     - chains 0 and 3 each take one new flop; see below
+     - new order; chain 6 holds 3,501 flops and chain 7 76
      - new test patterns
-   * - Masks
-     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 change; Metal5 and Via4 only where old segments of three rerouted nets were removed; no new wire is on Metal5
-     - the nine metal and via masks; the base layers, TopVia1 and TopMetal1 stay as taped out
-
-Scan chains of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The two flops that the change adds are spare flops (``sg13g2_dfrbpq_1``), each with a spare ``mux2`` on D that takes the chain's scan path while ``test_scan_en`` is 1, and a spare buffer from Q to the scan input of the flop that followed that point in release 1.0. They shift as the other flops do.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Flop
-     - Holds
-     - Chain
-     - Shifts into
-   * - ``spare_75_flop``
-     - ``IRQ_STATUS`` bit 4, ``PACKET_DONE``
-     - 3
-     - ``u_solver.g_q[838]``
-   * - ``spare_73_flop``
-     - ``IRQ_ENABLE`` bit 4
-     - 0
-     - ``u_estimator.sum_q[5][18]``
-
-Chains 0 to 6 now have 3,500 flops each (chains 0 and 3 had 3,499 in release 1.0), and chain 7 has 78. A load of the longest chain still takes 3,500 shift cycles. The chains' order is in ``build/eco/be/reports/scan_chains.txt``.
-
-Spare cells left
-~~~~~~~~~~~~~~~~
-
-Release 1.1 uses 20 spare cells, so fewer remain for a later change: 2,860 of 2,880 (1.45% of the instances), in 320 clusters.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Free
-     - Used by 1.1
-     - Pitch of the free cells (um)
-   * - ``sg13g2_nand2_2``
-     - 319
-     - 1
-     - 175.3
-   * - ``sg13g2_nor2_2``
-     - 317
-     - 3
-     - 197.1
-   * - ``sg13g2_inv_4``
-     - 316
-     - 4
-     - 209.7
-   * - ``sg13g2_buf_4``
-     - 317
-     - 3
-     - 184.9
-   * - ``sg13g2_a21oi_2``
-     - 317
-     - 3
-     - 205.6
-   * - ``sg13g2_mux2_2``
-     - 316
-     - 4
-     - 224.1
-   * - ``sg13g2_dfrbpq_1``
-     - 318
-     - 2
-     - 179.4
-   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - 320 each
-     - 0
-     -
-
-The free spares' overall pitch is 181.2 um, against 128.5 um in release 1.0, because cluster 75 at (1,238, 465) um gave all seven of its cells. Every type's pitch is over the specification's 150 um. The counts and pitches come from the checklist of the changed database (``build/eco/be/reports/checklist.txt``, 1.1 release run).
-
-Timing, supply and clocks of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In the 1.1 release run the worst setup and hold of the functional and BIST modes equal release 1.0's within 1 ps (+0.145 ns setup at slow, +0.047 ns hold at fast against +0.048), and only scan shift's worst setup at slow moves, from +1.477 to +0.757 ns, on the new read of ``IRQ_STATUS`` bit 4 within the 6.45 ns bound between the clocks. The Liberty models' port timing matches the extracted layout within 5.4 ps at slow, 2.1 ps at typical and 1.4 ps at fast, as for release 1.0.
-
-Power in the workload's peak window is 147.95 mW at the slow corner, and the static drop at that power 5.51 mV (0.51%) on VDD and 4.31 mV (0.40%) on VSS, as in release 1.0, so the IR budget table above holds for release 1.1. The feed-point currents were summed in the same way by ``make eco-feed-currents`` (``scripts/feed_currents.py``, which gives release 1.0's table exactly on its run). Three figures moved, none by more than 0.02 mA:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0 (mA)
-     - Release 1.1 (mA)
-   * - VSS, middle south (1,478.72, 488.56), at peak and at 1.25 times peak
-     - 27.48, 34.35
-     - 27.49, 34.37
-   * - VDD, middle south (1,438.72, 488.56), at 1.25 times peak
-     - 31.91
-     - 31.92
-   * - VSS, whole rail, at peak and at 1.25 times peak
-     - 135.94, 169.93
-     - 135.96, 169.95
-
-Every other point's current is equal to 0.01 mA (1.1 release run, ``build/eco/be/reports/feed_currents.tsv``).
-
-The clock insertion delays did not move at the two decimals of the table in Clocks and resets: ``make eco-clock-insertion`` (``scripts/clock_insertion.py``) read every least, mean and greatest register arrival of release 1.1 at every corner 0.01 to 0.24 ps later than release 1.0's. The macro clock pins' arrivals come from the flow's report of the changed database (``build/eco/be/reports/final_clocks.txt``), and the checklist's macro clock lead item passed on it.
+   * - Spare cells
+     - all free again
+     - 

@@ -29,3 +29,8 @@ signoff_release,three lanes (5eb76ee; make signoff from a clean clone),signoff,0
 flow_revision1,revision 1 (metal-only change on release 1.0's final database),eco route with the flow's extraction,0.028,0.00,0.050,44 nets rerouted up to Metal4; every other wire held,0,2873993,67.5,runs/eco_revision1.rst
 signoff_revision1,revision 1 (metal-only change on release 1.0's final database),signoff (second attempt; faults and record not ended at landing),0.145,0.00,0.047,44 nets rerouted up to Metal4; every other wire held,1 (deck; TM2.c tool row),2873993,67.5,runs/eco_revision1.rst
 signoff_release_1_1,revision 1 as release 1.1 (47e2350; make signoff from a clean clone),signoff,0.145,0.00,0.047,44 nets rerouted up to Metal4; every other wire held,1 (deck; TM2.c tool row),2873993,67.5,runs/release_1_1.rst
+gr_release_1_2_try1,release 1.2 (b8f37c5 RTL; release 1.0 flow),global route,-0.157,-1.25,-0.032,every edge with free tracks,held back (hold -0.032 at bank 5),,,runs/release_1_2.rst
+gr_release_1_2_try2,release 1.2 (ebaa3c8 flow; hold-only repair on the final routes),global route,-1.623,-8.89,0.079,every edge with free tracks,not routed (stopped),,,runs/release_1_2.rst
+route_release_1_2,release 1.2 (6404941 flow; three repair passes),route,-0.330,-1.83,0.071,every edge with free tracks,0,,,runs/release_1_2.rst
+eco_release_1_2,release 1.2 (6404941 flow),eco,0.058,0.00,0.071,every edge with free tracks,0,2885912,67.8,runs/release_1_2.rst
+signoff_release_1_2,release 1.2 (4cd7777; make signoff on the session's build; faults and record not ended at landing),signoff,0.093,0.00,0.083,every edge with free tracks,1 (deck; TM2.c tool row),2885912,67.8,runs/release_1_2.rst
