@@ -232,5 +232,5 @@ The checklist, ``make correlate`` and the reset check on the final netlist were 
 - The release bars (``signoff run --release``) were not run on release 1.2.
 - The mutant survivors were not read again, since the mutant check did not judge mutants.
 - ``make mutant-proofs`` was not run on the mended RTL.
-- A clean-checkout ``make ci`` was not run before the landing; CI runs it.
+- A clean-checkout ``make ci`` was not run before the landing; CI runs it. With the bench of ``5d43af9``, ``signoff run signoff/harbor_eq.toml --only lock,design,bench,coverage -j 8`` on this checkout gave SIGNOFF PARTIAL: bench 16 of 16 items (the workload run passes and prints the MISS note), coverage 3 of 3, and ``bench_solve_cycles=32920`` among the figures. Mutants were not run with that bench before the landing.
 - The three faults were mended in the RTL only. Releases 1.0 and 1.1 still have them.

@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; memory BIST on the ECO's netlist; the finishing stage; and the cases of the feed-current and clock-insertion checks. Each of the project's checks first rejects a faulty input from `tests/cases/`. The bench's workload run passes and prints the tap latency miss at three lanes, which the sign-off goal `solve_bound_ratio` judges in the whole run. CI passed `make ci` in 5,321 s at the landing of release 1.1; this version of it had not run on a clean clone when release 1.2 landed.
+It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; memory BIST on the ECO's netlist; the finishing stage; and the cases of the feed-current and clock-insertion checks. Each of the project's checks first rejects a faulty input from `tests/cases/`. The bench's workload run passes and prints the tap latency miss at three lanes, which the sign-off goal `solve_bound_ratio` judges in the whole run. CI passed `make ci` in 5,321 s at the landing of release 1.1; this version of it had not run on a clean clone when release 1.2 landed. Its bench and coverage checks passed on this checkout (`runs/release_1_2.rst`, section 8).
 
 `make signoff` makes the release from a clean checkout: synthesis, placement and the layout to the filled GDS and the hand-off views, the placement and route checks, the reset check on the RTL, scan shift, the collision check, memory BIST and the equivalence proof on the final netlist, then the whole sign-off run of `signoff/harbor_eq.toml` into `build/signoff` with the fill comparison and the workload at 8 lanes beside it, the checklist, `make correlate` and the reset check on the final netlist. It runs outside CI. On this build the sign-off run took longer than 170 minutes with the layout already built, and its DRC alone 153 minutes. `make signoff RECORD=--record` also renews the `harbor_eq` rows of `runs/signoff.csv`, which the sign-off command's record check compares with.
 
