@@ -154,6 +154,20 @@ proc skew_late_registers {setup_margin hold_margin} {
   dict for {name short} $need {
     set wanted [expr {int(ceil($short / $skew_stage_ns))}]
     set clock_pin [get_pins $name/CLK]
+    # A register on a port path keeps its clock, since the clocks check holds those within 0.5 ns of the mean arrival
+    set on_port 0
+    foreach scene $scenes {
+      if {[llength [find_timing_paths -scene $scene -path_delay max -from $clock_pin -to [all_outputs] \
+          -group_path_count 1]] > 0 || [llength [find_timing_paths -scene $scene -path_delay max -from [all_inputs] \
+          -to [get_pins $name/D] -group_path_count 1]] > 0} {
+        set on_port 1
+        break
+      }
+    }
+    if {$on_port} {
+      puts "eco: [string map {\\ {}} $name] misses by [format %.3f $short] ns, but it is on a port path"
+      continue
+    }
     set room 1e9
     foreach scene $slow_scenes {
       foreach path_end [find_timing_paths -scene $scene -path_delay max -from $clock_pin -group_path_count 1] {

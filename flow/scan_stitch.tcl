@@ -47,6 +47,46 @@ proc clock_port {iterm} {
   return ""
 }
 
+# Tell whether a clock pin is driven through a clock gate
+proc clock_gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        return 1
+      }
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  error "scan stitch: the clock of [[$iterm getInst] getName] reaches no port"
+}
+
+# Tell whether a flop has a functional reset, that is a reset pin that no tie cell holds
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$reset getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc port_x {name} {
   global block dbu
   set box [[$block findBTerm $name] getBBox]
@@ -72,6 +112,7 @@ proc sort_bands {flops up} {
 # Collect the scan flops by clock domain
 set domains [dict create]
 set first_stages 0
+set gated_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
@@ -83,13 +124,15 @@ foreach inst [$block getInsts] {
   # The first flop of a synchronizer is named stage in both synchronizer wrappers.
   set first [regexp {(^|\.)stage(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]
   incr first_stages $first
+  set gated [clock_gated [$inst findITerm CLK]]
+  incr gated_flops $gated
   lassign [centre $inst] x y
-  dict lappend domains $port [list $x $y $inst $first]
+  dict lappend domains $port [list $x $y $inst $first $gated [has_reset $inst]]
 }
 dict for {port flops} $domains {
   puts "scan stitch: $port has [llength $flops] scan flops"
 }
-puts "scan stitch: $first_stages synchronizer first stages"
+puts "scan stitch: $first_stages synchronizer first stages, $gated_flops flops behind clock gates"
 
 # Share the chains between the domains by flop count, at least one each, the largest domain taking the rest
 set total 0
@@ -148,15 +191,38 @@ foreach chain [lsort -integer -index 0 $chains] {
   }
   set order [concat [sort_bands $left 1] [sort_bands $right 0]]
 
-  # Move a synchronizer's first stage off the end of the chain, since its output would reach a port
+  # Choose the flops at the chain's ends, since their paths reach the scan ports
+  # The clocks check holds every register on a port path within 0.5 ns of its clock's mean arrival at each corner.
+  # The tree builder hangs a clock gate's registers a whole subtree below the gate, and in release 1.2 a gated
+  # estimator flop at the end of chain 2 came 0.648 ns after the mean at slow. So both ends are flops that no clock
+  # gate drives. The last flop also has a functional reset, so that the scan output is known after reset, and it is
+  # no synchronizer first stage, whose output would reach a port.
   set last [expr {[llength $order] - 1}]
-  for {set j $last} {$j >= 0 && [lindex $order $j 3]} {incr j -1} {}
+  for {set j $last} {$j >= 0} {incr j -1} {
+    lassign [lindex $order $j] x y inst first gated reset
+    if {!$first && !$gated && $reset} {
+      break
+    }
+  }
   if {$j < 0} {
-    error "scan stitch: chain $index holds only synchronizer first stages"
+    error "scan stitch: chain $index has no ungated flop with a reset that is no synchronizer first stage"
   }
   if {$j != $last} {
     set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
   }
+  set moved_end [expr {$last - $j}]
+  for {set k 0} {$k < $last} {incr k} {
+    if {![lindex $order $k 4]} {
+      break
+    }
+  }
+  if {$k == $last} {
+    error "scan stitch: chain $index has no ungated flop to start on"
+  }
+  if {$k != 0} {
+    set order [concat [list [lindex $order $k]] [lreplace $order $k $k]]
+  }
+  puts "scan stitch: chain $index starts on the flop $k places in and ends on the flop $moved_end places from the end"
 
   # Buffer the scan input
   set in_net [[$block findBTerm "test_scan_in\[$index\]"] getNet]
