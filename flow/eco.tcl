@@ -119,6 +119,46 @@ if {$buffered > 0} {
   route_in_detail $report_dir/eco_route_drc.rpt 3600
 }
 
+# Put a delay cell after each scan input's port buffer
+# A scan input reaches the first flop of its chain through its port buffer alone, and the chains start on ungated
+# flops, some of them beside the south edge. In release 1.2 sign-off read the hold slack of such a path 36.5 ps under
+# this flow's extraction, the widest gap of any hold endpoint, and in the first 1.3 layout the first flop of chain 5
+# had 0.030 ns there. Scan shift has over 25 ns of setup slack on these paths, and the functional and BIST modes
+# hold the scan enable low.
+set scan_delay_cell sg13g2_dlygate4sd3_1
+set scan_inputs [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {test_scan_in*}]]
+set delayed 0
+global_route -start_incremental
+for {set index 0} {$index < $scan_inputs} {incr index} {
+  set port_buffer_inst [$block findInst scan_in_buf_$index]
+  if {$port_buffer_inst eq "NULL"} {
+    error "eco: no port buffer scan_in_buf_$index"
+  }
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [[[$port_buffer_inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "eco: scan_in_buf_$index drives nothing"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  insert_buffer -buffer_cell $scan_delay_cell -load_pins $loads -location [list $x $y] -buffer_name scan_in_delay \
+    -net_name scan_in_delay
+  incr delayed
+}
+detailed_placement
+global_route -end_incremental
+puts "eco: $delayed scan inputs delayed by $scan_delay_cell"
+route_in_detail $report_dir/eco_route_drc.rpt 3600
+
 # Clock late registers later where their own paths have the time
 # In the third pass 21 bits of the solver's gather register missed setup by up to 0.182 ns on a path of 25 gates
 # that repair could not shorten, while their clock came 0.24 ns before the launching register's. Each register
