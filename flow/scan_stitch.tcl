@@ -73,8 +73,10 @@ proc clock_gated {iterm} {
   error "scan stitch: the clock of [[$iterm getInst] getName] reaches no port"
 }
 
-# Tell whether a flop has a functional reset, that is a reset pin that no tie cell holds
-proc has_reset {inst} {
+# Tell whether a flop's reset pin is on a net that no tie cell drives directly
+# This looks at the net's own driver only. Placement buffers the tie nets of flops without a reset, so a flop behind
+# such a buffer passes too, and in the 1.3 layout only chain 0 ends on a flop with a functional reset.
+proc reset_untied {inst} {
   set reset [$inst findITerm RESET_B]
   if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
     return 0
@@ -127,7 +129,7 @@ foreach inst [$block getInsts] {
   set gated [clock_gated [$inst findITerm CLK]]
   incr gated_flops $gated
   lassign [centre $inst] x y
-  dict lappend domains $port [list $x $y $inst $first $gated [has_reset $inst]]
+  dict lappend domains $port [list $x $y $inst $first $gated [reset_untied $inst]]
 }
 dict for {port flops} $domains {
   puts "scan stitch: $port has [llength $flops] scan flops"
@@ -195,8 +197,9 @@ foreach chain [lsort -integer -index 0 $chains] {
   # The clocks check holds every register on a port path within 0.5 ns of its clock's mean arrival at each corner.
   # The tree builder hangs a clock gate's registers a whole subtree below the gate, and in release 1.2 a gated
   # estimator flop at the end of chain 2 came 0.648 ns after the mean at slow. So both ends are flops that no clock
-  # gate drives. The last flop also has a functional reset, so that the scan output is known after reset, and it is
-  # no synchronizer first stage, whose output would reach a port.
+  # gate drives. The last flop's reset pin is also on a net that no tie cell drives directly, which was meant to give
+  # the scan output a known value after reset but does not see buffered tie nets (reset_untied), and it is no
+  # synchronizer first stage, whose output would reach a port.
   set last [expr {[llength $order] - 1}]
   for {set j $last} {$j >= 0} {incr j -1} {
     lassign [lindex $order $j] x y inst first gated reset
@@ -205,7 +208,7 @@ foreach chain [lsort -integer -index 0 $chains] {
     }
   }
   if {$j < 0} {
-    error "scan stitch: chain $index has no ungated flop with a reset that is no synchronizer first stage"
+    error "scan stitch: chain $index has no ungated flop with an untied reset that is no synchronizer first stage"
   }
   if {$j != $last} {
     set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
