@@ -34,3 +34,7 @@ gr_release_1_2_try2,release 1.2 (ebaa3c8 flow; hold-only repair on the final rou
 route_release_1_2,release 1.2 (6404941 flow; three repair passes),route,-0.330,-1.83,0.071,every edge with free tracks,0,,,runs/release_1_2.rst
 eco_release_1_2,release 1.2 (6404941 flow),eco,0.058,0.00,0.071,every edge with free tracks,0,2885912,67.8,runs/release_1_2.rst
 signoff_release_1_2,release 1.2 (4cd7777; make signoff on the session's build; faults and record not ended at landing),signoff,0.093,0.00,0.083,every edge with free tracks,1 (deck; TM2.c tool row),2885912,67.8,runs/release_1_2.rst
+gr_release_1_3,release 1.3 (ea3689f flow; scan ends on ungated flops),global route,-0.227,-1.00,0.100,every edge with free tracks,not routed,,,runs/release_1_3.rst
+route_release_1_3,release 1.3 (ea3689f flow),route,-0.575,-3.62,0.060,every edge with free tracks,0,,,runs/release_1_3.rst
+eco_release_1_3,release 1.3 (90df939 flow; scan input delays),eco,0.058,0.00,0.058,every edge with free tracks,0,2861213,67.2,runs/release_1_3.rst
+signoff_release_1_3,release 1.3 (90df939; make signoff on the session's build),signoff,0.103,0.00,0.058,every edge with free tracks,1 (deck; TM2.c tool row),2861213,67.2,runs/release_1_3.rst
