@@ -1,7 +1,7 @@
 Harbor-EQ interface
 ===================
 
-Harbor-EQ takes the complex samples of one diversity channel from frame sync, equalizes each packet with taps solved from its own preamble, and sends one equalized sample per bit to the trellis detector. This page gives what you see at the ports and registers of ``harbor_eq``, fully enough to verify the block from outside. The arithmetic behind the output values is in the plan (Numerical format). The page describes revision 1 of the block as release 1.2 has it. Revision 0, which is release 1.0, differs in three register fields, and Revisions says how software tells the two apart and what the earlier releases do differently.
+Harbor-EQ takes the complex samples of one diversity channel from frame sync, equalizes each packet with taps solved from its own preamble, and sends one equalized sample per bit to the trellis detector. This page gives what you see at the ports and registers of ``harbor_eq``, fully enough to verify the block from outside. The arithmetic behind the output values is in the plan (Numerical format). The page describes revision 1 of the block as releases 1.2 and 1.3 have it. Revision 0, which is release 1.0, differs in three register fields, and Revisions says how software tells the two apart and what the earlier releases do differently.
 
 Clocks and resets
 -----------------
@@ -254,18 +254,18 @@ Revision 1 adds an interrupt at the end of every packet, so that you can read th
      - 0
      - Everything on this page except the three fields that revision 1 adds. Their bits read 0 and ignore writes.
    * - 1
-     - Release 1.1, a metal-only change of release 1.0, and release 1.2, a new layout
+     - Release 1.1, a metal-only change of release 1.0, and releases 1.2 and 1.3, new layouts of the same RTL
      - 1
      - Revision 0 with ``PACKET_DONE`` (``IRQ_STATUS`` bit 4), its enable (``IRQ_ENABLE`` bit 4) and ``REVISION`` (``STATUS`` bits 19:16).
 
 Nothing else differs at the ports or in the registers, and ``ID`` reads 0x48455131 in both. To tell the revisions apart, read ``STATUS`` and take bits 19:16. These bits read 0 in release 1.0, so the same read works on both. On revision 0 you learn of a finished packet only by polling ``PACKET_COUNT``.
 
-This page describes release 1.2. Releases 1.0 and 1.1 differ from it in three faults that release 1.2 mends. In them a core reset can change ``reg_rdata`` while ``reg_ack`` is 0 and clear ``reg_ack`` between ``reg_clk`` edges, a loading that fills the diagonal clamps and counts every pivot although the outputs are right, and a short drop of ``test_mbist_en`` can raise ``test_mbist_done`` on a run that did not finish. ``STATUS.REVISION`` reads 1 in releases 1.1 and 1.2 alike.
+This page describes releases 1.2 and 1.3, which differ only in their layout. Releases 1.0 and 1.1 differ from them in three faults that release 1.2 mends. In them a core reset can change ``reg_rdata`` while ``reg_ack`` is 0 and clear ``reg_ack`` between ``reg_clk`` edges, a loading that fills the diagonal clamps and counts every pivot although the outputs are right, and a short drop of ``test_mbist_en`` can raise ``test_mbist_done`` on a run that did not finish. ``STATUS.REVISION`` reads 1 in releases 1.1 and 1.2 alike.
 
 Software that serves both revisions reads ``STATUS.REVISION`` once after ``reg_rst_n`` is released:
 
 * 0 (release 1.0): learn of finished packets by polling ``PACKET_COUNT``. Leave ``IRQ_ENABLE`` bit 4 at 0; writes to it and to ``IRQ_STATUS`` bit 4 have no effect there.
-* 1 (releases 1.1 and 1.2): set ``IRQ_ENABLE`` bit 4 to have ``reg_irq`` raised at the end of every packet, and in the handler read ``PACKET_COUNT`` and write 1 to ``IRQ_STATUS`` bit 4 to clear ``PACKET_DONE``.
+* 1 (releases 1.1, 1.2 and 1.3): set ``IRQ_ENABLE`` bit 4 to have ``reg_irq`` raised at the end of every packet, and in the handler read ``PACKET_COUNT`` and write 1 to ``IRQ_STATUS`` bit 4 to clear ``PACKET_DONE``.
 * 2 to 15: reserved for later revisions, which this page does not describe.
 
 Where requests meet
