@@ -266,5 +266,9 @@ The macro clock lead fell because the registers' mean came 0.21 ns earlier than 
 - The release bars (``signoff run --release``) were not run; they would fail on the two pending rows.
 - The reset test of the scan stitching was not mended: a test that follows the reset net through buffers would end chains 1 to 7 on other flops and change the layout.
 - ``make mutant-proofs`` was not run again.
-- A clean-checkout ``make ci`` was not run before the landing; CI runs it.
 - The DRC-only sign-off run of release 1.2's GDS, started to try the ``TM2.c`` row again, was ended by the out-of-memory killer before it judged; the whole run of this release tried the row instead.
+
+7. CI
+-----
+
+A clean clone of ``62eccd4``, with the project's parent folder as CI gives it, ran ``.ci/run`` with an empty HOME on this machine: ``ci: 19 passed, 0 failed`` in 5,383 s. Its scan stage chose the same chain ends, and its routed ECO gave the same rounds (-0.575, +0.049 and +0.058 ns setup; +0.058 ns hold) and 0 router violations.

@@ -50,7 +50,7 @@ Every figure below comes from one run: `make signoff RECORD=--record` on this ma
 | Fill and timing | the fill costs no more than the setup margin | upper bound 40 ps at slow setup with the fill taken as grounded (worst +0.064 ns); hold at fast loses up to 4 ps (+0.054 ns) | met | `make fill-timing` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, 4 had nothing to judge; open on the `solve_bound_ratio` goal and the `TM2.c` tool row, both in `signoff/pending`; 132 minutes, DRC done at 99 minutes | open | `make signoff` |
 | Release bars | nothing open | not run for release 1.3 | not run | |
-| CI | within 180 minutes | not run on a clean clone before this landing; the landing of release 1.2 passed in 4,441 s | | `.ci/run` on a clean clone |
+| CI | within 180 minutes | a clean clone of `62eccd4` passed `.ci/run` with an empty HOME on this machine in 5,383 s (19 steps); the landing of release 1.2 passed in 4,441 s | met | `.ci/run` on a clean clone |
 
 ## Running it
 
@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; memory BIST on the ECO's netlist; the finishing stage; and the cases of the feed-current and clock-insertion checks. Each of the project's checks first rejects a faulty input from `tests/cases/`. The bench's workload run passes and prints the tap latency miss at three lanes, which the sign-off goal `solve_bound_ratio` judges in the whole run. CI passed `make ci` in 4,441 s at the landing of release 1.2; with this release's scan stitching and ECO it had not run on a clean clone when this work landed.
+It runs the model's self-test; the sign-off command's lock, design, bench, coverage and mutant checks; synthesis, floorplan, grid and placement at full size; the placement's slack, floorplan and read-data load checks and the early sign-off check on the placed DEF; scan stitching, spares and decap, clock trees, global and detailed routing and the routed ECO; the route gate (router violations, unrouted nets, macros, supplies, unconstrained endpoints, constraints that match nothing, the ECO's slack against `signoff/pending`, and the read-data loads); the equivalence proof of the ECO's netlist; the reset check; scan shift through every chain; the two-port collision check; memory BIST on the ECO's netlist; the finishing stage; and the cases of the feed-current and clock-insertion checks. Each of the project's checks first rejects a faulty input from `tests/cases/`. The bench's workload run passes and prints the tap latency miss at three lanes, which the sign-off goal `solve_bound_ratio` judges in the whole run. CI passed `make ci` in 4,441 s at the landing of release 1.2, and a clean clone of `62eccd4`, with this release's scan stitching and ECO, passed `.ci/run` with an empty HOME on this machine in 5,383 s.
 
 `make signoff` makes the release from a clean checkout: synthesis, placement and the layout to the filled GDS and the hand-off views, the placement and route checks, the reset check on the RTL, scan shift, the collision check, memory BIST and the equivalence proof on the final netlist, then the whole sign-off run of `signoff/harbor_eq.toml` into `build/signoff` with the fill comparison and the workload at 8 lanes beside it, the checklist, `make correlate` and the reset check on the final netlist. It runs outside CI. On the 1.3 build the sign-off run took 132 minutes with the layout already built, its DRC ending 99 minutes in. `make signoff` rebuilds any stage whose script is newer than its database, so a script edited during the run starts the layout again in the steps after it. `make signoff RECORD=--record` also renews the `harbor_eq` rows of `runs/signoff.csv`, which the sign-off command's record check compares with.
 
