@@ -37,6 +37,7 @@ module eq_reg_port (
   logic [31:0] read_hold;
   logic        ack_synced;
   logic        ack_q;
+  logic        ack_armed;
   logic        ack_rise;
   logic [31:0] rdata_q;
 
@@ -145,10 +146,23 @@ module eq_reg_port (
     .q     (ack_synced)
   );
 
+  // Arm a registered request for its acknowledge once the synchronized acknowledge
+  // is seen low at a reg_clk edge after the request was registered. After a core
+  // reset the core can execute a held request once more when its transfer has
+  // already ended; that execution's acknowledge may still be in ack_synced when
+  // the next request is registered, and the next request must not take it.
+  always_ff @(posedge reg_clk or negedge reg_reset_n) begin
+    if (!reg_reset_n) begin
+      ack_armed <= 1'b0;
+    end else begin
+      ack_armed <= request_q & (ack_armed | ~ack_synced);
+    end
+  end
+
   // The acknowledge changes only on reg_clk edges. A register reset clears it at
   // once; a core reset reaches it through core_alive, the synchronized copy of the
   // core's out-of-reset flag, which clears it on the edge after core_alive falls.
-  assign ack_rise = ack_synced & request_q & core_alive & ~ack_q;
+  assign ack_rise = ack_synced & request_q & ack_armed & core_alive & ~ack_q;
 
   always_ff @(posedge reg_clk or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
