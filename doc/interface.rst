@@ -335,4 +335,4 @@ Raise ``test_mbist_en`` with ``core_clk`` running at 155 MHz. The block holds it
 
 A drop of ``test_mbist_en`` that lasts at least two ``core_clk`` cycles always ends a run. A shorter drop ends it if a ``core_clk`` edge samples it, and is otherwise not seen. A run that a drop ended never raises ``test_mbist_done``. If the enable is high again, ``BIST_EN`` falls for the idle cycle and a whole new run starts. ``test_mbist_done`` can still rise in the three ``core_clk`` cycles after the enable falls, when the run ends in those cycles.
 
-BIST takes hold on the third ``core_clk`` edge after the edge at which the synchronizer first samples ``test_mbist_en`` high. From that edge the functional logic, the core's side of the register port included, is in reset. A register transfer that the core executed before that edge is acknowledged, with its read data, if a ``reg_clk`` edge comes between the execution and that edge. ``reg_ack`` then rises on the second ``reg_clk`` edge after the first such edge, as in normal use, and falls on the next one. Any other transfer in flight waits as a request held through a core reset does, and is executed after the ``core_rst_n`` pulse that follows BIST.
+The functional logic, the core's side of the register port included, is in reset from just after the second ``core_clk`` edge after the edge at which the synchronizer first samples ``test_mbist_en`` high. A register transfer that the core executed before then is acknowledged, with its read data, if a ``reg_clk`` edge comes between its execution and then. ``reg_ack`` rises on the second ``reg_clk`` edge after the first such edge, as in normal use, and falls on the third ``reg_clk`` edge after the functional logic entered reset, as at a core reset. Any other transfer in flight waits as a request held through a core reset does, and is executed after the ``core_rst_n`` pulse that follows BIST.
