@@ -162,7 +162,10 @@ module eq_reg_port (
   // The acknowledge changes only on reg_clk edges. A register reset clears it at
   // once; a core reset reaches it through core_alive, the synchronized copy of the
   // core's out-of-reset flag, which clears it on the edge after core_alive falls.
-  assign ack_rise = ack_synced & request_q & ack_armed & core_alive & ~ack_q;
+  // It rises only while reg_req is still high: a request held through a core reset
+  // may be dropped on the very edge at which its second execution would be
+  // acknowledged, and the requester then raises the next request at once.
+  assign ack_rise = ack_synced & request_q & reg_req & ack_armed & core_alive & ~ack_q;
 
   always_ff @(posedge reg_clk or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
