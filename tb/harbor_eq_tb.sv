@@ -255,14 +255,25 @@ module harbor_eq_tb;
   bit src_run = 1'b0;
   bit src_hold_tuser = 1'b0;
   bit src_manual = 1'b0;
-  bit src_due = 1'b0;
   int src_pace = 0;
   int src_step = 4;
   int src_period = 31;
   int src_index = 0;
+  int src_scheduled = 0;
+  longint src_due_cycle [MAX_SAMPLES];
+
+  // Source check
+  bit src_port_free = 1'b1;
+  int src_offered = 0;
+  bit src_late_reported = 1'b0;
+
+  // Hold-offs at the sample port
   int held_off_samples = 0;
   int held_off_cycles = 0;
-  bit held_off_counted = 1'b0;
+  int held_off_spells = 0;
+  int held_off_spell = 0;
+  int held_off_longest = 0;
+  int backlog_peak = 0;
 
   // Sink state
   int sink_mode = SINK_READY;
@@ -429,7 +440,10 @@ module harbor_eq_tb;
     irq_count = 0;
     held_off_samples = 0;
     held_off_cycles = 0;
-    held_off_counted = 1'b0;
+    held_off_spells = 0;
+    held_off_spell = 0;
+    held_off_longest = 0;
+    backlog_peak = 0;
     for (int p = 0; p < MAX_PACKETS; p++) begin
       acc_len[p] = 0;
       pkt_closed[p] = 1'b0;
@@ -593,41 +607,78 @@ module harbor_eq_tb;
       end_packet();
   endfunction
 
-  // Drive the sample stream at its pace
+  // Drive the sample stream at its pace. Each sample comes due on its own schedule, and samples that
+  // come due while s_axis_tready holds one off queue behind it and follow it back to back, because frame
+  // sync at 10 Mbit/s cannot slow down.
   always @(posedge core_clk) begin
-    if (s_axis_tvalid && s_axis_tready)
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (src_index > 0 && src_due_cycle[src_index - 1] >= 0 && cycle > src_due_cycle[src_index - 1] + 1)
+        held_off_samples++;
       accept_sample(s_axis_tuser);
+    end
 
+    // Bring the next sample due
     if (src_run) begin
       src_pace += src_step;
       if (src_pace >= src_period) begin
         src_pace -= src_period;
-        src_due = 1'b1;
+        if (src_scheduled < in_count) begin
+          src_due_cycle[src_scheduled] = cycle;
+          src_scheduled++;
+        end
       end
     end
+
+    // Offer the oldest due sample once the port is free
     if (!src_manual && (!s_axis_tvalid || s_axis_tready)) begin
-      if (src_run && src_due && src_index < in_count && !(src_hold_tuser && in_mem[src_index][24])) begin
+      if (src_run && src_index < src_scheduled && !(src_hold_tuser && in_mem[src_index][24])) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tuser <= in_mem[src_index][24];
         s_axis_tdata <= in_mem[src_index][23:0];
         src_index++;
-        src_due = 1'b0;
       end else begin
         s_axis_tvalid <= 1'b0;
       end
     end
+
+    // Track the queue behind the sample on the port
+    if (src_run && !src_manual && !src_hold_tuser && src_scheduled - src_index > backlog_peak)
+      backlog_peak = src_scheduled - src_index;
   end
 
-  // Count the samples that s_axis_tready held off, each once however long it waited
-  always @(posedge core_clk) begin
-    if (s_axis_tvalid && !s_axis_tready)
-      held_off_cycles++;
-    if (s_axis_tvalid && !s_axis_tready && !held_off_counted) begin
-      held_off_samples++;
-      held_off_counted = 1'b1;
+  // Check the source against its schedule from the port. After an edge at which the port was free, the
+  // oldest sample due by that edge must be on the port, and no sample may be there before its due edge.
+  // The check samples at the falling edge, where both the source and the port have settled.
+  always @(posedge core_clk)
+    src_port_free = !s_axis_tvalid || s_axis_tready;
+
+  always @(negedge core_clk) begin
+    if (src_run && !src_manual && !src_hold_tuser) begin
+      if (src_port_free && s_axis_tvalid)
+        src_offered++;
+      if (src_offered > src_scheduled) begin
+        fail($sformatf("source offered sample %0d before it came due", src_offered - 1));
+        src_offered = src_scheduled;
+      end else if (src_port_free && !s_axis_tvalid && src_offered < src_scheduled && !src_late_reported) begin
+        fail($sformatf("source left sample %0d, due at cycle %0d, off the free port at cycle %0d",
+                       src_offered, src_due_cycle[src_offered], cycle - 1));
+        src_late_reported = 1'b1;
+      end
     end
-    if (s_axis_tvalid && s_axis_tready)
-      held_off_counted = 1'b0;
+  end
+
+  // Measure the spells in which s_axis_tready holds a sample off
+  always @(posedge core_clk) begin
+    if (s_axis_tvalid && !s_axis_tready) begin
+      if (held_off_spell == 0)
+        held_off_spells++;
+      held_off_spell++;
+      held_off_cycles++;
+      if (held_off_spell > held_off_longest)
+        held_off_longest = held_off_spell;
+    end else begin
+      held_off_spell = 0;
+    end
   end
 
   // Take and check outputs
@@ -885,7 +936,10 @@ module harbor_eq_tb;
     mon_mode = mode;
     src_index = 0;
     src_pace = 0;
-    src_due = 1'b0;
+    src_scheduled = 0;
+    foreach (src_due_cycle[i]) src_due_cycle[i] = -1;
+    src_offered = 0;
+    src_late_reported = 1'b0;
     src_hold_tuser = 1'b0;
     src_run = 1'b1;
   endtask
@@ -917,6 +971,9 @@ module harbor_eq_tb;
       end
     end
     src_run = 1'b0;
+    if (held_off_spells > 0)
+      note($sformatf("case %s: input held off in %0d spells of %0d cycles in all, the longest %0d, with up to %0d samples queued",
+                     case_name, held_off_spells, held_off_cycles, held_off_longest, backlog_peak));
     if (serve_irq && irq_count > served)
       serve_taps_ready(irq_count - 1);
   endtask
@@ -1015,6 +1072,8 @@ module harbor_eq_tb;
     int bound;
     int own;
     longint solve_time;
+    longint late;
+    int first_sample [MAX_PACKETS];
     longint worst;
     int worst_packet;
     int waiting;
@@ -1053,6 +1112,9 @@ module harbor_eq_tb;
 
     // Solve time of each packet that got its own taps, from its preamble's last sample to the interrupt.
     // The bound covers every such packet, also one whose estimate waited for the previous solve.
+    first_sample[0] = 0;
+    for (int p = 1; p < pkt_count; p++)
+      first_sample[p] = first_sample[p - 1] + int'(pkt_mem[p - 1][15:0]);
     own = 0;
     worst = 0;
     worst_packet = -1;
@@ -1066,8 +1128,10 @@ module harbor_eq_tb;
       end
       solve_time = irq_cycle[own] - pre_end_cycle[p];
       queued = own > 0 && irq_cycle[own - 1] > pre_end_cycle[p];
-      note($sformatf("packet %0d: preamble ends at cycle %0d, interrupt after %0d cycles, SOLVE_CYCLES %0d%s",
-                     p, pre_end_cycle[p], solve_time, solve_register[own], pick(queued, ", waited for the solver", "")));
+      late = pre_end_cycle[p] - src_due_cycle[first_sample[p] + 32 * pkt_periods[p] - 1] - 1;
+      note($sformatf("packet %0d: preamble ends at cycle %0d, interrupt after %0d cycles, SOLVE_CYCLES %0d%s%s",
+                     p, pre_end_cycle[p], solve_time, solve_register[own], pick(queued, ", waited for the solver", ""),
+                     pick(late > 0, $sformatf(", last preamble sample taken %0d cycles after its due cycle", late), "")));
       if (solve_time <= 0)
         fail($sformatf("packet %0d: interrupt before its preamble ended", p));
       if (solve_register[own] == 0 || solve_register[own] > solve_time)
@@ -1091,12 +1155,20 @@ module harbor_eq_tb;
     if (worst > bound)
       note($sformatf("MISS solve of packet %0d takes %0d cycles, the bound at %0d lanes is %0d", worst_packet, worst, lanes, bound));
 
-    // Packets given the current taps, and source samples held off by s_axis_tready
+    // Packets given the current taps
     reg_read(ADDR_DROP_COUNT, data);
     note($sformatf("%0d packets used the current taps, DROP_COUNT %0d", drops_seen, data[15:0]));
-    note($sformatf("%0d source samples held off, for %0d cycles in all", held_off_samples, held_off_cycles));
     $display("FIGURE current_taps_packets %0d", drops_seen);
+
+    // Hold-offs at the sample port, and the samples that they delayed at the port or in the source's queue
+    note($sformatf("%0d hold-off spells, %0d cycles in all, the longest %0d cycles", held_off_spells, held_off_cycles, held_off_longest));
+    note($sformatf("%0d samples taken later than the cycle after they came due, at most %0d queued behind the sample on the port",
+                   held_off_samples, backlog_peak));
+    $display("FIGURE held_off_spells %0d", held_off_spells);
+    $display("FIGURE held_off_cycles %0d", held_off_cycles);
+    $display("FIGURE held_off_longest_cycles %0d", held_off_longest);
     $display("FIGURE held_off_samples %0d", held_off_samples);
+    $display("FIGURE source_backlog_samples %0d", backlog_peak);
 
     // Drain rate, over the outputs of each packet that follow its end
     drain = 0.0;
