@@ -115,6 +115,14 @@ patch = "signoff/faults/reg_ack_core_reset_clear.patch"
 fails = "bench:run/test=resets,seed=3,verilator+rand+reset+2,verilator+seed+3"
 
 [[fault]]
+patch = "signoff/faults/reg_ack_stale_after_reset.patch"
+fails = "bench:run/test=resets,seed=3,verilator+rand+reset+2,verilator+seed+3"
+
+[[fault]]
+patch = "signoff/faults/reg_ack_rise_after_drop.patch"
+fails = "bench:run/test=resets,seed=3,verilator+rand+reset+2,verilator+seed+3"
+
+[[fault]]
 patch = "signoff/faults/loading_no_upper_limit.patch"
 fails = "bench:run/test=limits"
 

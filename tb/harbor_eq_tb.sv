@@ -1385,6 +1385,7 @@ module harbor_eq_tb;
     expect_idle("after the resets in traffic");
 
     sweep_port_resets();
+    sweep_held_resets();
     sweep_transfer_resets();
     scan_reset();
   endtask
@@ -1694,6 +1695,278 @@ module harbor_eq_tb;
     end
     port_trial = "";
     note($sformatf("%0d register port trials in core resets, %0d failures", trials, port_failures));
+  endtask
+
+  // Hold a transfer's request through a core reset and drop it on a chosen edge after the release. Each
+  // transfer after the reset must take its own acknowledge on the third edge after its request is registered.
+  bit held_watch = 1'b0;
+  logic held_req_before = 1'b0;
+  logic held_req_now = 1'b0;
+  logic held_ack_before = 1'b0;
+  int held_again = 0;
+
+  // Flag an acknowledge that rises with reg_req registered low at the edge before
+  always @(posedge reg_clk) begin
+    held_req_before = held_req_now;
+    held_req_now = reg_req;
+    #(PORT_SETTLE_NS + 0.5);
+    if (held_watch && reg_ack && !held_ack_before && !held_req_before)
+      port_fail("reg_ack rose although reg_req was low at the edge before");
+    held_ack_before = reg_ack;
+  end
+
+  // Keep reg_ack and reg_rdata as a requester's reg_clk flops capture them
+  logic requester_ack = 1'b0;
+  logic [31:0] requester_rdata = '0;
+  logic settled_ack = 1'b0;
+  logic [31:0] settled_rdata = '0;
+  always @(posedge reg_clk) begin
+    requester_ack = settled_ack;
+    requester_rdata = settled_rdata;
+    #(PORT_SETTLE_NS + 0.5);
+    settled_ack = reg_ack;
+    settled_rdata = reg_rdata;
+  end
+
+  // Wait for the next reg_clk edge and for the port to settle after it
+  task automatic port_edge();
+    @(posedge reg_clk);
+    #(PORT_SETTLE_NS + 0.5);
+  endtask
+
+  function automatic string requester_name(bit flop);
+    return flop ? "flop requester" : "requester reading after the edge";
+  endfunction
+
+  // Make one transfer from just after an edge and count the edges of its acknowledge. Edge 0 registers
+  // the request, reg_ack must rise on edge 3, and it must fall on the third edge after the one that
+  // registers the fall of reg_req. A flop requester acts on reg_ack as it was just before each edge, so it
+  // drops reg_req one edge after the rise and ends the transfer one edge after the fall.
+  task automatic counted_access(bit write, logic [7:0] addr, logic [31:0] wdata, bit flop,
+                                output logic [31:0] rdata, output bit acked);
+    int rise;
+    int fall;
+    bit ended;
+    string what;
+    what = $sformatf("%s of address %h after the reset", access_name(write), addr);
+    if (reg_ack)
+      port_fail({what, ": reg_ack rose on the edge at which the requester saw it low and ended the transfer before"});
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+
+    // Wait for the acknowledge
+    rise = -1;
+    acked = 1'b0;
+    for (int n = 0; n < 12 && !acked; n++) begin
+      port_edge();
+      if (reg_ack && rise < 0)
+        rise = n;
+      acked = flop ? requester_ack : reg_ack;
+    end
+    rdata = flop ? requester_rdata : reg_rdata;
+    if (!acked)
+      port_fail({what, ": no acknowledge"});
+    else if (rise != 3)
+      port_fail($sformatf("%s: reg_ack rose on edge %0d after the edge that registers the request, expected the third%s",
+                          what, rise, pick(rise <= 0, ", so before the request was registered", "")));
+    if (acked && !write) begin
+      read_held = 1'b1;
+      read_value = reg_rdata;
+    end
+    reg_req = 1'b0;
+
+    // Wait for the fall
+    fall = -1;
+    ended = 1'b0;
+    for (int n = 0; n < 12 && !ended; n++) begin
+      port_edge();
+      if (!reg_ack && fall < 0)
+        fall = n;
+      ended = flop ? !requester_ack : !reg_ack;
+    end
+    if (!ended)
+      port_fail({what, ": reg_ack stays high after the request fell"});
+    else if (acked && fall != 3)
+      port_fail($sformatf("%s: reg_ack fell on edge %0d after the edge that registers the fall of reg_req, expected the third",
+                          what, fall));
+  endtask
+
+  // Count the acknowledges of the held transfer edge by edge
+  int held_rises = 0;
+  logic [31:0] held_rise_value = '0;
+  logic held_ack_last = 1'b0;
+
+  task automatic held_edge();
+    port_edge();
+    if (reg_ack && !held_ack_last) begin
+      held_rises++;
+      held_rise_value = reg_rdata;
+    end
+    held_ack_last = reg_ack;
+  endtask
+
+  // Hold a read of PREAMBLE, or a write of 6 to it, after its acknowledge on edge A. core_rst_n falls between
+  // edges A+2 and A+3 and rises between A+6 and A+7, and edge fall_edge after the release registers the fall
+  // of reg_req.
+  task automatic held_trial(bit write, bit flop, int quarter, int fall_edge);
+    logic [31:0] data;
+    logic [31:0] after_value;
+    real offset_ns;
+    real phase_ns;
+    int edge_count;
+    bit acked;
+    bit ended;
+    port_trial = $sformatf("held %s, %s, core_clk quarter %0d, fall of reg_req on edge %0d after the core reset",
+                           access_name(write), requester_name(flop), quarter, fall_edge);
+
+    // Set PREAMBLE and IRQ_ENABLE
+    reg_write(ADDR_PREAMBLE, 32'd5);
+    reg_write(ADDR_IRQ_ENABLE, 32'h11);
+    held_watch = 1'b1;
+    port_watch = 1'b1;
+
+    // Start on a reg_clk edge in the chosen quarter of the core_clk cycle
+    edge_count = 0;
+    do begin
+      port_edge();
+      edge_count++;
+      phase_ns = last_reg_edge_ns - last_core_edge_ns;
+      while (phase_ns < 0.0)
+        phase_ns += core_period;
+    end while (int'($floor(4.0 * phase_ns / core_period)) != quarter && edge_count < 16);
+    if (edge_count == 16)
+      port_fail("bench: no reg_clk edge in this quarter of the core_clk cycle");
+
+    // Raise the held transfer and wait for edge A
+    reg_we = write;
+    reg_addr = ADDR_PREAMBLE;
+    reg_wdata = 32'd6;
+    reg_req = 1'b1;
+    edge_count = -1;
+    for (int n = 0; n < 12 && edge_count < 0; n++) begin
+      port_edge();
+      if (reg_ack)
+        edge_count = n;
+    end
+    if (edge_count != 3 || (!write && reg_rdata !== 32'd5)) begin
+      port_fail($sformatf("the held %s before the reset was acknowledged on edge %0d with reg_rdata %h",
+                          access_name(write), edge_count, reg_rdata));
+      reg_req = 1'b0;
+      repeat (8) port_edge();
+      held_watch = 1'b0;
+      port_watch = 1'b0;
+      return;
+    end
+
+    // Pulse core_rst_n for four reg_clk cycles from a random point between edges A+2 and A+3
+    repeat (2) port_edge();
+    offset_ns = 5.0 + 0.1 * $urandom_range(400);
+    fork
+      begin
+        #(offset_ns - PORT_SETTLE_NS - 0.5);
+        pulse_reset(1'b1, 1'b0, 4.0 * reg_period);
+      end
+    join_none
+
+    // Expect the fall of reg_ack on the third edge after the fall of core_rst_n
+    for (int n = 3; n <= 5; n++) begin
+      port_edge();
+      if (reg_ack !== (n < 5))
+        port_fail($sformatf("reg_ack is %0d on edge A+%0d with reg_req held, it falls on A+5", reg_ack, n));
+    end
+
+    // Hold reg_req up to the edge before fall_edge. The held transfer may be acknowledged again.
+    held_rises = 0;
+    held_ack_last = reg_ack;
+    for (int n = 6; n < 6 + fall_edge; n++) begin
+      held_edge();
+      if (n == 6 && core_rst_n)
+        port_fail("bench: core_rst_n rose before edge A+6");
+      if (n == 7 && !core_rst_n)
+        port_fail("bench: core_rst_n is still low at edge A+7");
+    end
+    reg_req = 1'b0;
+    held_edge();
+    if (!core_rst_n)
+      port_fail("bench: core_rst_n is still low at the edge that registers the fall of reg_req");
+
+    // End the held transfer at the edge that registers the fall of reg_req, or after the fall of an
+    // acknowledge taken after the reset. An acknowledge that rises on that edge is seen by a requester
+    // reading after the edge, which then waits for its fall. A flop requester sees reg_ack low there and
+    // raises the next request at once, so the acknowledge must not rise on that edge.
+    ended = flop ? !requester_ack : !reg_ack;
+    if (ended && reg_ack) begin
+      port_fail($sformatf("reg_ack of the held %s rose on the edge that registers the fall of reg_req, where the flop requester sees it low and raises the next request",
+                          access_name(write)));
+    end else if (!ended) begin
+      edge_count = reg_ack ? -1 : 0;
+      for (int n = 1; n < 12 && !ended; n++) begin
+        held_edge();
+        if (!reg_ack && edge_count < 0)
+          edge_count = n;
+        ended = flop ? !requester_ack : !reg_ack;
+      end
+      if (edge_count != 0 && edge_count != 3)
+        port_fail($sformatf("reg_ack of the held %s fell on edge %0d after the edge that registers the fall of reg_req, expected the third",
+                            access_name(write), edge_count));
+    end
+    if (held_rises > 0)
+      held_again++;
+    if (held_rises > 1)
+      port_fail($sformatf("reg_ack rose %0d times for the held %s after the reset", held_rises, access_name(write)));
+    if (held_rises == 1 && !write && held_rise_value !== 32'd8)
+      port_fail($sformatf("the held read was acknowledged after the reset with %h, expected the reset value 8", held_rise_value));
+
+    // Read ID, IRQ_ENABLE and PREAMBLE back to back
+    counted_access(1'b0, ADDR_ID, 32'd0, flop, data, acked);
+    if (acked && data !== ID_VALUE)
+      port_fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
+    counted_access(1'b0, ADDR_IRQ_ENABLE, 32'd0, flop, data, acked);
+    if (acked && data !== 32'd0)
+      port_fail($sformatf("IRQ_ENABLE reads %h, the core reset clears it to 0", data));
+    counted_access(1'b0, ADDR_PREAMBLE, 32'd0, flop, after_value, acked);
+
+    // Check PREAMBLE. A held write acknowledged after the reset has run after it, and one not acknowledged may have.
+    if (acked) begin
+      if (!write && after_value !== 32'd8)
+        port_fail($sformatf("PREAMBLE reads %h, expected the reset value 8", after_value));
+      if (write && held_rises == 1 && after_value !== 32'd6)
+        port_fail($sformatf("PREAMBLE reads %h after the held write was acknowledged after the reset, expected 6", after_value));
+      if (write && after_value !== 32'd6 && after_value !== 32'd8)
+        port_fail($sformatf("PREAMBLE reads %h, expected 8, or 6 when the held write ran after the reset", after_value));
+    end
+    held_watch = 1'b0;
+    port_watch = 1'b0;
+  endtask
+
+  task automatic sweep_held_resets();
+    int failures;
+    int failed;
+    int trials;
+    for (int flop = 0; flop < 2; flop++) begin
+      for (int write = 0; write < 2; write++) begin
+        note($sformatf("core resets across a held %s, %s, fall of reg_req on edges 1 to 7 after the release",
+                       access_name(write[0]), requester_name(flop[0])));
+        held_again = 0;
+        failed = 0;
+        trials = 0;
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          for (int fall_edge = 1; fall_edge <= 7; fall_edge++) begin
+            failures = port_failures;
+            held_trial(write[0], flop[0], quarter, fall_edge);
+            trials++;
+            if (port_failures > failures)
+              failed++;
+          end
+        end
+        note($sformatf("held %s, %s: %0d trials, %0d acknowledged again after the reset, %0d failed",
+                       access_name(write[0]), requester_name(flop[0]), trials, held_again, failed));
+      end
+    end
+    port_trial = "";
+    reg_write(ADDR_PREAMBLE, 32'd8);
   endtask
 
   // Check that BIST holds both streams
