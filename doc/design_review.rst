@@ -32,7 +32,7 @@ Plan
      - Pass. The 1.3 sign-off run measured 0.40% on VDD and 0.35% on VSS at the workload's peak (148.73 mW), 0.50% and 0.44% at 1.25 times peak, against the block's 1.25%.
    * - Core reset alone during a register transfer. An acknowledge already in the ``reg_clk`` synchronizer reaches ``reg_ack`` while the core is in reset, so a write is acknowledged and then lost, and a read returns reset or changing data.
      - high
-     - Each side sees the other's reset through a synchronizer, which clears that side's handshake flops on its own clock's edges. ``reg_ack`` changes only on ``reg_clk`` edges and falls on the third or fourth edge after ``core_rst_n`` falls. Up to then, a transfer that the core executed before the reset can be acknowledged, with the read data of its execution, and the reset undoes it as it undoes every earlier write. Read data is captured in ``reg_clk`` flops only on the edge at which ``reg_ack`` rises. A request held through the reset is executed once afterwards. Each reset lasts at least three ``reg_clk`` cycles.
+     - Each side sees the other's reset through a synchronizer, which clears that side's handshake flops on its own clock's edges. ``reg_ack`` changes only on ``reg_clk`` edges and falls on the third or fourth edge after ``core_rst_n`` falls. Up to then, a transfer that the core executed before the reset can be acknowledged, with the read data of its execution, and the reset undoes it as it undoes every earlier write. Read data is captured in ``reg_clk`` flops only on the edge at which ``reg_ack`` rises. A request held through the reset is executed once afterwards. A request takes an acknowledge only once the synchronized acknowledge has been seen low since the request was registered, and only while ``reg_req`` is still high, so the second execution of a request whose transfer ended around the reset cannot acknowledge the next transfer. Each reset lasts at least three ``reg_clk`` cycles.
      - Testbench runs with each reset alone and both together, at the minimum length, in each cycle of a transfer, and with an access in the first cycle after each reset.
      - Pass. Both ``resets`` runs (seeds 3 and 8), each with 27 register port trials in core resets, and the ``registers`` run pass in the sign-off bench, on the RTL and in gate simulation of both netlists. The register port fault that the trials catch is one of the sign-off faults.
    * - Breakdown at high SNR. With a 32-tap estimate the matrix's condition number passes 10,000 above about 34 dB. A 16-bit emulation with one exponent per column gave 4.9 dB of excess error at 36 dB and 20 non-positive pivots at 38 dB.

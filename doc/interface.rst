@@ -1,7 +1,7 @@
 Harbor-EQ interface
 ===================
 
-Harbor-EQ takes the complex samples of one diversity channel from frame sync, equalizes each packet with taps solved from its own preamble, and sends one equalized sample per bit to the trellis detector. This page gives what you see at the ports and registers of ``harbor_eq``, fully enough to verify the block from outside. The arithmetic behind the output values is in the plan (Numerical format). The page describes revision 1 of the block as releases 1.2 and 1.3 have it. Revision 0, which is release 1.0, differs in three register fields, and Revisions says how software tells the two apart and what the earlier releases do differently.
+Harbor-EQ takes the complex samples of one diversity channel from frame sync, equalizes each packet with taps solved from its own preamble, and sends one equalized sample per bit to the trellis detector. This page gives what you see at the ports and registers of ``harbor_eq``, fully enough to verify the block from outside. The arithmetic behind the output values is in the plan (Numerical format). The page describes revision 1 of the block as release 1.4 has it. Revision 0, which is release 1.0, differs in three register fields, and Revisions says how software tells the two apart and what the earlier releases do differently.
 
 Clocks and resets
 -----------------
@@ -34,7 +34,7 @@ A core reset alone does the following:
 * Buffer, packet queue, estimator, solver, both tap sets and every register return to their reset values. Both tap sets become zero.
 * ``reg_irq`` falls on the second or third ``reg_clk`` edge after ``core_rst_n`` falls, because ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared. It stays 0 until you enable a bit again.
 * After reset, ingress accepts and discards samples until the first sample with ``s_axis_tuser`` set. That sample starts a new packet.
-* ``reg_ack`` changes only on ``reg_clk`` edges. It falls on the third ``reg_clk`` edge after ``core_rst_n`` falls, or on the fourth when the fall comes within a flop's setup time of the first edge, and it stays low until the core has left reset. Up to that edge, a transfer that the core executed before the reset can still be acknowledged, with the read data of its execution. Such a write runs once more after the reset when ``reg_req`` is still registered high as the core leaves reset. A request that is held high through the core reset is executed once, and acknowledged, after the core leaves reset. It may also have been executed before the reset, which undoes it.
+* ``reg_ack`` changes only on ``reg_clk`` edges. It falls on the third ``reg_clk`` edge after ``core_rst_n`` falls, or on the fourth when the fall comes within a flop's setup time of the first edge, and it stays low until the core has left reset. Up to that edge, a transfer that the core executed before the reset can still be acknowledged, with the read data of its execution. Such a write runs once more after the reset when ``reg_req`` is still registered high as the core leaves reset. A request that is held high through the core reset is executed once after the core leaves reset, and acknowledged if ``reg_req`` is still high on the edge at which ``reg_ack`` would rise. It may also have been executed before the reset, which undoes it. Whenever such a request is dropped, every later transfer is acknowledged by its own execution alone, on the third ``reg_clk`` edge after the edge that registers it.
 
 A register reset alone does the following:
 
@@ -254,18 +254,18 @@ Revision 1 adds an interrupt at the end of every packet, so that you can read th
      - 0
      - Everything on this page except the three fields that revision 1 adds. Their bits read 0 and ignore writes.
    * - 1
-     - Release 1.1, a metal-only change of release 1.0, and releases 1.2 and 1.3, new layouts of the same RTL
+     - Release 1.1, a metal-only change of release 1.0, and releases 1.2, 1.3 and 1.4, new layouts
      - 1
      - Revision 0 with ``PACKET_DONE`` (``IRQ_STATUS`` bit 4), its enable (``IRQ_ENABLE`` bit 4) and ``REVISION`` (``STATUS`` bits 19:16).
 
 Nothing else differs at the ports or in the registers, and ``ID`` reads 0x48455131 in both. To tell the revisions apart, read ``STATUS`` and take bits 19:16. These bits read 0 in release 1.0, so the same read works on both. On revision 0 you learn of a finished packet only by polling ``PACKET_COUNT``.
 
-This page describes releases 1.2 and 1.3, which differ only in their layout. Releases 1.0 and 1.1 differ from them in three faults that release 1.2 mends. In them a core reset can change ``reg_rdata`` while ``reg_ack`` is 0 and clear ``reg_ack`` between ``reg_clk`` edges, a loading that fills the diagonal clamps and counts every pivot although the outputs are right, and a short drop of ``test_mbist_en`` can raise ``test_mbist_done`` on a run that did not finish. ``STATUS.REVISION`` reads 1 in releases 1.1 and 1.2 alike.
+This page describes release 1.4. Releases 1.1 to 1.3 differ from it in one fault of the register port, which release 1.4 mends. When a request held through a core reset is dropped as the core leaves reset, the acknowledge of its execution after the reset can be taken by the next transfer, which is then acknowledged early and may return the value of another register. Releases 1.0 and 1.1 also differ in three faults that release 1.2 mends. In them a core reset can change ``reg_rdata`` while ``reg_ack`` is 0 and clear ``reg_ack`` between ``reg_clk`` edges, a loading that fills the diagonal clamps and counts every pivot although the outputs are right, and a short drop of ``test_mbist_en`` can raise ``test_mbist_done`` on a run that did not finish. Releases 1.2 and 1.3 differ from each other only in their layout. ``STATUS.REVISION`` reads 1 in releases 1.1 to 1.4 alike.
 
 Software that serves both revisions reads ``STATUS.REVISION`` once after ``reg_rst_n`` is released:
 
 * 0 (release 1.0): learn of finished packets by polling ``PACKET_COUNT``. Leave ``IRQ_ENABLE`` bit 4 at 0; writes to it and to ``IRQ_STATUS`` bit 4 have no effect there.
-* 1 (releases 1.1, 1.2 and 1.3): set ``IRQ_ENABLE`` bit 4 to have ``reg_irq`` raised at the end of every packet, and in the handler read ``PACKET_COUNT`` and write 1 to ``IRQ_STATUS`` bit 4 to clear ``PACKET_DONE``.
+* 1 (releases 1.1 to 1.4): set ``IRQ_ENABLE`` bit 4 to have ``reg_irq`` raised at the end of every packet, and in the handler read ``PACKET_COUNT`` and write 1 to ``IRQ_STATUS`` bit 4 to clear ``PACKET_DONE``.
 * 2 to 15: reserved for later revisions, which this page does not describe.
 
 Where requests meet
