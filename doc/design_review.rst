@@ -59,7 +59,7 @@ Plan
      - medium
      - ``SOLVER_LANES`` runs from 3 to 8. The Cholesky step is 6,000 cycles and the solve about 8,500.
      - ``FIGURE solve_cycles`` and ``FIGURE solver_lanes`` of the workload run, and the cell count of the first synthesis.
-     - Fail at 3 lanes, listed as a miss. Over every packet of the workload, ``solve_cycles`` is 32,920 against 18,000, because packets of 1,300 samples arrive every 10,075 cycles and a solve that does not wait takes 17,187; two packets are given the current taps. The bound holds for back-to-back packets of at least 2,218 samples, and at 8 lanes (8,548 cycles).
+     - Fail at 3 lanes, listed as a miss. Over every packet of the workload, with a source that queues the samples that come due while ``s_axis_tready`` is low, ``solve_cycles`` is 33,237 against 18,000, because packets of 1,300 samples arrive every 10,075 cycles and a solve that does not wait takes 17,187. Two packets are given the current taps, and ``s_axis_tready`` holds the input off in 20 spells of 594 cycles in all, the longest 449 cycles. The bound holds for back-to-back packets of at least 2,218 samples, and at 8 lanes (8,548 cycles).
    * - Zones did not fit. With a 120 um gap, the buffer column and an estimator strip in the west, the east zone was 260 um wide and its equalizer 110% dense.
      - medium
      - The ingress and the estimator leave the buffer column's width, the gap is 60 um, and the zones and densities are derived in the plan (Floorplan). They are set again from each unit's synthesized area.
