@@ -38,3 +38,9 @@ gr_release_1_3,release 1.3 (ea3689f flow; scan ends on ungated flops),global rou
 route_release_1_3,release 1.3 (ea3689f flow),route,-0.575,-3.62,0.060,every edge with free tracks,0,,,runs/release_1_3.rst
 eco_release_1_3,release 1.3 (90df939 flow; scan input delays),eco,0.058,0.00,0.058,every edge with free tracks,0,2861213,67.2,runs/release_1_3.rst
 signoff_release_1_3,release 1.3 (90df939; make signoff on the session's build),signoff,0.103,0.00,0.058,every edge with free tracks,1 (deck; TM2.c tool row),2861213,67.2,runs/release_1_3.rst
+gr_release_1_4a,release 1.4 first layout (136ca0e flow; ack_armed alone; superseded),global route,-1.396,-8.57,0.100,every edge with free tracks,not routed,,,runs/release_1_4.rst
+eco_release_1_4a,release 1.4 first layout (136ca0e flow; superseded; not signed off),eco,0.040,0.00,0.053,every edge with free tracks,0,,,runs/release_1_4.rst
+gr_release_1_4,release 1.4 (73a10c1 flow; from synthesis),global route,0.039,0.00,0.101,every edge with free tracks,not routed,,,runs/release_1_4.rst
+route_release_1_4,release 1.4 (73a10c1 flow),route,-0.284,-0.54,0.064,every edge with free tracks,0,,,runs/release_1_4.rst
+eco_release_1_4,release 1.4 (73a10c1 flow; 1 round),eco,0.078,0.00,0.064,every edge with free tracks,0,2869441,67.4,runs/release_1_4.rst
+signoff_release_1_4,release 1.4 (c785bbc; the steps of make signoff by their own targets),signoff,0.164,0.00,0.062,every edge with free tracks,1 (deck; TM2.c tool row),2869441,67.4,runs/release_1_4.rst
