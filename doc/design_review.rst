@@ -19,22 +19,22 @@ Plan
      - high
      - Every macro clock pin is clocked about 0.8 ns ahead of the registers at slow (0.35 ns at fast), which also lengthens the read path. Delay cells in the bank-edge channels cover the rest, and about 3,000 of them are in the cell budget.
      - Hold slack at slow and fast in every mode, from the first placed design on. A run record of the macro clock arrivals against the register tree.
-     - Pass on timing. The 1.3 sign-off run's hold slack is +0.058 ns over every mode and corner. The final database clocks the macros 0.596 ns ahead of the registers at slow and 0.286 ns at fast, 4 ps short of the checklist's macro clock lead of 0.6 to 1.0 ns at slow, which is listed as a miss.
+     - Pass. The 1.4 sign-off run's hold slack is +0.062 ns over every mode and corner. The final database clocks the macros 0.656 ns ahead of the registers at slow and 0.323 ns at fast, within the checklist's macro clock lead of 0.6 to 1.0 ns at slow.
    * - Crossbar across the lane channels. A full eight-by-eight crossbar needs about 700 signals between the two channels, and a 120 um gap between the bank columns gives about 400 usable tracks on Metal2 and Metal4. Global routing overflows by about 1.7 times.
      - high
      - Each lane's read-modify-write traffic stays with the four banks of its own channel, through a local crossbar. Only the pivot column, the reciprocal square root and the sequencer's controls (about 40 signals) cross. With an odd lane count one lane reaches all eight banks. The gap is 60 um.
      - Global-route overflow in CI. Testbench runs at an odd lane count and at eight lanes.
-     - Pass. Global routing of the 1.3 layout leaves free tracks on every edge, and the router ends with no violation. At three lanes every bench run passes and matches the model; the workload run reports the tap latency miss (the lanes row). The workload run at eight lanes passes (see the Lanes paragraph below).
+     - Pass. Global routing of the 1.4 layout leaves free tracks on every edge, and the router ends with no violation. At three lanes every bench run passes and matches the model; the workload run reports the tap latency miss (the lanes row). The workload run at eight lanes passes (see the Lanes paragraph below).
    * - IR drop not shared. If the block takes the whole 2% at 1.25 times peak, the chip's TopMetal2 grid gets nothing, yet one 50 um strap 200 um long already drops 6.7 mV at 116 mA.
      - high
      - The block takes 1.25% and the chip 0.75%, so the block's limit is 1.0% at the workload's peak. The integration notes give the chip its share and the current per tap.
      - The static IR check of the sign-off run, fed at the six taps of each rail.
-     - Pass. The 1.3 sign-off run measured 0.40% on VDD and 0.35% on VSS at the workload's peak (148.73 mW), 0.50% and 0.44% at 1.25 times peak, against the block's 1.25%.
+     - Pass. The 1.4 sign-off run measured 0.44% on VDD and 0.35% on VSS at the workload's peak (148.96 mW), 0.56% and 0.44% at 1.25 times peak, against the block's 1.25%.
    * - Core reset alone during a register transfer. An acknowledge already in the ``reg_clk`` synchronizer reaches ``reg_ack`` while the core is in reset, so a write is acknowledged and then lost, and a read returns reset or changing data.
      - high
      - Each side sees the other's reset through a synchronizer, which clears that side's handshake flops on its own clock's edges. ``reg_ack`` changes only on ``reg_clk`` edges and falls on the third or fourth edge after ``core_rst_n`` falls. Up to then, a transfer that the core executed before the reset can be acknowledged, with the read data of its execution, and the reset undoes it as it undoes every earlier write. Read data is captured in ``reg_clk`` flops only on the edge at which ``reg_ack`` rises. A request held through the reset is executed once afterwards. A request takes an acknowledge only once the synchronized acknowledge has been seen low since the request was registered, and only while ``reg_req`` is still high, so the second execution of a request whose transfer ended around the reset cannot acknowledge the next transfer. Each reset lasts at least three ``reg_clk`` cycles.
      - Testbench runs with each reset alone and both together, at the minimum length, in each cycle of a transfer, and with an access in the first cycle after each reset.
-     - Pass. Both ``resets`` runs (seeds 3 and 8), each with 27 register port trials in core resets, and the ``registers`` run pass in the sign-off bench, on the RTL and in gate simulation of both netlists. The register port fault that the trials catch is one of the sign-off faults.
+     - Pass. Both ``resets`` runs (seeds 3 and 8), each with 27 register port trials in core resets and 112 trials of a request held through a core reset and dropped on one of the first edges after it, and the ``registers`` run pass in the sign-off bench, on the RTL and in gate simulation of both netlists. The three register port faults that the trials catch are sign-off faults.
    * - Breakdown at high SNR. With a 32-tap estimate the matrix's condition number passes 10,000 above about 34 dB. A 16-bit emulation with one exponent per column gave 4.9 dB of excess error at 36 dB and 20 non-positive pivots at 38 dB.
      - high
      - The loading is the larger of the noise term and a programmable fraction of the lag-0 correlation (2^-10 by default). A clamp remains behind it and is counted.
@@ -64,11 +64,11 @@ Plan
      - medium
      - The ingress and the estimator leave the buffer column's width, the gap is 60 um, and the zones and densities are derived in the plan (Floorplan). They are set again from each unit's synthesized area.
      - Placement density and congestion at the first placement, with a run record.
-     - Pass at the 1.3 layout: the zones hold their units, utilization is 67.2%, and the layout routes with free tracks on every edge and no router violation. The first placements' congestion and its fixes are in the run records.
+     - Pass at the 1.4 layout: the zones hold their units, utilization is 67.4%, and the layout routes with free tracks on every edge and no router violation. The first placements' congestion and its fixes are in the run records.
 
-Lanes. ``tests/run_lanes.sh 8`` builds a copy of the RTL with ``SOLVER_LANES`` at 8 and runs the bench's ``workload`` case on it. On the RTL of releases 1.2 and 1.3 it passed, every output matching the model, with ``FIGURE solve_cycles`` 8,548 over every packet, no packet given the current taps, nothing held off, and ``FIGURE solver_lanes`` 8. Only the workload case was run at eight lanes; the other eleven bench runs were run at three.
+Lanes. ``tests/run_lanes.sh 8`` builds a copy of the RTL with ``SOLVER_LANES`` at 8 and runs the bench's ``workload`` case on it. On the RTL of releases 1.2 to 1.4 it passed, every output matching the model, with ``FIGURE solve_cycles`` 8,548 over every packet, no packet given the current taps, nothing held off, and ``FIGURE solver_lanes`` 8. Only the workload case was run at eight lanes; the other eleven bench runs were run at three.
 
-The results above are those of release 1.3's build and its whole sign-off run, as the run record of release 1.3 gives them.
+The results above are those of release 1.4's build and its whole sign-off run, as the run record of release 1.4 gives them.
 
 Cases found sound include the macro areas and the outline, the buffer capacity (31,744 cycles of arrivals), the drain rate (1.55 times arrival), the bank map (bank 3 exactly full, 170 spare words in banks 4 to 7), the solve at three lanes (about 15,500 cycles against 18,000), the port budgets, the pin counts per edge, and the decap and spare counts.
 
